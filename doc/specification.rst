@@ -1,0 +1,517 @@
+Riom-TPU specification
+======================
+
+Riom-TPU is the timer coprocessor of an engine-control microcontroller. It
+holds two identical timer engines. Each engine is a micro-sequenced processor
+that runs a program of up to 256 instructions once per loop-resolution period
+and drives 32 of the 64 timer pins. A host port on its own clock reaches the
+registers, the program memories and the capture buffers. The block is built
+flat in IHP SG13G2 and is timed at 140 MHz at the slow corner (1.08 V, 125 C).
+
+The ports, registers and the outcome of colliding requests are given in the
+interface specification (doc/interface.rst). This document is the plan: units,
+pipeline, instruction set, clocks, resets, test, floorplan and the derivation
+of the main sizes.
+
+Units
+-----
+
+We use these modules. Names start with ``tpu_`` and each module has its own
+file under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - per
+     - contents
+   * - ``riom_tpu``
+     - block
+     - top level, output pipeline registers of ``irq`` and ``dma_req``
+   * - ``tpu_engine``
+     - engine
+     - engine clock gate and its enable register, unit gates, action pipeline
+       stage, register bank, prescalers, pin I/O controller, pin and
+       high-resolution units
+   * - ``tpu_sequencer``
+     - engine
+     - four program macros, phase register, fetch register, execute,
+       next-address select, write-back register, forwarding, port B access
+   * - ``tpu_pin_unit``
+     - 32 per engine
+     - input register, edge detect and edge flags, output state, output and
+       enable registers
+   * - ``tpu_hr_unit``
+     - ``HR_UNITS`` per engine
+     - delay counter that places an edge, timestamp register that captures one
+   * - ``tpu_prescaler``
+     - engine
+     - high-resolution prescaler, loop prescaler, time base
+   * - ``tpu_engine_regs``
+     - engine
+     - control, status, flags, enables, threshold, time base access
+   * - ``tpu_pin_io``
+     - engine
+     - pin I/O controller: direction, open drain, output writes, input
+       read-back
+   * - ``tpu_capture_buffer``
+     - engine
+     - one 256x32 two-port macro used as an asynchronous FIFO, with its port B
+       clock mux
+   * - ``tpu_host_if``
+     - block
+     - host port, address decode, block registers, host side of the bridge
+   * - ``tpu_host_bridge``
+     - block
+     - timer side of the 4-phase request/acknowledge handshake
+   * - ``tpu_tap``
+     - block
+     - IEEE 1149.1 controller, instruction register, BYPASS, IDCODE, BIST
+       control and status
+   * - ``tpu_mbist``
+     - engine
+     - March C- controller for the engine's five macros
+   * - ``tpu_sram_2p``
+     - macro
+     - wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``, ties ``A_DLY`` and
+       ``B_DLY`` to 1 and puts each BIST clock pin on its port's clock net
+   * - ``tpu_clock_gate``
+     - gate
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``tpu_clock_mux``
+     - mux
+     - wrapper of ``sg13g2_mux2_2`` for the capture buffer's port B clock
+   * - ``tpu_sync``
+     - bit
+     - two-flop synchronizer
+   * - ``tpu_reset_sync``
+     - reset
+     - asynchronous assertion, synchronous release, bypassed by ``test_mode``
+
+The number of high-resolution units per engine is the top-level parameter
+``HR_UNITS`` (16 to 32, default 24). They serve pins 0 to ``HR_UNITS``-1 of
+each engine.
+
+Instruction set
+---------------
+
+A program word is 128 bits in four fields. Each field is one macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - macro
+     - bits
+   * - P0
+     - opcode and next address
+     - [31:28] opcode, [27:24] zero, [23:16] NEXT, [15:8] BRANCH, [7:0] TARGET
+   * - P1
+     - control
+     - [4:0] PIN, [6:5] ACTION, [7] IRQ, [8] DMA, [9] PUSH, [10] END,
+       [12:11] EDGE, [15:13] zero, [31:16] INC
+   * - P2
+     - data
+     - D, written back by the sequencer
+   * - P3
+     - extended data
+     - E, written back by CAPTURE only
+
+ACTION is 0 for none, 1 set, 2 clear and 3 toggle of the pin's output state.
+EDGE bit 11 selects rising and bit 12 falling edges. The sequencer writes only
+P2 and P3. P0 and P1 change only by host writes.
+
+Each instruction computes a match bit. The next instruction is BRANCH on a
+match and NEXT otherwise. On a match the instruction also performs its
+ACTION on PIN, sets the engine's match interrupt flag if IRQ is set, sets the
+match DMA flag if DMA is set, and pushes the new data value into the capture
+buffer if PUSH is set. An instruction with END set is the last of its loop,
+whether or not it matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - match
+     - write-back
+   * - 0
+     - NOP
+     - never
+     - none
+   * - 1
+     - COUNT
+     - D >= E, unsigned
+     - P2 = 0 on a match, else D + INC (INC zero-extended)
+   * - 2
+     - ANGLE
+     - edge and D >= E
+     - P2 = 0 on a match, else D + 1 if edge, else none
+   * - 3
+     - COMPARE
+     - TIME has reached D[31:8]
+     - P2 = D + E on a match if INC[0] is set, else none
+   * - 4
+     - CAPTURE
+     - edge
+     - on a match P2 = stamp and P3 = D
+   * - 5
+     - ADDMOVE
+     - always
+     - P2 of word TARGET = D + E
+   * - 6 to 15
+     - reserved
+     - never
+     - none
+
+"Edge" is the OR of the pin's edge flags that EDGE selects. ANGLE and
+CAPTURE clear the selected flags of PIN when they execute, whether or not
+they match. "TIME has reached T" means that bit 23 of (TIME - T) modulo 2^24
+is zero. The stamp of a CAPTURE is the pin's timestamp register for a pin with
+a high-resolution unit, and {TIME, 8'h00} at execution for the others.
+
+The high-resolution delay of an action is D[7:0] for COMPARE and zero for the
+other opcodes. Pins without a high-resolution unit ignore the delay.
+
+The pushed value is the new P2 value for instructions that write P2 back, and
+D otherwise.
+
+Sequencer pipeline
+------------------
+
+Port A of each program macro belongs to the sequencer. It reads on even edges
+and writes back on odd edges, and a phase register selects its address
+between the next-address logic and the write-back register. Port B belongs to
+the host and is used on odd edges only. Both ports are clocked by the
+sequencer's gated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port A
+     - sequencer
+     - port B
+   * - e0 (even)
+     - reads word n
+     -
+     - idle
+   * - e1 (odd)
+     - writes back instruction n-1
+     - fetch register takes word n
+     - host access
+   * - e1 to e2
+     -
+     - execute n, next address reaches the port A address pins
+     -
+   * - e2 (even)
+     - reads word n+1
+     - write-back, action and push registers take the results of n
+     - idle
+   * - e3 (odd)
+     - writes back instruction n
+     - fetch register takes word n+1
+     - host access
+
+The phase register toggles on every edge of the sequencer clock and is
+cleared by reset. An edge is even when the phase register is 0 before it.
+
+The next address comes from the compare in execute on the registered fetch
+word and reaches the port A address pins in the same clock. No other
+register sits between the fetch register and port A.
+
+Rules for words in flight, all by the destination word and field:
+
+* Forwarding. When the fetch register takes word W at an odd edge and the
+  write-back register writes field F of W at that edge, the fetch register
+  takes field F from the write-back register. A COUNT that branches to
+  itself advances on every execution.
+* Host write. A host write to field F of word W at odd edge e replaces field
+  F in the write-back of that edge, if it writes (W, F), and in the fetch
+  register, if it takes word W at e. No later write-back is cancelled.
+  Port A's write enable of that field's macro is held low at e, so the two
+  ports never write one address on one edge.
+* Host read. A host read of (W, F) at odd edge e that meets a write-back of
+  (W, F) at e returns the write-back data.
+* Port B read data is registered in the channel after the field multiplexer
+  and sent to the host interface on a later clock.
+
+These rules serialize every host write at its edge e: an instruction fetched
+before e executes with the old value, and one fetched at or after e with the
+host's. The host's value is never lost behind a write-back.
+
+A macro's ``MEN`` is low on every edge without an access. Registers that drive
+a macro's address, data, mask and enable pins have no asynchronous reset.
+Their enables are cleared synchronously while the reset is asserted, so a
+reset never changes a macro input between edges.
+
+Loop control
+------------
+
+The high-resolution prescaler counts timer clocks from 0 to HR_PRESCALE and
+gives an HR tick as it wraps. TIME, a 24-bit time base, counts HR ticks. The
+loop prescaler counts HR ticks from 0 to LOOP_PRESCALE and gives a loop tick
+as it wraps. The loop period is therefore (HR_PRESCALE+1)(LOOP_PRESCALE+1)
+timer clocks. A counter whose limit is lowered below its count wraps on its
+next count.
+
+Setting RUN clears both prescaler counts and marks a loop pending. A loop
+tick marks a loop pending too. When the sequencer is idle with a loop
+pending, it reads word START at the next even edge and clears the pending
+mark. A loop tick that comes before the END instruction of the current loop
+has executed sets the OVERRUN flag. The loop then stays pending, and the next
+loop starts at the even edge after the END instruction, so an overrunning
+program runs back to back.
+
+A loop of 256 instructions takes 512 clocks. Back to back, the next loop's
+first read is the even edge right after the END instruction's fetch, so the
+loop restart adds no clock. The bench's figure ``loop_cycles`` is measured
+between successive loop starts of a 256-instruction program at the shortest
+loop period that gives no overrun. The limit is 520.
+
+Clearing RUN halts the engine. The instruction in flight completes its
+write-back, no new read is made, the pending loop is cleared and pending
+high-resolution delays are dropped. Pin outputs keep their state.
+
+Pin path
+--------
+
+The action register in the sequencer takes the action at e2. A pipeline
+register in the engine's middle column takes it at e3, and the pin unit's
+output registers change at e4, so a pin driven by the instruction read at e0
+changes after edge e0+4, plus the high-resolution delay d: after edge
+e0+4+d. The bench's figure ``match_latency_cycles`` is 4 with d = 0, and the
+limit is 5.
+
+The LOOP flag is set at the e0 edge of each loop's first read, and its
+interrupt output rises after edge e0+1, because every ``irq`` and ``dma_req``
+output has a second register at the north edge. The bench finds e0 of the
+first word from that interrupt.
+
+Pin inputs arrive synchronous to ``clk_timer``. Each is registered once at the
+edge into the pin unit's input register, which PIN_IN reads. An edge is a
+change between two successive values of that register. It sets the pin's
+rising or falling flag at the next edge. An edge on the edge at which an
+instruction clears the flag sets it again. A pin with a high-resolution unit
+loads its timestamp register with {TIME, phase} of the cycle in which the new
+input level first shows in the input register, when the pin has no flag set
+or its flags are being cleared at that edge. The phase is the
+high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
+single-clock resolution.
+
+A pin's output state is set, cleared or toggled by actions and written by
+PIN_OUT. An action and a PIN_OUT write on the same edge: the action wins for
+its pin. The output registers give ``pin_out = state`` and ``pin_oe = DIR``
+for push-pull pins, and ``pin_out = 0`` and ``pin_oe = DIR and not state``
+for open-drain pins. A new action on a pin with a delay still pending
+replaces the pending one.
+
+Capture buffer
+--------------
+
+Each engine has one 256-entry capture buffer, written by the sequencer's
+pushes on ``clk_timer`` and read by the host on ``clk_host``. The pointers are
+9 bits and cross in Gray code. A push into a full buffer is dropped and sets
+the OVERFLOW flag. A host read of the data address pops the oldest entry; a
+read of an empty buffer returns 0 and pops nothing.
+
+The write side keeps the fill level (write pointer less the synchronized read
+pointer) for the threshold request ``dma_req[2e]``. That status logic has its
+own clock gate outside the engine gate, opened by a pointer change on either
+side, because the host drains a buffer after its engine has halted.
+``dma_req[2e]`` falls at most 3 ``clk_host`` and 7 ``clk_timer`` cycles after
+the ``host_ack`` of the pop that takes the level below the threshold.
+
+Each synchronized pointer passes one extra register stage after its
+two-flop synchronizer before the level, flags or accesses use it. The reset
+indication of the other domain has only the two flops, so it clears and
+blocks those uses before a pointer disturbed by that reset arrives.
+
+Port B of the macro is clocked through ``tpu_clock_mux``: ``clk_host`` in
+functional operation and ``clk_timer`` in BIST, selected by the static CLKSEL
+register of the TAP.
+
+Clocks and gating
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - runs
+   * - ``clk_timer``
+     - 140 MHz
+     - engines, capture buffer write sides, timer side of the bridge, BIST
+   * - ``clk_host``
+     - 100 MHz
+     - host interface, capture buffer read sides
+   * - ``tck``
+     - 25 MHz
+     - TAP
+
+The clocks are asynchronous to each other. Every crossing uses ``tpu_sync``
+or a Gray pointer, or holds data stable under a synchronized request, and is
+bounded by a maximum delay of 7.0 ns.
+
+Gating runs from engine to unit to register:
+
+* The engine gate sits near the root of ``clk_timer``. Its enable comes
+  straight from a register beside it, with no logic between. The register
+  takes RUN, a pending host access to the engine, BIST, or reset hold.
+* Unit gates serve the sequencer (and its macros), the pin units, the
+  high-resolution units and the register bank. The sequencer gate also closes
+  while a running engine waits for the next loop. The pin and
+  high-resolution gates stay open while the engine runs, so inputs are
+  watched and delays run during the wait.
+* Synthesis adds register-level gates on register enables.
+* Every gate passes the clock while ``scan_en`` is high.
+
+Gate-enable registers have no asynchronous reset. While a timer reset is
+asserted, and for two clocks after its release, the engine and unit gates
+are held open, so that the macro enable registers clear synchronously.
+
+Resets
+------
+
+Each reset is asynchronous and active low, and is synchronized into its own
+domain (asynchronous assertion, release after two edges). ``test_mode`` high
+bypasses the synchronizers. The clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_timer_n``
+     - 40 ns
+     - both engines, the timer side of the bridge, the BIST controllers and
+       the write sides of both capture buffers
+   * - ``rst_host_n``
+     - 40 ns
+     - the host interface, the host side of the bridge and the read sides of
+       both capture buffers
+   * - ``trst_n``
+     - 80 ns
+     - the TAP: IDCODE in the instruction register, REQUEST and CLKSEL low
+
+40 ns spans at least five ``clk_timer`` and four ``clk_host`` edges, enough to
+clear the synchronizers, the macro enable registers and the bridge.
+
+A reset of one domain leaves the others running. Either reset empties both
+capture buffers. The domain in reset clears its own pointers asynchronously.
+The other domain sees that reset through a two-flop synchronizer and clears
+its pointers, synchronized pointers and flags synchronously, before any
+disturbed pointer reaches its logic. No port accepts a transfer while the
+logic behind it is in reset. A host access to an engine waits until the timer
+reset has been released and seen by the host side. A host reset in the middle
+of an engine access lets the timer side finish that access without an
+acknowledge. The host gets no ``host_ack`` for a capture-buffer read while
+either side of that buffer is in reset.
+
+Test
+----
+
+Scan uses the kit's mux-scan flops. There are ten chains. Chains 0 to 8 hold
+the ``clk_timer`` flops and chain 9 the ``clk_host`` flops, about 450 flops
+each. No chain ends on a synchronizer's first stage. TAP flops stay off the
+chains, because they hold the test control. In ``shift`` the tester drives
+``clk_timer`` and ``clk_host`` at 25 MHz.
+
+The BIST controllers drive the macros' own BIST pins, so no test multiplexer
+sits on a functional memory path. BIST is requested through the TAP. On a
+rising REQUEST each engine's controller:
+
+1. halts the engine (clears RUN) and makes port B answer host accesses
+   without using the macros,
+2. waits until the sequencer has no instruction in flight,
+3. asks the host side of the capture buffer to stop, through a synchronized
+   request, and waits for its acknowledge,
+4. holds every ``MEN`` and ``BIST_MEN`` low for one edge and raises
+   ``BIST_EN``,
+5. after one more idle edge runs March C- (w0 up; r0 w1 up; r1 w0 up;
+   r0 w1 down; r1 w0 down; r0 up, with all-zero and all-one words) on port A
+   of its five macros in parallel, then on port B,
+6. sets DONE, and FAIL if any read differed.
+
+Read data is registered at the macro pins and compared one clock later. On a
+falling REQUEST the controller holds the enables low for one edge, lowers
+``BIST_EN``, waits one more edge, empties the capture buffer on both sides and
+releases the engine and the host side. DONE and FAIL hold until the next
+request. The macros' contents after BIST are undefined.
+
+Floorplan
+---------
+
+The die is a rectangle of width to height 1.6 at 56% utilization, counting
+standard cells without fill, and macros, over the core. Engine 0 sits in the
+north half and engine 1 in the south half, mirrored, because pins 0 to 31 are
+in the north half of the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - pin strip, west
+     - 64 pin units and high-resolution units in pin order, pin 0 at the
+       north end
+   * - middle column
+     - per engine its prescalers, registers, pin I/O and action pipeline;
+       host interface and ``irq``/``dma_req`` registers at the north end, TAP
+       and BIST control at the south end
+   * - macro field, east
+     - two abutted columns of macros in five rows
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros
+     - pins face
+   * - R1, north core edge
+     - P0 and P1 of engine 0
+     - south
+   * - R2
+     - P2 and P3 of engine 0
+     - north
+   * - R3
+     - capture buffers 0 (west) and 1 (east)
+     - north, south
+   * - R4
+     - P2 and P3 of engine 1
+     - south
+   * - R5, south core edge
+     - P0 and P1 of engine 1
+     - north
+
+Each sequencer sits in the channel between R1 and R2 (R4 and R5), which all
+four of its macros face. Rows are placed from the measured core height.
+Timer pins are on the west edge in pin-number order, host, ``irq`` and
+``dma_req`` on the north edge above the middle column, and JTAG and scan on
+the south edge. Signals use Metal1 to Metal5. The block grid is Metal5
+(horizontal) and TopMetal1 (vertical), with Metal5 stripes across the macros'
+Metal4 supply pins. Each rail is fed from five TopMetal2 taps on the north
+edge and five on the south edge, at x = (2k+1)W/10, landing on TopMetal1
+pins.
+
+Main sizes
+----------
+
+The period is 7.142 ns. A macro read from ``A_CLK`` to ``A_DOUT`` takes 5.32 ns
+at the slow corner, 5.59 ns with the 5% derate, so the fetch register sits
+within 100 um of the ``DOUT`` pins with no logic between. The next-address
+path has the rest of the period after the fetch register's clock-to-output,
+about 4 ns for the 32-bit compare, the select, the phase multiplexer and the
+fanout to four macros. Host reads of port B are registered in the channel
+(5.66 ns derated from ``B_CLK``) and reach the host interface on a later
+clock.
+
+The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. With about
+0.60 mm2 of standard cells after the tree and repair, 56% utilization gives a
+core of about 2.8 mm2, 2,110 um by 1,320 um at 1.6:1. The outline is fixed
+from the synthesized area at RTL freeze.
+
+The IR limit of 2% per rail at 1.25 times full-load power is 1.6% at the
+measured full-load power.
