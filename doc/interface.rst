@@ -297,8 +297,9 @@ Block registers
      - RO
      - number of high-resolution units per engine
 
-TIMER_RESET is 1 after ``rst_host_n`` is released if the timer domain was in
-reset meanwhile, which includes power-up with both resets low.
+TIMER_RESET is set by every timer reset and by every release of
+``rst_host_n``, because the host side cannot tell whether a timer reset
+came and went while it was itself in reset.
 
 Test access port
 ----------------
@@ -363,6 +364,8 @@ Requests that meet
        from then on is taken as a new access
    * - push into a full capture buffer
      - dropped, OVERFLOW set
+   * - push while the host side is in reset or held by BIST
+     - dropped without OVERFLOW
    * - pop of an empty capture buffer
      - returns 0, nothing popped
    * - push and pop on the same cycle

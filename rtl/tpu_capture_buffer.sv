@@ -40,4 +40,320 @@ module tpu_capture_buffer (
   output logic [31:0] cap_dout_b
 );
 
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_MACRO,
+    READ_DATA
+  } read_state_t;
+
+  // WRITE SIDE SIGNALS
+  logic        write_clk;
+  logic        write_enable;
+  logic [1:0]  reset_hold;
+  logic        host_ready;           // host side out of reset, as seen here
+  logic        write_ready;
+  logic [8:0]  read_gray_sync;
+  logic [8:0]  read_sync;
+  logic [8:0]  read_pointer_seen;    // extra stage after the synchronizer
+  logic [8:0]  write_pointer;
+  logic [8:0]  write_gray;
+  logic [8:0]  write_level;
+  logic        accept;
+  logic        a_enable;
+  logic [7:0]  a_addr;
+  logic [31:0] a_din;
+
+  // READ SIDE SIGNALS
+  logic        b_clk;
+  logic        timer_ready;          // timer side out of reset, as seen here
+  logic        stop;
+  logic        stopped;
+  logic        read_clear;
+  logic [8:0]  write_gray_sync;
+  logic [8:0]  write_sync;
+  logic [8:0]  write_pointer_seen;   // extra stage after the synchronizer
+  logic [8:0]  read_pointer;
+  logic [8:0]  read_gray;
+  logic [8:0]  read_level;
+  logic        read_empty;
+  logic        read_start;
+  read_state_t read_state;
+  logic        b_enable;
+  logic [7:0]  b_addr;
+  logic [31:0] b_dout;
+
+  function automatic logic [8:0] gray_to_binary(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // MACRO
+  tpu_sram_2p u_sram (
+    .a_clk       (write_clk),
+    .a_men       (a_enable),
+    .a_wen       (a_enable),
+    .a_ren       (1'b0),
+    .a_addr      (a_addr),
+    .a_din       (a_din),
+    .a_bm        ({32{1'b1}}),
+    .a_dout      (cap_dout_a),
+    .b_clk       (b_clk),
+    .b_men       (b_enable),
+    .b_wen       (1'b0),
+    .b_ren       (b_enable),
+    .b_addr      (b_addr),
+    .b_din       ('0),
+    .b_bm        ('0),
+    .b_dout      (b_dout),
+    .bist_en     (bist_en),
+    .a_bist_men  (a_bist_men),
+    .a_bist_wen  (a_bist_wen),
+    .a_bist_ren  (a_bist_ren),
+    .a_bist_addr (a_bist_addr),
+    .a_bist_din  (a_bist_din),
+    .b_bist_men  (b_bist_men),
+    .b_bist_wen  (b_bist_wen),
+    .b_bist_ren  (b_bist_ren),
+    .b_bist_addr (b_bist_addr),
+    .b_bist_din  (b_bist_din)
+  );
+
+  assign cap_dout_b = b_dout;
+
+  tpu_clock_mux u_b_clock_mux (
+    .clk0    (clk_host),
+    .clk1    (clk_timer),
+    .select  (bist_clk_sel),
+    .clk_out (b_clk)
+  );
+
+  // WRITE SIDE SYNCHRONIZERS
+  tpu_sync #(
+    .WIDTH (9)
+  ) u_read_pointer_sync (
+    .clk   (clk_timer),
+    .rst_n (rst_timer_n),
+    .d     (read_gray),
+    .q     (read_gray_sync)
+  );
+
+  tpu_sync u_host_ready_sync (
+    .clk   (clk_timer),
+    .rst_n (rst_timer_n),
+    .d     (rst_host_n),
+    .q     (host_ready)
+  );
+
+  tpu_sync u_stop_ack_sync (
+    .clk   (clk_timer),
+    .rst_n (rst_timer_n),
+    .d     (stopped),
+    .q     (bist_stop_ack)
+  );
+
+  // WRITE SIDE CLOCK GATE
+  // The gate is held open in reset and two clocks after it, so the macro pin
+  // registers clear synchronously.
+  always_ff @(posedge clk_timer) begin
+    if (!rst_timer_n) begin
+      reset_hold <= 2'b11;
+    end else begin
+      reset_hold <= {reset_hold[0], 1'b0};
+    end
+  end
+
+  assign read_sync = gray_to_binary(read_gray_sync);
+
+  assign write_enable = !rst_timer_n
+                     || reset_hold != 2'b00
+                     || push_valid
+                     || a_enable
+                     || read_sync != read_pointer_seen
+                     || !host_ready
+                     || bist_stop_req
+                     || bist_clear
+                     || bist_en;
+
+  tpu_clock_gate u_write_gate (
+    .clk         (clk_timer),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  // WRITE POINTER
+  // A host reset or a BIST session clears the write side. The other domain's
+  // reset comes through two flops and the pointers through three, so the
+  // clear always arrives before a pointer disturbed by that reset.
+  assign write_ready = host_ready && !bist_stop_req;
+  assign write_level = write_ready ? write_pointer - read_pointer_seen : 9'd0;
+  assign accept      = push_valid && write_ready && !write_level[8];
+
+  always_ff @(posedge write_clk or negedge rst_timer_n) begin
+    if (!rst_timer_n) begin
+      write_pointer     <= '0;
+      write_gray        <= '0;
+      read_pointer_seen <= '0;
+    end else begin
+      if (!write_ready) begin
+        read_pointer_seen <= '0;
+      end else begin
+        read_pointer_seen <= read_sync;
+      end
+
+      // The Gray pointer follows one clock after the binary one, on the edge
+      // that writes the entry into the macro.
+      if (!host_ready || bist_clear) begin
+        write_pointer <= '0;
+        write_gray    <= '0;
+      end else begin
+        if (accept) begin
+          write_pointer <= write_pointer + 9'd1;
+        end
+        if (a_enable) begin
+          write_gray <= write_pointer ^ (write_pointer >> 1);
+        end
+      end
+    end
+  end
+
+  // PORT A REGISTERS
+  always_ff @(posedge write_clk) begin
+    if (!rst_timer_n) begin
+      a_enable <= 1'b0;
+    end else begin
+      a_enable <= accept;
+    end
+    if (accept) begin
+      a_addr <= write_pointer[7:0];
+      a_din  <= push_data;
+    end
+  end
+
+  // WRITE SIDE STATUS
+  assign level         = write_level;
+  assign full          = write_level[8];
+  assign level_request = threshold != 9'd0 && write_level >= threshold;
+
+  // READ SIDE SYNCHRONIZERS
+  tpu_sync #(
+    .WIDTH (9)
+  ) u_write_pointer_sync (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (write_gray),
+    .q     (write_gray_sync)
+  );
+
+  tpu_sync u_timer_ready_sync (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (rst_timer_n),
+    .q     (timer_ready)
+  );
+
+  tpu_sync u_stop_sync (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (bist_stop_req),
+    .q     (stop)
+  );
+
+  assign write_sync = gray_to_binary(write_gray_sync);
+
+  // BIST STOP
+  // A stop is taken between reads. While stopped, the read side stays empty,
+  // and it resumes one clock after the request falls, after the cleared
+  // write pointer has settled.
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      stopped <= 1'b0;
+    end else if (!stop) begin
+      stopped <= 1'b0;
+    end else if (read_state == READ_IDLE && !rd_ack) begin
+      stopped <= 1'b1;
+    end
+  end
+
+  // READ POINTER
+  assign read_clear = !timer_ready || stopped;
+  assign read_level = write_pointer_seen - read_pointer;
+  assign read_empty = read_level == 9'd0;
+  assign read_start = read_state == READ_IDLE && rd_valid && !rd_ack && !read_clear && !stop;
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      write_pointer_seen <= '0;
+      read_pointer       <= '0;
+      read_gray          <= '0;
+    end else if (read_clear) begin
+      write_pointer_seen <= '0;
+      read_pointer       <= '0;
+      read_gray          <= '0;
+    end else begin
+      write_pointer_seen <= write_sync;
+      if (read_state == READ_MACRO) begin
+        read_pointer <= read_pointer + 9'd1;
+        read_gray    <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
+      end
+    end
+  end
+
+  // READ SEQUENCE
+  // A pop reads the macro on one edge, registers B_DOUT on the next and
+  // acknowledges on the clock after. No acknowledge is given while either
+  // side is in reset, and a read caught by a timer reset is made again.
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      read_state <= READ_IDLE;
+      rd_ack     <= 1'b0;
+    end else begin
+      rd_ack <= 1'b0;
+      unique case (read_state)
+        READ_IDLE: begin
+          if (read_start) begin
+            if (rd_status || read_empty) begin
+              rd_ack <= 1'b1;
+            end else begin
+              read_state <= READ_MACRO;
+            end
+          end
+        end
+
+        READ_MACRO: read_state <= READ_DATA;
+
+        READ_DATA: begin
+          rd_ack     <= !read_clear;
+          read_state <= READ_IDLE;
+        end
+
+        default: read_state <= READ_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    if (read_state == READ_DATA) begin
+      rd_data <= b_dout;
+    end else if (read_state == READ_IDLE && rd_valid && !rd_ack) begin
+      rd_data <= rd_status ? {14'b0, read_level[8], read_empty, 7'b0, read_level} : '0;
+    end
+  end
+
+  // PORT B REGISTERS
+  always_ff @(posedge clk_host) begin
+    if (!rst_host_n) begin
+      b_enable <= 1'b0;
+    end else begin
+      b_enable <= read_start && !rd_status && !read_empty;
+    end
+    if (read_state == READ_IDLE) begin
+      b_addr <= read_pointer[7:0];
+    end
+  end
+
 endmodule

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second time after the specification was written. Each row gives the failing
+case that was shown, its severity, the fix now in the specification, and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A host write to the data field of a COUNT in flight is overwritten by
+       the COUNT's write-back two edges later.
+     - serious
+     - A host write replaces that field in the same edge's write-back and in
+       the fetch register if it loads that word (specification, "Sequencer
+       pipeline").
+     - ``inflight``: host write slid across edges e-1 to e5 of a COUNT
+   * - R2
+     - A COUNT that branches to itself is read again before its write-back,
+       so two executions advance it by one. An ADDMOVE into the next word has
+       the same fault.
+     - serious
+     - Forwarding from the write-back register into the fetch register by
+       destination word and field.
+     - ``inflight``: self-branching COUNT, ADDMOVE into the next word
+   * - R3
+     - With write-back and host both on port B, an all-writing program leaves
+       the host no edge for a whole loop.
+     - serious
+     - Write-back moved to port A on odd edges. Port B serves the host on
+       every odd edge.
+     - ``workload``: all-writing program with host traffic, worst host
+       latency bounded, ``loop_cycles`` at most 520
+   * - R4
+     - The host drops ``host_req`` only on the edge after ``host_ack``, so a
+       stale request pops a second capture entry.
+     - serious
+     - ``host_req`` is ignored on the edge after ``host_ack`` (interface
+       specification, "Host port").
+     - ``host``: back-to-back pops of a known sequence
+   * - R5
+     - The capture buffer's write-side status sat behind the engine gate, so
+       after a halt ``dma_req`` never falls while the host drains.
+     - serious
+     - That status logic has its own gate opened by a pointer change on
+       either side.
+     - ``capture``: fill, halt, drain, ``dma_req`` falls in the stated time,
+       no pop past empty
+   * - R6
+     - Shared power was not budgeted, and idle power could exceed 15% of
+       full load.
+     - minor
+     - All workloads at one loop period, unit gates closed while waiting,
+       shared power budgeted at 10%, about 150 ungated flops.
+     - power of ``workload``, ``idle`` and ``partial`` on the routed netlist
+   * - R7
+     - A reset of one domain clears one capture pointer while the other
+       domain still counts, so the host sees old entries or a pop is
+       acknowledged during reset.
+     - serious
+     - Either reset empties both sides, no acknowledge for a capture-buffer
+       read while either side is in reset.
+     - ``reset``: each reset alone at its minimum length at every cycle
+       offset of a read
+   * - R8
+     - An asynchronous reset clears a macro enable between edges, against
+       the macro's hold time.
+     - serious
+     - Registers that drive macro pins have no asynchronous reset and clear
+       synchronously.
+     - ``reset``: timer resets at random phases during write-back traffic,
+       program words compared afterwards
+   * - R9
+     - BIST_EN rises between a write-back and a fetch, and the host keeps
+       popping on its own clock.
+     - serious
+     - Entry sequence: halt, block port B, stop the host side through a
+       handshake, idle edge, then BIST_EN. Exit in reverse, buffers empty.
+     - ``bist``: BIST started at random phases during full load and during a
+       host drain
+   * - R10
+     - With BIST clock pins on other nets, BIST reads are never timed, and
+       the capture buffer's port B launches on ``clk_host`` in BIST.
+     - serious
+     - BIST clock pins on the functional clock nets, port B clock mux,
+       static crossing from ``B_DOUT`` into the BIST compare in ``func``.
+     - ``bist``-mode timing through ``B_DOUT`` at the slow corner
+   * - R11
+     - Host reads of program memory cannot reach the host interface in one
+       clock (about -0.55 ns from engine 0).
+     - serious
+     - Port B read data registered in the channel, sent on a later clock.
+     - ``func``-mode timing from every ``B_CLK`` in the placed run
+   * - R12
+     - The macro field did not fit the sketched core height.
+     - minor
+     - Rows placed from the measured core height, halos inside the channel
+       allowances, columns abutted.
+     - floorplan check in CI, global-route overflow at the channel mouths
+   * - R13
+     - The cell estimate left out flow-added cells.
+     - minor
+     - The planned size is the synthesized logic count. The routed count is
+       recorded beside it.
+     - routed instance count in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A 128-instruction program closes the pin and high-resolution gates
+       while it waits, so an input pulse in the wait is missed and a pending
+       delay freezes.
+     - serious
+     - Only the sequencer gate closes while waiting. Pin and
+       high-resolution gates stay open while the engine runs.
+     - ``partial``: input edges and delayed actions during the wait
+   * - S2
+     - A timer reset stops the engine clock while a macro enable register,
+       which has only a synchronous clear, still holds 1, so the first edge
+       after reset makes a stale write.
+     - serious
+     - Gate-enable registers have no asynchronous reset, and the gates are
+       held open during reset and two clocks after, so the enables clear.
+     - ``reset``: timer reset during write-back traffic, program words
+       compared afterwards
+   * - S3
+     - Forwarding and cancelling a write-back give a lost host write or a
+       double match when a word branches to itself.
+     - serious
+     - A host write replaces the field in the same edge's write-back and in
+       the fetch register. No later write-back is cancelled.
+     - ``inflight``: host write at every edge of a self-branching COUNT
+   * - S4
+     - The host-write rule named the word an ADDMOVE was fetched from, not
+       the word it writes.
+     - serious
+     - Every conflict is judged by the write-back's destination word and
+       field.
+     - ``inflight``: ADDMOVE into a word the host writes on the same edge
+   * - S5
+     - A host reset clears both capture pointers asynchronously while the
+       timer domain samples them, so the fill level passes through a false
+       value and raises a request.
+     - serious
+     - Each domain clears its own pointers asynchronously. The other domain
+       clears synchronously through a two-flop synchronizer, and its
+       synchronized pointers pass one extra stage before use.
+     - ``reset``: each reset alone during capture traffic, no false
+       ``dma_req`` or ``irq``
