@@ -7,6 +7,11 @@
     "rtl/tpu_clock_mux.sv",
     "rtl/tpu_sram_2p.sv",
     "rtl/tpu_sequencer.sv",
+    "rtl/tpu_pin_unit.sv",
+    "rtl/tpu_hr_unit.sv",
+    "rtl/tpu_prescaler.sv",
+    "rtl/tpu_engine_regs.sv",
+    "rtl/tpu_pin_io.sv",
     "rtl/tpu_engine.sv",
     "rtl/tpu_capture_buffer.sv",
     "rtl/tpu_mbist.sv",
@@ -17,29 +22,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_timer", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_host", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_timer",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_timer_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_timer_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_host_n", "active": "low"},
-    {"port": "trst_n", "active": "low"}
+    {
+      "port": "rst_host_n",
+      "active": "low"
+    },
+    {
+      "port": "trst_n",
+      "active": "low"
+    }
   ],
   "bench": {
     "top": "riom_tpu_tb",
-    "files": ["tb/riom_tpu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/riom_tpu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tpu_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_max_loop_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_loop_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

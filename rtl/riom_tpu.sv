@@ -174,7 +174,6 @@ module riom_tpu #(
     logic [31:0]      cap_dout_b;
 
     tpu_engine #(
-      .ENGINE   (e),
       .HR_UNITS (HR_UNITS)
     ) u_engine (
       .clk_timer        (clk_timer),
