@@ -58,4 +58,472 @@ module tpu_sequencer #(
   output logic [3:0][31:0]         prog_dout_b
 );
 
+  // OPCODES
+  localparam logic [3:0] OPCODE_COUNT   = 4'd1;
+  localparam logic [3:0] OPCODE_ANGLE   = 4'd2;
+  localparam logic [3:0] OPCODE_COMPARE = 4'd3;
+  localparam logic [3:0] OPCODE_CAPTURE = 4'd4;
+  localparam logic [3:0] OPCODE_ADDMOVE = 4'd5;
+
+  // Macro pins
+  logic [3:0]        a_men;
+  logic [3:0]        a_wen;
+  logic              a_ren;
+  logic [7:0]        a_addr;
+  logic [3:0][31:0]  a_din;
+  logic [3:0][31:0]  a_dout;
+  logic [3:0]        b_men;
+  logic              b_wen;
+  logic              b_ren;
+  logic [7:0]        b_addr;
+  logic [31:0]       b_din;
+  logic [3:0][31:0]  b_dout;
+
+  // Phase and inputs
+  logic              phase;                     // 0 before an even edge
+  logic              run_reg;
+  logic              loop_pending_reg;
+  logic [7:0]        start_reg;
+
+  // Read
+  logic              read_enable;
+  logic              read_valid;                // word read at the last even edge
+  logic              read_taken;
+  logic [7:0]        read_branch;
+  logic [7:0]        read_other;
+  logic [7:0]        read_address;
+
+  // Fetch
+  logic              fetch_clock;
+  logic              fetch_valid;               // high only in the execute cycle
+  logic [3:0]        fetch_host;
+  logic [3:2]        fetch_forward;
+  logic [31:0]       alternate_data;
+  logic [31:0]       alternate_extended;
+  logic [27:0]       load_p0;
+  logic [28:0]       load_p1;
+  logic [31:0]       load_data;
+  logic [31:0]       load_extended;
+  logic [7:0]        fetch_address;
+  logic [3:0]        fetch_opcode;
+  logic [7:0]        fetch_next;
+  logic [7:0]        fetch_branch;
+  logic [7:0]        fetch_target;
+  logic [15:0]       fetch_increment;
+  logic [12:0]       fetch_control;
+  logic [31:0]       fetch_data;
+  logic [31:0]       fetch_extended;
+
+  // Decode
+  logic [4:0]        pin;
+  logic [1:0]        action;
+  logic              request_irq;
+  logic              request_dma;
+  logic              request_push;
+  logic              last;
+  logic [1:0]        edge_select;
+  logic              is_count;
+  logic              is_angle;
+  logic              is_compare;
+  logic              is_capture;
+  logic              is_addmove;
+
+  // Execute
+  logic              data_reached;
+  logic              time_reached;
+  logic              edge_seen;
+  logic              match;
+  logic              proceed;                   // the loop goes on after this instruction
+  logic              take_branch;
+  logic [7:0]        address_other;
+  logic [7:0]        address_default;
+  logic [31:0]       addend;
+  logic [16:0]       sum_low;
+  logic [15:0]       sum_high_zero;
+  logic [15:0]       sum_high_one;
+  logic [31:0]       sum;
+  logic [31:0][31:0] stamp_table;
+  logic [31:0]       stamp;
+  logic              write_data;
+  logic              write_extended;
+  logic [31:0]       write_value;
+  logic [31:0]       push_value;
+  logic              clear_enable;
+  logic [31:0]       pin_select;
+
+  // Write-back
+  logic              result_clock;
+  logic              result_pending;
+  logic              writeback_data_valid;
+  logic              writeback_extended_valid;
+  logic [7:0]        writeback_address;
+  logic [31:0]       writeback_data;
+  logic [31:0]       writeback_extended;
+  logic [3:2]        host_cancel;
+  logic [3:0]        port_a_write;
+
+  // Host access
+  logic              pm_start;
+  logic              pm_access;
+  logic              pm_data;
+  logic [3:0]        pm_field;
+  logic              bypass_data;
+  logic              bypass_extended;
+  logic [3:0]        pm_select;
+  logic              pm_bypass_data;
+  logic              pm_bypass_extended;
+  logic [31:0]       read_word;
+
+  // INPUT REGISTERS
+  // These inputs reach port A within one cycle and come from registers with
+  // asynchronous reset, so they are taken here into registers that change on
+  // clock edges only.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase            <= 1'b0;
+      run_reg          <= 1'b0;
+      loop_pending_reg <= 1'b0;
+      start_reg        <= '0;
+    end else begin
+      phase            <= !phase;
+      run_reg          <= run;
+      loop_pending_reg <= loop_pending;
+      start_reg        <= start_addr;
+    end
+  end
+
+  // DECODE
+  assign pin          = fetch_control[4:0];
+  assign action       = fetch_control[6:5];
+  assign request_irq  = fetch_control[7];
+  assign request_dma  = fetch_control[8];
+  assign request_push = fetch_control[9];
+  assign last         = fetch_control[10];
+  assign edge_select  = fetch_control[12:11];
+
+  assign is_count   = fetch_opcode == OPCODE_COUNT;
+  assign is_angle   = fetch_opcode == OPCODE_ANGLE;
+  assign is_compare = fetch_opcode == OPCODE_COMPARE;
+  assign is_capture = fetch_opcode == OPCODE_CAPTURE;
+  assign is_addmove = fetch_opcode == OPCODE_ADDMOVE;
+
+  // MATCH
+  // time_base, rise_flag and fall_flag reach port A's address in this cycle,
+  // so the engine registers behind them must have no asynchronous reset.
+  assign data_reached    = fetch_data >= fetch_extended;
+  assign time_reached    = $signed(24'(time_base - fetch_data[31:8])) >= 0;
+  assign edge_seen       = (edge_select[0] && rise_flag[pin]) || (edge_select[1] && fall_flag[pin]);
+
+  always_comb begin
+    case (fetch_opcode)
+      OPCODE_COUNT:   match = data_reached;
+      OPCODE_ANGLE:   match = edge_seen && data_reached;
+      OPCODE_COMPARE: match = time_reached;
+      OPCODE_CAPTURE: match = edge_seen;
+      OPCODE_ADDMOVE: match = 1'b1;
+      default:        match = 1'b0;
+    endcase
+  end
+
+  // LOOP CONTROL
+  assign proceed     = fetch_valid && !last && run_reg;
+  assign loop_start  = !phase && run_reg && loop_pending_reg && (!fetch_valid || last);
+  assign read_enable = !phase && (loop_start || proceed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (!phase) begin
+      busy <= loop_start || proceed;
+    end
+  end
+
+  assign in_flight = busy || read_valid || fetch_valid || result_pending || pm_access || pm_data || pm_ack || (run_reg && loop_pending_reg);
+
+  // NEXT ADDRESS
+  // fetch_valid is high only before even edges, so the phase multiplexer
+  // sits ahead of the branch select and the match drives the last
+  // multiplexer alone.
+  assign take_branch     = proceed && match;
+  assign address_other   = proceed ? fetch_next : start_reg;
+  assign address_default = phase ? writeback_address : address_other;
+  assign a_addr          = take_branch ? fetch_branch : address_default;
+
+  // The read address is kept as its two candidates and the branch decision,
+  // so that the match ends at a single flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_taken <= 1'b0;
+    end else begin
+      read_valid <= read_enable;
+      read_taken <= take_branch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_branch <= fetch_branch;
+    read_other  <= address_other;
+  end
+
+  assign read_address = read_taken ? read_branch : read_other;
+
+  // FETCH SOURCES
+  // A host write to the fetched word wins over a write-back on the same
+  // edge. Both selects come from registers, so A_DOUT passes one multiplexer.
+  assign fetch_host    = b_men & {4{b_wen && b_addr == read_address}};
+  assign fetch_forward = {writeback_extended_valid, writeback_data_valid} & {2{writeback_address == read_address}};
+
+  assign alternate_data     = fetch_host[2] ? b_din : writeback_data;
+  assign alternate_extended = fetch_host[3] ? b_din : writeback_extended;
+
+  assign load_p0       = fetch_host[0] ? {b_din[31:28], b_din[23:0]} : {a_dout[0][31:28], a_dout[0][23:0]};
+  assign load_p1       = fetch_host[1] ? {b_din[31:16], b_din[12:0]} : {a_dout[1][31:16], a_dout[1][12:0]};
+  assign load_data     = (fetch_host[2] || fetch_forward[2]) ? alternate_data : a_dout[2];
+  assign load_extended = (fetch_host[3] || fetch_forward[3]) ? alternate_extended : a_dout[3];
+
+  // FETCH REGISTER
+  tpu_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gclk        (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    {fetch_opcode, fetch_next, fetch_branch, fetch_target} <= load_p0;
+    {fetch_increment, fetch_control}                       <= load_p1;
+    fetch_data                                             <= load_data;
+    fetch_extended                                         <= load_extended;
+    fetch_address                                          <= read_address;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+    end
+  end
+
+  // WRITE-BACK VALUES
+  always_comb begin
+    if (is_count) begin
+      addend = {16'h0000, fetch_increment};
+    end else if (is_angle) begin
+      addend = 32'd1;
+    end else begin
+      addend = fetch_extended;
+    end
+  end
+
+  // The sum is split into 16-bit halves, the upper one formed for both
+  // carries, because the default adder mapping is a ripple chain of about
+  // 5 ns at the slow corner.
+  assign sum_low       = {1'b0, fetch_data[15:0]} + {1'b0, addend[15:0]};
+  assign sum_high_zero = fetch_data[31:16] + addend[31:16];
+  assign sum_high_one  = fetch_data[31:16] + addend[31:16] + 16'd1;
+  assign sum           = {sum_low[16] ? sum_high_one : sum_high_zero, sum_low[15:0]};
+
+  for (genvar p = 0; p < 32; p++) begin : stamp_source
+    if (p < HR_UNITS) begin : high_resolution
+      assign stamp_table[p] = hr_stamp[p];
+    end else begin : time_only
+      assign stamp_table[p] = {time_base, 8'h00};
+    end
+  end
+
+  assign stamp = stamp_table[pin];
+
+  always_comb begin
+    case (fetch_opcode)
+      OPCODE_COUNT:   write_data = 1'b1;
+      OPCODE_ANGLE:   write_data = edge_seen;
+      OPCODE_COMPARE: write_data = match && fetch_increment[0];
+      OPCODE_CAPTURE: write_data = match;
+      OPCODE_ADDMOVE: write_data = 1'b1;
+      default:        write_data = 1'b0;
+    endcase
+  end
+
+  assign write_extended = is_capture && match;
+
+  always_comb begin
+    if (is_capture) begin
+      write_value = stamp;
+    end else if ((is_count || is_angle) && match) begin
+      write_value = '0;
+    end else begin
+      write_value = sum;
+    end
+  end
+
+  // A push needs a match, and on a match only a COMPARE without INC[0]
+  // leaves P2 as it was.
+  assign push_value = (is_compare && !fetch_increment[0]) ? fetch_data : write_value;
+
+  // EDGE FLAG CLEAR
+  assign clear_enable = fetch_valid && (is_angle || is_capture);
+  assign pin_select   = 32'h0000_0001 << pin;
+  assign clear_rise   = (clear_enable && edge_select[0]) ? pin_select : '0;
+  assign clear_fall   = (clear_enable && edge_select[1]) ? pin_select : '0;
+
+  // RESULT REGISTERS
+  tpu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gclk        (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    writeback_address  <= is_addmove ? fetch_target : fetch_address;
+    writeback_data     <= write_value;
+    writeback_extended <= fetch_data;
+  end
+
+  always_ff @(posedge result_clock) begin
+    action_pin   <= pin;
+    action_kind  <= action;
+    action_delay <= is_compare ? fetch_data[7:0] : 8'h00;
+    push_data    <= push_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pending           <= 1'b0;
+      writeback_data_valid     <= 1'b0;
+      writeback_extended_valid <= 1'b0;
+    end else begin
+      result_pending           <= fetch_valid;
+      writeback_data_valid     <= fetch_valid && write_data;
+      writeback_extended_valid <= fetch_valid && write_extended;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      action_valid <= 1'b0;
+      match_irq    <= 1'b0;
+      match_dma    <= 1'b0;
+      push_valid   <= 1'b0;
+      loop_end     <= 1'b0;
+    end else begin
+      action_valid <= fetch_valid && match && action != 2'b00;
+      match_irq    <= fetch_valid && match && request_irq;
+      match_dma    <= fetch_valid && match && request_dma;
+      push_valid   <= fetch_valid && match && request_push;
+      loop_end     <= fetch_valid && last;
+    end
+  end
+
+  // PORT A
+  // A host write through port B to the field being written back holds port
+  // A's write enable low, so the two ports never write one address together.
+  assign host_cancel  = b_men[3:2] & {2{b_wen && b_addr == writeback_address}};
+  assign port_a_write = {writeback_extended_valid && !host_cancel[3], writeback_data_valid && !host_cancel[2], 2'b00};
+
+  assign a_men = {4{read_enable}} | port_a_write;
+  assign a_wen = port_a_write;
+  assign a_ren = read_enable;
+  assign a_din = {writeback_extended, writeback_data, 32'h0000_0000, 32'h0000_0000};
+
+  // PORT B ACCESS
+  // Accesses start at even edges only, which also skips the edge after
+  // pm_ack, when pm_valid may still show the request just answered.
+  assign pm_start = !phase && pm_valid && !pm_access && !pm_data && !pm_ack;
+  assign pm_field = 4'b0001 << pm_addr[9:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pm_access <= 1'b0;
+      pm_data   <= 1'b0;
+      b_men     <= '0;
+      b_wen     <= 1'b0;
+      b_ren     <= 1'b0;
+    end else begin
+      pm_access <= pm_start;
+      pm_data   <= pm_access;
+      b_men     <= (pm_start && !bist_hold) ? pm_field : 4'b0000;
+      b_wen     <= pm_start && !bist_hold && pm_we;
+      b_ren     <= pm_start && !bist_hold && !pm_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pm_start) begin
+      b_addr <= pm_addr[7:0];
+      b_din  <= pm_wdata;
+    end
+  end
+
+  // PORT B READ DATA
+  assign bypass_data     = b_ren && b_men[2] && writeback_data_valid && b_addr == writeback_address;
+  assign bypass_extended = b_ren && b_men[3] && writeback_extended_valid && b_addr == writeback_address;
+
+  // The write-back registers still hold the bypassed value in the cycle
+  // after the access, because they load only on execute edges.
+  always_comb begin
+    read_word = (writeback_data & {32{pm_bypass_data}}) | (writeback_extended & {32{pm_bypass_extended}});
+    for (int f = 0; f < 4; f++) begin
+      read_word = read_word | (b_dout[f] & {32{pm_select[f]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pm_select          <= '0;
+      pm_bypass_data     <= 1'b0;
+      pm_bypass_extended <= 1'b0;
+      pm_ack             <= 1'b0;
+    end else begin
+      pm_select          <= b_men & {4{b_ren}} & ~{bypass_extended, bypass_data, 2'b00};
+      pm_bypass_data     <= bypass_data;
+      pm_bypass_extended <= bypass_extended;
+      pm_ack             <= pm_data;
+    end
+  end
+
+  // pm_rdata needs no reset of its own. Its selects are cleared, so it reads
+  // 0 from the second clock edge of a reset.
+  always_ff @(posedge clk) begin
+    pm_rdata <= read_word;
+  end
+
+  // PROGRAM MEMORIES
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    tpu_sram_2p u_sram (
+      .a_clk       (clk),
+      .a_men       (a_men[f]),
+      .a_wen       (a_wen[f]),
+      .a_ren       (a_ren),
+      .a_addr      (a_addr),
+      .a_din       (a_din[f]),
+      .a_bm        ({32{1'b1}}),
+      .a_dout      (a_dout[f]),
+      .b_clk       (clk),
+      .b_men       (b_men[f]),
+      .b_wen       (b_wen),
+      .b_ren       (b_ren),
+      .b_addr      (b_addr),
+      .b_din       (b_din),
+      .b_bm        ({32{1'b1}}),
+      .b_dout      (b_dout[f]),
+      .bist_en     (bist_en),
+      .a_bist_men  (a_bist_men),
+      .a_bist_wen  (a_bist_wen),
+      .a_bist_ren  (a_bist_ren),
+      .a_bist_addr (a_bist_addr),
+      .a_bist_din  (a_bist_din),
+      .b_bist_men  (b_bist_men),
+      .b_bist_wen  (b_bist_wen),
+      .b_bist_ren  (b_bist_ren),
+      .b_bist_addr (b_bist_addr),
+      .b_bist_din  (b_bist_din)
+    );
+  end
+
+  assign prog_dout_a = a_dout;
+  assign prog_dout_b = b_dout;
+
 endmodule
