@@ -89,8 +89,9 @@ file under ``rtl/``.
      - asynchronous assertion, synchronous release, bypassed by ``test_mode``
 
 The number of high-resolution units per engine is the top-level parameter
-``HR_UNITS`` (16 to 32, default 24). They serve pins 0 to ``HR_UNITS``-1 of
-each engine.
+``HR_UNITS`` (16 to 32). They serve pins 0 to ``HR_UNITS``-1 of each engine.
+The plan sized it at 24, and the first synthesis set it to 32 (see "Main
+sizes"), so every pin has a unit.
 
 Instruction set
 ---------------
@@ -507,6 +508,15 @@ about 4 ns for the 32-bit compare, the select, the phase multiplexer and the
 fanout to four macros. Host reads of port B are registered in the channel
 (5.66 ns derated from ``B_CLK``) and reach the host interface on a later
 clock.
+
+The first synthesis (Yosys, slow-corner library, delay-mapping ABC script)
+gave 17,204 logic cells at ``HR_UNITS`` 24 and 19,312 at 32, without buffers
+and ties, against the 29,000 that the requirements estimate. We set
+``HR_UNITS`` to 32, the value nearest the estimate. The remaining gap comes
+from leaner units than the plan's estimate (pin units of 24 cells instead of
+50, a 1,000-cell BIST controller per engine, a 2,800-cell sequencer), and no
+logic is added to reach a size. Flops are 5,352 of the cells and about two
+thirds of the area.
 
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. With about
 0.60 mm2 of standard cells after the tree and repair, 56% utilization gives a

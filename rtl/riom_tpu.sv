@@ -1,6 +1,6 @@
 // Riom-TPU timer coprocessor: two timer engines, host port, TAP and BIST.
 module riom_tpu #(
-  parameter int HR_UNITS    = 24,
+  parameter int HR_UNITS    = 32,
   parameter int SCAN_CHAINS = 10
 ) (
   // CLOCKS AND RESETS

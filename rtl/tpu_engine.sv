@@ -1,6 +1,6 @@
 // Timer engine: sequencer, registers, prescalers and 32 pin units.
 module tpu_engine #(
-  parameter int HR_UNITS = 24
+  parameter int HR_UNITS = 32
 ) (
   input  logic             clk_timer,        // root clock, ungated
   input  logic             rst_n,            // synchronized timer reset
@@ -200,7 +200,6 @@ module tpu_engine #(
     .start_addr   (start_addr),
     .time_base    (time_base),
     .loop_start   (loop_start),
-    .loop_end     (),
     .busy         (busy),
     .in_flight    (in_flight),
     .rise_flag    (rise_flag),

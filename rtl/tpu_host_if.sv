@@ -1,6 +1,6 @@
 // Host port, address decode and block registers.
 module tpu_host_if #(
-  parameter int HR_UNITS = 24
+  parameter int HR_UNITS = 32
 ) (
   input  logic        clk_host,
   input  logic        rst_n,           // synchronized host reset

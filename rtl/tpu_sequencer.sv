@@ -1,6 +1,6 @@
 // Program sequencer of one engine with its four program macros.
 module tpu_sequencer #(
-  parameter int HR_UNITS = 24
+  parameter int HR_UNITS = 32
 ) (
   input  logic                     clk,           // sequencer unit clock, gated
   input  logic                     rst_n,         // synchronized timer reset
@@ -12,7 +12,6 @@ module tpu_sequencer #(
   input  logic [7:0]               start_addr,
   input  logic [23:0]              time_base,
   output logic                     loop_start,    // one cycle, on the e0 edge of the first read
-  output logic                     loop_end,      // one cycle, when the END instruction executes
   output logic                     busy,          // a loop is executing
   output logic                     in_flight,     // a read, execute or write-back is under way
 
@@ -407,13 +406,11 @@ module tpu_sequencer #(
       match_irq    <= 1'b0;
       match_dma    <= 1'b0;
       push_valid   <= 1'b0;
-      loop_end     <= 1'b0;
     end else begin
       action_valid <= fetch_valid && match && action != 2'b00;
       match_irq    <= fetch_valid && match && request_irq;
       match_dma    <= fetch_valid && match && request_dma;
       push_valid   <= fetch_valid && match && request_push;
-      loop_end     <= fetch_valid && last;
     end
   end
 
