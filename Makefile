@@ -1,0 +1,72 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/riom_tpu
+include flow/config.mk
+
+RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
+SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/interfaces.sdc
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+export SYNTH_NETLIST = $(BUILD)/synth/riom_tpu.v
+export FLOORPLAN_DB = $(BUILD)/floorplan/riom_tpu.odb
+export PDN_DB = $(BUILD)/pdn/riom_tpu.odb
+export PLACE_DB = $(BUILD)/place/riom_tpu.odb
+export DESIGN_JSON
+
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan early clean-flow
+
+all: place
+
+# STAGE STAMPS
+# A stage runs again only when the content of its inputs or the values of
+# its settings (its own section of flow/config.mk and KIT) have changed.
+section = $(shell awk '/^\# $(1)$$/ {on = 1; next} /^\# [A-Z]+$$/ {on = 0} on && /=/ {print ($$1 == "export" ? $$2 : $$1)}' flow/config.mk)
+settings = $(foreach name,$(call section,KIT) $(call section,$(1)),$(name)=$($(name)))
+
+define stage
+@dir=$(BUILD)/$(1); \
+hash=$$( { cat $(2); printf '%s\n' '$(subst ','\'',$(call settings,$(3)))'; } | sha256sum | cut -c1-64); \
+if [ "$$hash" = "$$(cat $$dir/inputs.sha256 2>/dev/null)" ]; then \
+  echo "$(1): up to date"; \
+else \
+  rm -rf $$dir && mkdir -p $$dir && echo "$(1): running" && start=$$(date +%s) && \
+  export STAGE_DIR=$$dir; { $(4); } > $$dir/$(1).log 2>&1 || { tail -30 $$dir/$(1).log; echo "$(1): failed, see $$dir/$(1).log"; exit 1; }; \
+  if grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $$dir/$(1).log; then echo "$(1): the constraints name objects that do not exist"; exit 1; fi; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+  echo $$hash > $$dir/inputs.sha256; \
+fi
+endef
+
+# STAGES
+synth:
+	$(call stage,synth,$(DESIGN_JSON) $(RTL) flow/synth.tcl,SYNTH,yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(SDC),FLOORPLAN,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(FLOORPLAN_DB) flow/pdn.tcl,PDN,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
+
+# REPORTS
+# Timing of every mode at the slow corner in a fresh session, and a picture.
+reports = for mode in func shift bist; do MODE=$$mode TIMING_DB=$(1) $(OPENROAD) flow/timing.tcl || exit 1; done && \
+  echo "write_def $$STAGE_DIR/riom_tpu.def" | openroad -no_init -no_splash -exit -db $(1) && \
+  PICTURE_DEF=$$STAGE_DIR/riom_tpu.def PICTURE_PNG=$$STAGE_DIR/riom_tpu.png klayout -zz -r flow/picture.py && \
+  rm $$STAGE_DIR/riom_tpu.def
+
+# CI
+ci-flow: place check-floorplan
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
