@@ -13,9 +13,15 @@ export SYNTH_NETLIST = $(BUILD)/synth/riom_tpu.v
 export FLOORPLAN_DB = $(BUILD)/floorplan/riom_tpu.odb
 export PDN_DB = $(BUILD)/pdn/riom_tpu.odb
 export PLACE_DB = $(BUILD)/place/riom_tpu.odb
+export CTS_DB = $(BUILD)/cts/riom_tpu.odb
+export GRT_DB = $(BUILD)/grt/riom_tpu.odb
+export ROUTE_DB = $(BUILD)/route/riom_tpu.odb
+export FINAL_DB = $(BUILD)/final/riom_tpu.odb
+export FINAL_DEF = $(BUILD)/final/riom_tpu.def
+export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route finish gds signoff ci ci-flow check-floorplan early clean-flow
 
 all: place
 
@@ -52,6 +58,26 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
 
+cts: place
+	$(call stage,cts,$(PLACE_DB) flow/cts.tcl $(SDC),CTS,$(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(CTS_DB) flow/grt.tcl $(SDC),GRT,$(OPENROAD) flow/grt.tcl)
+
+route: grt
+	$(call stage,route,$(GRT_DB) flow/route.tcl $(SDC),ROUTE,$(OPENROAD) flow/route.tcl)
+
+# The final folder holds the database, DEF and netlist of finish and the GDS,
+# so the GDS is streamed in the same stage directory after the database.
+finish: route
+	$(call stage,final,$(ROUTE_DB) flow/finish.tcl flow/gds.py $(SDC),FINISH,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py)
+
+gds: finish
+
+# SIGN-OFF
+signoff: gds
+	signoff run signoff/riom_tpu.toml
+
 # REPORTS
 # Timing of every mode at the slow corner in a fresh session, and a picture.
 reports = for mode in func shift bist; do MODE=$$mode TIMING_DB=$(1) $(OPENROAD) flow/timing.tcl || exit 1; done && \
@@ -60,6 +86,11 @@ reports = for mode in func shift bist; do MODE=$$mode TIMING_DB=$(1) $(OPENROAD)
   rm $$STAGE_DIR/riom_tpu.def
 
 # CI
+# The README's test command: the function checks, the flow through placement
+# with the floorplan check, and the early sign-off on the placed database.
+ci:
+	bash scripts/ci.sh
+
 ci-flow: place check-floorplan
 
 check-floorplan: place
@@ -69,4 +100,4 @@ early: place
 	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final

@@ -6,6 +6,7 @@
     "rtl/tpu_clock_gate.sv",
     "rtl/tpu_clock_mux.sv",
     "rtl/tpu_sram_2p.sv",
+    "rtl/tpu_stamp_select.sv",
     "rtl/tpu_sequencer.sv",
     "rtl/tpu_pin_unit.sv",
     "rtl/tpu_hr_unit.sv",

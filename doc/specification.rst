@@ -415,8 +415,9 @@ Test
 ----
 
 Scan uses the kit's mux-scan flops. There are ten chains. Chains 0 to 8 hold
-the ``clk_timer`` flops and chain 9 the ``clk_host`` flops, about 450 flops
-each. No chain ends on a synchronizer's first stage. TAP flops stay off the
+the ``clk_timer`` flops, about 590 each at ``HR_UNITS`` 32, and chain 9 the
+about 290 ``clk_host`` flops. Chains are stitched by location after global
+placement. Outside ``shift`` the tester holds ``scan_in`` low. No chain ends on a synchronizer's first stage. TAP flops stay off the
 chains, because they hold the test control. In ``shift`` the tester drives
 ``clk_timer`` and ``clk_host`` at 25 MHz.
 

@@ -37,8 +37,12 @@ export MACROS_R3         = {g_engine.0..u_capture} {g_engine.1..u_capture}
 export MACROS_R4         = {g_engine.1..u_engine.*g_field.2.} {g_engine.1..u_engine.*g_field.3.}
 export MACROS_R5         = {g_engine.1..u_engine.*g_field.0.} {g_engine.1..u_engine.*g_field.1.}
 # Registers held in the sequencer channels
-export SEQUENCER_0       = ^g_engine.0..u_engine.u_sequencer\.
-export SEQUENCER_1       = ^g_engine.1..u_engine.u_sequencer\.
+# BIST compare bits 0 to 127 sample the four program macros and 128 to 159
+# the capture buffer, so each set joins the region of its macros.
+export SEQUENCER_0       = ^g_engine.0..(u_engine.u_sequencer\.(?!u_stamp_select\.)|u_mbist.read_data.([0-9]|[1-9][0-9]|1[01][0-9]|12[0-7])\])
+export SEQUENCER_1       = ^g_engine.1..(u_engine.u_sequencer\.(?!u_stamp_select\.)|u_mbist.read_data.([0-9]|[1-9][0-9]|1[01][0-9]|12[0-7])\])
+export CAPTURE_0         = ^g_engine.0..(u_capture_buffer\.|u_mbist.read_data.(12[89]|1[3-5][0-9])\])
+export CAPTURE_1         = ^g_engine.1..(u_capture_buffer\.|u_mbist.read_data.(12[89]|1[3-5][0-9])\])
 
 # PDN
 export PDN_M4_WIDTH      = 1.0
@@ -51,6 +55,39 @@ export PDN_PIN_DEPTH     = 4.0
 # PLACE
 export PLACE_DENSITY     = 0.62
 export PLACE_TIMING_DRIVEN = 1
+export PLACE_SETUP_MARGIN = 0.1
+# Downsizing is left out: on the legal placement it traded the slack of the
+# sequencer's adders for area that the core does not need.
+export PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,clone,split
 export SCAN_TIMER_CHAINS = 9
-export SCAN_MAX_LENGTH   = 500
+export SCAN_MAX_LENGTH   = 600
 export TIE_SEPARATION    = 5
+
+# CTS
+export FAST_LIBS         = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM)/lib/$(MACRO)_fast_1p32V_m55C.lib
+# Delay cells stay free for hold repair on the macro inputs.
+export CTS_DONT_USE      = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+                           sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+export CTS_CLUSTER_SIZE  = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE  = 100
+export CTS_SETUP_MARGIN  = 0.05
+export CTS_HOLD_MARGIN   = 0.06
+export CTS_TNS_SHARE     = 25
+
+# GRT
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER  = 0.15
+export GRT_ANTENNA_ITERATIONS = 5
+export GRT_ANTENNA_MARGIN = 10
+
+# ROUTE
+export ROUTE_END_ITERATION = 64
+export ROUTE_ANTENNA_ITERATIONS = 3
+
+# FINISH
+export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export CELL_GDS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS         = $(SRAM)/gds/$(MACRO).gds
+export RCX_RULES         = $(PLATFORM)/rcx_patterns.rules

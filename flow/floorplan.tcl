@@ -183,6 +183,33 @@ foreach {engine bottom top} $channels {
   puts "sequencer $engine: $members cells in [format %.1f [expr {$top - $bottom}]] um of channel"
 }
 
+# CAPTURE BANDS
+# Capture buffer 0 faces north into band 0 over the west column, capture
+# buffer 1 faces south into band 1 over the east column. The read registers
+# beside each macro and the BIST compare registers of all five macros of an
+# engine follow the DOUT pins that they sample.
+set bands [list \
+  0 $field_left [expr {$west_x + $macro_width}] [expr {$r3 + $macro_height + $halo}] [expr {$r2 - $halo}] \
+  1 $east_x $core_right [expr {$r4 + $macro_height + $halo}] [expr {$r3 - $halo}]]
+foreach {engine left right bottom top} $bands {
+  set region [odb::dbRegion_create $block capture_$engine]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
+    [expr {round($right * $micron)}] [expr {round($top * $micron)}]
+  set group [odb::dbGroup_create $region capture_$engine]
+  set pattern $::env(CAPTURE_$engine)
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp -- $pattern [string map {\\ ""} [$inst getName]]]} continue
+    $group addInst $inst
+    incr members
+  }
+  if {$members == 0} {
+    error "capture pattern '$pattern' matches no cells"
+  }
+  puts "capture $engine: $members cells in [format %.1f [expr {$top - $bottom}]] um of band"
+}
+
 # PINS
 proc place_row {ports layer side from to} {
   global die_width die_height

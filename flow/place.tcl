@@ -12,7 +12,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
-set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+# Timing-driven placement repairs virtually to weight nets. Its changes are
+# not kept, because they strung long chains of small buffers onto the
+# sequencer's data paths, which repair_design then could not undo.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven -keep_resize_below_overflow 0" : ""}]
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
 # SCAN CHAINS
@@ -66,6 +69,17 @@ proc stitch {flops first_chain chains} {
 stitch [scan_flops clk_timer] 0 $::env(SCAN_TIMER_CHAINS)
 stitch [scan_flops clk_host] $::env(SCAN_TIMER_CHAINS) 1
 
+# REGIONS
+# The channel and band regions steer global placement only. The legalizer
+# keeps every other cell out of a region, which would push repair buffers
+# and shared logic out of the macro field, so the regions go before repair.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # REPAIR
 repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tielo/L_LO
 repair_tie_fanout -separation $::env(TIE_SEPARATION) sg13g2_tiehi/L_HI
@@ -73,6 +87,16 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
+if {[catch {detailed_placement} message]} {
+  write_db $out/unlegalized.odb
+  error $message
+}
+
+# TIMING REPAIR
+# Setup only, on legal positions: hold is repaired after the clock tree,
+# when skew is known. The buffers that it adds are legalized again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence $::env(PLACE_REPAIR_SEQUENCE)
 detailed_placement
 check_placement -verbose
 

@@ -14,12 +14,17 @@ set includes {}
 foreach folder [dict get $design inc] {
   lappend includes -I $folder
 }
-read_slang --top $top {*}$includes {*}[dict get $design files]
+read_slang --keep-hierarchy --top $top {*}$includes {*}[dict get $design files]
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -flatten -top $top -run :fine
+synth -top $top -run :fine
 opt -purge
+
+# FAST CARRIES
+# The default carry unit is a ripple chain, about 3 ns for 16 bits at the
+# slow corner. Kogge-Stone carries serve the sequencer's adders and compares.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check
 
 # REGISTER NAMES
@@ -51,6 +56,10 @@ setundef -zero
 abc -liberty $cell_lib {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD_PS) \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 
+# Cells get public names before flattening, so that every cell keeps its
+# unit's instance path and the floorplan can find a unit's logic by name.
+yosys rename -enumerate -pattern cell_% t:*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

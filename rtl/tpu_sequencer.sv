@@ -136,17 +136,15 @@ module tpu_sequencer #(
   logic              take_branch;
   logic [7:0]        address_other;
   logic [7:0]        address_default;
-  logic [31:0]       addend;
-  logic [16:0]       sum_low;
-  logic [15:0]       sum_high_zero;
-  logic [15:0]       sum_high_one;
-  logic [31:0]       sum;
-  logic [31:0][31:0] stamp_table;
+  logic [31:0]       sum_increment;
+  logic [31:0]       sum_one;
+  logic [31:0]       sum_extended;
   logic [31:0]       stamp;
   logic              write_data;
   logic              write_extended;
   logic [31:0]       write_value;
-  logic [31:0]       push_value;
+  logic              push_pending;
+  logic              push_hold;
   logic              clear_enable;
   logic [31:0]       pin_select;
 
@@ -169,8 +167,11 @@ module tpu_sequencer #(
   logic              bypass_data;
   logic              bypass_extended;
   logic [3:0]        pm_select;
-  logic              pm_bypass_data;
-  logic              pm_bypass_extended;
+  logic [3:0]        pm_bypass;
+  logic              pm_result;
+  logic [3:0]        field_select;
+  logic [3:0][31:0]  field_rdata;               // one register beside each macro's B_DOUT
+  logic [3:0][31:0]  writeback_field;
   logic [31:0]       read_word;
 
   // INPUT REGISTERS
@@ -237,7 +238,7 @@ module tpu_sequencer #(
     end
   end
 
-  assign in_flight = busy || read_valid || fetch_valid || result_pending || pm_access || pm_data || pm_ack || (run_reg && loop_pending_reg);
+  assign in_flight = busy || read_valid || fetch_valid || result_pending || pm_access || pm_data || pm_result || pm_ack || (run_reg && loop_pending_reg);
 
   // NEXT ADDRESS
   // fetch_valid is high only before even edges, so the phase multiplexer
@@ -306,33 +307,22 @@ module tpu_sequencer #(
   end
 
   // WRITE-BACK VALUES
-  always_comb begin
-    if (is_count) begin
-      addend = {16'h0000, fetch_increment};
-    end else if (is_angle) begin
-      addend = 32'd1;
-    end else begin
-      addend = fetch_extended;
-    end
-  end
+  // The three sums are formed side by side and chosen by opcode last,
+  // because the opcode decode takes as long as the adder.
+  assign sum_increment = fetch_data + {16'h0000, fetch_increment};
+  assign sum_one       = fetch_data + 32'd1;
+  assign sum_extended  = fetch_data + fetch_extended;
 
-  // The sum is split into 16-bit halves, the upper one formed for both
-  // carries, because the default adder mapping is a ripple chain of about
-  // 5 ns at the slow corner.
-  assign sum_low       = {1'b0, fetch_data[15:0]} + {1'b0, addend[15:0]};
-  assign sum_high_zero = fetch_data[31:16] + addend[31:16];
-  assign sum_high_one  = fetch_data[31:16] + addend[31:16] + 16'd1;
-  assign sum           = {sum_low[16] ? sum_high_one : sum_high_zero, sum_low[15:0]};
-
-  for (genvar p = 0; p < 32; p++) begin : stamp_source
-    if (p < HR_UNITS) begin : high_resolution
-      assign stamp_table[p] = hr_stamp[p];
-    end else begin : time_only
-      assign stamp_table[p] = {time_base, 8'h00};
-    end
-  end
-
-  assign stamp = stamp_table[pin];
+  // The stamp multiplexer is a unit of its own, so that placement can put it
+  // near the pin units instead of drawing all stamps into the channel.
+  tpu_stamp_select #(
+    .HR_UNITS (HR_UNITS)
+  ) u_stamp_select (
+    .hr_stamp  (hr_stamp),
+    .time_base (time_base),
+    .pin       (pin),
+    .stamp     (stamp)
+  );
 
   always_comb begin
     case (fetch_opcode)
@@ -352,14 +342,15 @@ module tpu_sequencer #(
       write_value = stamp;
     end else if ((is_count || is_angle) && match) begin
       write_value = '0;
+    end else if (is_count) begin
+      write_value = sum_increment;
+    end else if (is_angle) begin
+      write_value = sum_one;
     end else begin
-      write_value = sum;
+      write_value = sum_extended;
     end
   end
 
-  // A push needs a match, and on a match only a COMPARE without INC[0]
-  // leaves P2 as it was.
-  assign push_value = (is_compare && !fetch_increment[0]) ? fetch_data : write_value;
 
   // EDGE FLAG CLEAR
   assign clear_enable = fetch_valid && (is_angle || is_capture);
@@ -385,7 +376,7 @@ module tpu_sequencer #(
     action_pin   <= pin;
     action_kind  <= action;
     action_delay <= is_compare ? fetch_data[7:0] : 8'h00;
-    push_data    <= push_value;
+    push_hold    <= is_compare && !fetch_increment[0];
   end
 
   always_ff @(posedge clk) begin
@@ -405,12 +396,32 @@ module tpu_sequencer #(
       action_valid <= 1'b0;
       match_irq    <= 1'b0;
       match_dma    <= 1'b0;
-      push_valid   <= 1'b0;
     end else begin
       action_valid <= fetch_valid && match && action != 2'b00;
       match_irq    <= fetch_valid && match && request_irq;
       match_dma    <= fetch_valid && match && request_dma;
-      push_valid   <= fetch_valid && match && request_push;
+    end
+  end
+
+  // PUSH
+  // A push leaves one clock after the results, from the write-back register
+  // or the held fetch word, to keep the adders off the path into the
+  // capture buffer. The fetch register still holds the instruction's word
+  // at that edge. On a match only a COMPARE without INC[0] leaves P2 as it
+  // was, and it pushes that word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_pending <= 1'b0;
+      push_valid   <= 1'b0;
+    end else begin
+      push_pending <= fetch_valid && match && request_push;
+      push_valid   <= push_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_pending) begin
+      push_data <= push_hold ? fetch_data : writeback_data;
     end
   end
 
@@ -428,7 +439,7 @@ module tpu_sequencer #(
   // PORT B ACCESS
   // Accesses start at even edges only, which also skips the edge after
   // pm_ack, when pm_valid may still show the request just answered.
-  assign pm_start = !phase && pm_valid && !pm_access && !pm_data && !pm_ack;
+  assign pm_start = !phase && pm_valid && !pm_access && !pm_data && !pm_result && !pm_ack;
   assign pm_field = 4'b0001 << pm_addr[9:8];
 
   always_ff @(posedge clk) begin
@@ -458,31 +469,52 @@ module tpu_sequencer #(
   assign bypass_data     = b_ren && b_men[2] && writeback_data_valid && b_addr == writeback_address;
   assign bypass_extended = b_ren && b_men[3] && writeback_extended_valid && b_addr == writeback_address;
 
-  // The write-back registers still hold the bypassed value in the cycle
-  // after the access, because they load only on execute edges.
-  always_comb begin
-    read_word = (writeback_data & {32{pm_bypass_data}}) | (writeback_extended & {32{pm_bypass_extended}});
-    for (int f = 0; f < 4; f++) begin
-      read_word = read_word | (b_dout[f] & {32{pm_select[f]}});
+  // Each field's read data is registered beside its macro first and merged
+  // on the next clock, because the four macros' B_DOUT pins lie up to
+  // 1.4 mm apart and arrive 5.6 ns after the clock. The write-back registers
+  // still hold a bypassed value in the cycle after the access, because they
+  // load only on execute edges.
+  assign writeback_field = {writeback_extended, writeback_data, 64'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pm_select <= '0;
+      pm_bypass <= '0;
+      pm_result <= 1'b0;
+      pm_ack    <= 1'b0;
+    end else begin
+      pm_select <= b_men & {4{b_ren}};
+      pm_bypass <= {bypass_extended, bypass_data, 2'b00};
+      pm_result <= pm_data;
+      pm_ack    <= pm_result;
+    end
+  end
+
+  for (genvar f = 0; f < 4; f++) begin : g_read
+    always_ff @(posedge clk) begin
+      if (pm_select[f]) begin
+        field_rdata[f] <= pm_bypass[f] ? writeback_field[f] : b_dout[f];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pm_select          <= '0;
-      pm_bypass_data     <= 1'b0;
-      pm_bypass_extended <= 1'b0;
-      pm_ack             <= 1'b0;
+      field_select <= '0;
     end else begin
-      pm_select          <= b_men & {4{b_ren}} & ~{bypass_extended, bypass_data, 2'b00};
-      pm_bypass_data     <= bypass_data;
-      pm_bypass_extended <= bypass_extended;
-      pm_ack             <= pm_data;
+      field_select <= pm_select;
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int f = 0; f < 4; f++) begin
+      read_word = read_word | (field_rdata[f] & {32{field_select[f]}});
     end
   end
 
   // pm_rdata needs no reset of its own. Its selects are cleared, so it reads
-  // 0 from the second clock edge of a reset.
+  // 0 from the third clock edge of a reset.
   always_ff @(posedge clk) begin
     pm_rdata <= read_word;
   end

@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/riom_tpu.toml --only lock,design,bench --out build/signoff/ci-function -j 8
+
+# FLOW TO GLOBAL PLACEMENT
+step flow make ci-flow
+
+# CONSTRAINTS ON THE PLACED DATABASE
+step early signoff run signoff/riom_tpu.toml --early build/riom_tpu/place/riom_tpu.odb --out build/signoff/ci-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
