@@ -7,6 +7,11 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"], os.environ["MACRO_LEF"]]
 lefdef.map_file = platform + "/sg13g2.map"
 lefdef.produce_cell_outlines = True
+lefdef.produce_labels = False
+lefdef.produce_lef_labels = False
+lefdef.produce_pin_names = False
+lefdef.produce_net_names = False
+lefdef.produce_inst_names = False
 
 view = pya.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)

@@ -1,0 +1,82 @@
+Runs
+====
+
+Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates and
+ideal clocks unless a row says otherwise. WNS and TNS are setup slack of the
+``func`` mode, hold is the worst hold slack before any hold repair. Area is
+standard-cell area without fill. Overflow and DRC count are blank for runs
+that stopped before global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells, area (um2)
+     - record
+   * - S1
+     - 6745145
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 19,312 logic cells, 401,173
+     - first synthesis (specification, "Main sizes")
+   * - P1
+     - a0249df
+     - placement, no timing repair
+     - -2.615
+     - -249.2
+     - -0.540
+     -
+     -
+     - 27,074, 535,310
+     - ``p1_first_placement.rst``
+   * - P2
+     - between a0249df and 1873b3c, not committed
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``p2_placement_failures.rst``
+   * - P3
+     - between a0249df and 1873b3c, not committed
+     - detailed placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``p2_placement_failures.rst``
+   * - P4 to P8
+     - between a0249df and 1873b3c, not committed
+     - placement with setup repair
+     - -1.331 to -3.982
+     - -17.4 to -431.0
+     - -0.65
+     -
+     -
+     -
+     - ``p4_placement_closure.rst``
+   * - P9
+     - 1873b3c
+     - placement with setup repair
+     - +0.074
+     - 0.0
+     - -0.655
+     -
+     -
+     - 32,037, 588,900
+     - ``p4_placement_closure.rst``

@@ -1,0 +1,85 @@
+# Riom-TPU
+
+Riom-TPU is the timer coprocessor of an automotive engine-control
+microcontroller. Two micro-sequenced timer engines each run a program of up to
+256 instructions of 128 bits once per loop-resolution period and drive 32 of
+the 64 timer pins, with a high-resolution unit on every pin. A host port on
+its own clock reaches the registers, the program memories and the capture
+buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
+two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
+
+![Placed layout, run P9](runs/placed.png)
+
+The design is **not signed off**. It is placed with setup met at the slow
+corner. Clock tree, routing, GDS and the full sign-off run are in progress,
+and the block's bench does not pass yet (see Open items).
+
+## Targets and measured results
+
+| target | limit | measured | commit, run |
+|---|---|---|---|
+| timer clock, `func` setup at placement, slow corner, 5% OCV | 7.142 ns, WNS >= -0.36 ns at placement | WNS +0.074 ns, TNS 0 | 1873b3c, P9 |
+| `bist` setup at placement | as above | WNS -0.117 ns | 1873b3c, P9 |
+| `shift` setup at placement | 40 ns | WNS +0.113 ns | 1873b3c, P9 |
+| hold, every mode, slow and fast | >= 0 after repair | not repaired yet (-0.655 ns before the tree) | 1873b3c, P9 |
+| outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 1873b3c, P9 |
+| utilization | 56% | 54.8% placed (56.0% planned with growth) | 1873b3c, P9 |
+| size | about 29,000 logic cells | 24,825 synthesized logic cells (buffers and ties excluded), `HR_UNITS` 32 | 1873b3c, P9 |
+| pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 1873b3c, P9 |
+| loop of 256 instructions | <= 520 clocks | not measured by the block bench yet | |
+| compare match to pin | <= 5 clocks | not measured by the block bench yet | |
+| static IR drop | <= 1.6% per rail | not run | |
+| idle and partial power | <= 15% and <= 55% of full load | not run | |
+| flops behind clock gates | >= 90% | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+The run table and the record of each run are in `runs/runs.rst`.
+
+## Using it
+
+The test command, which CI runs:
+
+    make ci
+
+It runs `signoff run signoff/riom_tpu.toml --only lock,design,bench`, the flow
+from synthesis through placement with the floorplan and scan check, and
+`signoff run --early` on the placed database. Stages of the flow:
+
+| target | writes |
+|---|---|
+| `make synth` | `build/riom_tpu/synth/riom_tpu.v` and the cell count |
+| `make floorplan` | outline, macro rows, pins, scan flops |
+| `make pdn` | Metal5 and TopMetal1 grid, ten TopMetal1 pins per rail |
+| `make place` | placed database, timing reports of the three modes, picture |
+| `make cts`, `grt`, `route`, `finish` | clock tree, global and detailed routing, final database and GDS |
+| `make signoff` | the full sign-off run on the final database |
+
+A stage reruns only when the content of its inputs or its settings changes.
+`build/` may be a link to a cache folder.
+
+## Tools
+
+The project needs the installed `signoff` command, the project's sign-off,
+and Yosys with `read_slang`, OpenROAD with OpenSTA, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. Only the verdict
+SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
+
+## Documents
+
+- `doc/specification.rst`: the plan, with instruction set, pipeline, clocks,
+  resets, test, floorplan and sizes
+- `doc/interface.rst`: ports, registers and the outcome of colliding requests
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/integration.rst`: notes for chip integration
+
+## Open items
+
+- The block bench (`tb/riom_tpu_tb.sv`) fails in `+test=workload` on the
+  timestamp of a looped-back capture; the cause is being traced. Its misses
+  are listed in `signoff/pending`.
+- Mutants and coverage are not in CI yet, because they need a passing bench.
+- Clock tree, routing, GDS and the full sign-off have not run on the design
+  of P9.
+- The locked planned size is 58,000 cells, twice the 29,000 of the
+  requirements. It does not bind the design, which is measured against the
+  requirements' figure above.
