@@ -333,7 +333,8 @@ To run BIST, the tester first writes BIST_CTRL with CLKSEL 1 and REQUEST 0,
 then with CLKSEL 1 and REQUEST 1, polls BIST_STATUS until both DONE bits are
 set, and writes CLKSEL 1 and REQUEST 0, then 0 and 0. A BIST run takes about
 5,300 ``clk_timer`` cycles. A BIST with CLKSEL 0 gives an undefined result
-for the capture buffers.
+for the capture buffers, and the host must not access the capture buffers
+while CLKSEL is 1. Test-Logic-Reset clears REQUEST and CLKSEL.
 
 Requests that meet
 ------------------
@@ -372,7 +373,8 @@ Requests that meet
      - both take effect; the order is free
    * - ``rst_timer_n`` during a host access to an engine
      - no ``host_ack`` until the timer domain is out of reset, then the
-       access is made and acknowledged
+       access is made and acknowledged. A write that had reached the engine
+       before the reset may be made twice.
    * - ``rst_host_n`` during a host access
      - the access may or may not complete in the timer domain, and is not
        acknowledged

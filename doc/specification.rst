@@ -256,11 +256,14 @@ as it wraps. The loop period is therefore (HR_PRESCALE+1)(LOOP_PRESCALE+1)
 timer clocks. A counter whose limit is lowered below its count wraps on its
 next count.
 
-Setting RUN clears both prescaler counts and marks a loop pending. A loop
+The prescalers and TIME count only while RUN is set. Setting RUN clears
+both prescaler counts and marks a loop pending. A loop
 tick marks a loop pending too. When the sequencer is idle with a loop
-pending, it reads word START at the next even edge and clears the pending
-mark. A loop tick that comes before the END instruction of the current loop
-has executed sets the OVERRUN flag. The loop then stays pending, and the next
+pending, it reads word START within 4 clocks and clears the pending mark.
+The sequencer clock restarts from its gate, so the exact edge depends on the
+phase and on host accesses in the wait. A loop tick that comes before the
+END instruction of the current loop has executed, or on the edge at which
+END's results are registered, sets the OVERRUN flag. The loop then stays pending, and the next
 loop starts at the even edge after the END instruction, so an overrunning
 program runs back to back.
 
@@ -271,8 +274,11 @@ between successive loop starts of a 256-instruction program at the shortest
 loop period that gives no overrun. The limit is 520.
 
 Clearing RUN halts the engine. The instruction in flight completes its
-write-back, no new read is made, the pending loop is cleared and pending
-high-resolution delays are dropped. Pin outputs keep their state.
+write-back, action, push and flags, no new read is made, the pending loop is
+cleared and pending high-resolution delays are dropped. Pin outputs keep
+their state. While the engine is halted its pin units are clocked only for
+host accesses to the pin registers, so PIN_IN shows the input as sampled by
+the access, and edges seen while halted are not specified.
 
 Pin path
 --------
@@ -295,8 +301,8 @@ change between two successive values of that register. It sets the pin's
 rising or falling flag at the next edge. An edge on the edge at which an
 instruction clears the flag sets it again. A pin with a high-resolution unit
 loads its timestamp register with {TIME, phase} of the cycle in which the new
-input level first shows in the input register, when the pin has no flag set
-or its flags are being cleared at that edge. The phase is the
+input level first shows in the input register, when no flag of the pin stays
+set after that edge. The phase is the
 high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
 single-clock resolution.
 
@@ -305,7 +311,8 @@ PIN_OUT. An action and a PIN_OUT write on the same edge: the action wins for
 its pin. The output registers give ``pin_out = state`` and ``pin_oe = DIR``
 for push-pull pins, and ``pin_out = 0`` and ``pin_oe = DIR and not state``
 for open-drain pins. A new action on a pin with a delay still pending
-replaces the pending one.
+replaces the pending one, also on the edge at which the pending one is due.
+Delays count timer clocks whatever HR_PRESCALE is.
 
 Capture buffer
 --------------
