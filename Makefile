@@ -21,7 +21,7 @@ export FINAL_DEF = $(BUILD)/final/riom_tpu.def
 export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route finish gds signoff ci ci-flow check-floorplan early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route finish gds signoff ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -95,6 +95,9 @@ ci-flow: place check-floorplan
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-gating: place
+	GATING_DB=$(PLACE_DB) $(OPENROAD) scripts/check_gating.tcl
 
 early: place
 	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)

@@ -110,3 +110,19 @@ The same ``B_DOUT`` also reaches the host-side read register in ``bist``, a
 static crossing bounded at 7.0 ns, which misses by 0.12 ns. That path is the
 bist mode's worst, and the flow repairs only with the ``func`` constraints so
 far.
+
+Clock gating
+------------
+
+``scripts/check_gating.tcl`` on the P9 database traces each flop's clock pin
+back through buffers, inverters and clock multiplexers:
+
+.. code-block:: text
+
+   flops 5638, behind a clock gate 5420 (96.1%), ungated 218
+   PASS  at least 90% of flops behind a clock gate
+
+The 218 ungated flops are the synchronizers, the gate-enable and reset-hold
+registers and the TAP, against about 150 in the plan. On a copy of the
+database with every clock gate bypassed the check printed
+``flops 5638, behind a clock gate 0 (0.0%)`` and failed.

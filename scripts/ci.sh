@@ -23,6 +23,9 @@ step function signoff run signoff/riom_tpu.toml --only lock,design,bench --out b
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
 
+# CLOCK GATING
+step gating make check-gating
+
 # CONSTRAINTS ON THE PLACED DATABASE
 step early signoff run signoff/riom_tpu.toml --early build/riom_tpu/place/riom_tpu.odb --out build/signoff/ci-early
 

@@ -30,7 +30,7 @@ and the block's bench does not pass yet (see Open items).
 | compare match to pin | <= 5 clocks | not measured by the block bench yet | |
 | static IR drop | <= 1.6% per rail | not run | |
 | idle and partial power | <= 15% and <= 55% of full load | not run | |
-| flops behind clock gates | >= 90% | not run | |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 1873b3c, P9 (`scripts/check_gating.tcl`) |
 | DRC, LVS, antennas | clean | not run | |
 
 The run table and the record of each run are in `runs/runs.rst`.
