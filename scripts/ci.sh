@@ -23,6 +23,10 @@ step function signoff run signoff/riom_tpu.toml --only lock,design,bench --out b
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
 
+# FOUR-STATE RESET CHECK
+step xcheck-rtl scripts/xcheck.sh
+step xcheck-netlist scripts/xcheck.sh build/riom_tpu/synth/riom_tpu.v
+
 # CLOCK GATING
 step gating make check-gating
 
