@@ -66,7 +66,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=program",
+      "+test=capture",
+      "+test=pins",
+      "+test=resets",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

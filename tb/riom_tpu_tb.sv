@@ -250,6 +250,34 @@ module riom_tpu_tb;
     stepped.push_back(h);
   endfunction
 
+  function automatic bit edge_in_flight(int e);
+    return flight_active[e] && flight_sampled[e] && timer_edge_ns > flight_sample_ns[e];
+  endfunction
+
+  // A timer reset that falls between a rising edge and the model's step at
+  // the falling edge comes after that edge's updates, so the edge is stepped
+  // first. Its outputs are not judged, because the reset has cleared them.
+  // A reset on the edge itself keeps both orders.
+  function automatic void step_before_reset(int e);
+    engine_model stepped [$];
+    engine_model kept [$];
+    if (!tracker_enabled || !tracking[e] || hypotheses[e].size() == 0
+        || hypotheses[e][0].edge_index >= timer_edge)
+      return;
+    for (int i = 0; i < hypotheses[e].size(); i++) begin
+      engine_model h;
+      h = hypotheses[e][i];
+      if ($realtime - timer_edge_ns < 0.001)
+        kept.push_back(h.copy());
+      step_hypothesis(h, stepped, edge_in_flight(e), flight_op[e], pins_sampled[32*e +: 32]);
+    end
+    foreach (stepped[i])
+      if (stepped[i].lost_reason == "")
+        kept.push_back(stepped[i]);
+    if (kept.size() > 0)
+      hypotheses[e] = kept;
+  endfunction
+
   function automatic void track_engine(int e);
     engine_model stepped [$];
     engine_model survivors [$];
@@ -258,7 +286,7 @@ module riom_tpu_tb;
     string       lost;
     logic [31:0] pins;
     pins = pins_sampled[32*e +: 32];
-    in_flight = flight_active[e] && flight_sampled[e] && timer_edge_ns > flight_sample_ns[e];
+    in_flight = edge_in_flight(e);
     for (int i = 0; i < hypotheses[e].size(); i++) begin
       engine_model h;
       h = hypotheses[e][i];
@@ -400,6 +428,7 @@ module riom_tpu_tb;
   logic    ack_previous = 1'b0;
   bit      host_abort = 0;
   realtime timer_reset_assert_ns = -1;
+  realtime host_reset_assert_ns = -1;
   realtime timer_reset_release_ns = -1;
   realtime capture_hold_from_ns = -1;
   realtime capture_hold_until_ns = -1;
@@ -412,7 +441,7 @@ module riom_tpu_tb;
           fail("host_ack without an open request");
         if (ack_previous === 1'b1)
           fail("host_ack high for two cycles");
-        if (rst_host_n !== 1'b1)
+        if (rst_host_n !== 1'b1 && host_reset_assert_ns < $realtime)
           fail("host_ack during the host reset");
       end else if (host_ack !== 1'b0) begin
         fail($sformatf("host_ack is %b", host_ack));
@@ -421,6 +450,14 @@ module riom_tpu_tb;
       end
     end
     ack_previous = host_ack;
+  end
+
+  // A reset that falls on the sampling edge of an acknowledge cycle meets an
+  // acknowledge given before it, which the asynchronous assertion must clear.
+  always @(negedge rst_host_n) begin
+    #1.0;
+    if (host_checking && rst_host_n === 1'b0 && host_ack !== 1'b0)
+      fail($sformatf("host_ack is %b 1 ns into the host reset", host_ack));
   end
 
   // HOST PORT DRIVER
@@ -968,7 +1005,6 @@ module riom_tpu_tb;
   endtask
 
   // RESETS
-  realtime host_reset_assert_ns = -1;
   bit      timer_reset_during_host_reset = 0;
 
   task automatic timer_reset_assert();
@@ -985,6 +1021,7 @@ module riom_tpu_tb;
         start_model(e, 1);
         continue;
       end
+      step_before_reset(e);
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         engine_model h;
         realtime flush_ns;
@@ -1034,7 +1071,11 @@ module riom_tpu_tb;
     reset_status_known = 1;
   endtask
 
+  // Every caller starts on a host falling edge plus a multiple of 0.1 ns,
+  // so the 0.05 ns step keeps the reset off the edge at which the bench
+  // samples host_ack, where the order of the processes would decide.
   task automatic host_reset_assert();
+    #0.05;
     rst_host_n = 1'b0;
     host_abort = 1;
     host_reset_assert_ns = $realtime;
@@ -1500,10 +1541,12 @@ module riom_tpu_tb;
       if (period > 16 && !flags[FLAG_OVERRUN])
         found = period;
     end
+    // A tick on END's result edge overruns and the next read comes within 4
+    // clocks of the tick, so 21 clocks always suffice for 16.
     overhead = found - 16;
-    if (found < 0 || overhead > 8) begin
-      fail($sformatf("loop restart takes more than 8 clocks (period %0d for 16)", found));
-      overhead = 8;
+    if (found < 0 || overhead > 5) begin
+      fail($sformatf("loop restart takes more than 5 clocks (period %0d for 16)", found));
+      overhead = 5;
     end
     note($sformatf("shortest loop without OVERRUN is 16 + %0d clocks", overhead));
     timer_reset_pulse(40.0);
@@ -1595,11 +1638,9 @@ module riom_tpu_tb;
       fail("no loop period measured");
     if (match_latency_max < 0)
       fail("no match latency measured");
-    // A host access while the sequencer idles may move the start to the
-    // following even edge, so only a full program gives one exact period.
-    if (length == 256 && loop_cycles_max != loop_cycles_min)
-      fail($sformatf("loop period varies from %0d to %0d clocks", loop_cycles_min, loop_cycles_max));
-    if (loop_cycles_max - loop_cycles_min > 2 || loop_cycles_min < period - 1)
+    // Each start comes 1 to 4 clocks after its tick, and the ticks are
+    // exactly one period apart.
+    if (loop_cycles_min < period - 3 || loop_cycles_max > period + 3)
       fail($sformatf("loop period from %0d to %0d clocks for %0d", loop_cycles_min, loop_cycles_max, period));
     if (loop_cycles_max > 520)
       fail($sformatf("loop takes %0d clocks", loop_cycles_max));
@@ -1618,11 +1659,11 @@ module riom_tpu_tb;
   endtask
 
   task automatic test_workload();
-    run_load(1, 256, 30);
+    run_load(1, 256, 120);
   endtask
 
   task automatic test_partial();
-    run_load(0, 128, 30);
+    run_load(0, 128, 120);
   endtask
 
   task automatic test_idle();
@@ -1631,7 +1672,7 @@ module riom_tpu_tb;
     configure_pins(1, 32'hFFFF_0000, 32'h00F0_0000, 32'h5A5A_0000);
     write_register(0, OFFSET_IRQ_ENABLE, 32'hF);
     write_register(1, OFFSET_IRQ_ENABLE, 32'hF);
-    until_ns = $realtime + 110000.0;
+    until_ns = $realtime + 440000.0;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     while ($realtime < until_ns) begin
       for (int e = 0; e < 2; e++) begin
@@ -1838,8 +1879,8 @@ module riom_tpu_tb;
       seen.delete();
       slide_program(variant);
       write_register(0, OFFSET_CTRL, 32'h1);
-      for (int trial = 0; trial < 20; trial++) begin
-        delay_ns = hit_ns - 9.0 * timer_period_ns + trial * 0.55 * timer_period_ns;
+      for (int trial = 0; trial < 36; trial++) begin
+        delay_ns = hit_ns - 9.0 * timer_period_ns + trial * 0.31 * timer_period_ns;
         if (delay_ns < 0)
           delay_ns = 0;
         slide_trial(variant, delay_ns, outcome);
@@ -1893,10 +1934,13 @@ module riom_tpu_tb;
     write_register(0, OFFSET_IRQ_ENABLE, 32'h1);
     write_register(0, OFFSET_DMA_ENABLE, 32'h2);
     start_engine(0, 0, 0, 99);
-    for (int trial = 0; trial < 12; trial++) begin
+    // The clear is started most of a loop ahead, so that after the crossing
+    // the sweep lands across the next loop start. LOOP is set on a known
+    // edge, so its collision with the clear is judged exactly.
+    for (int trial = 0; trial < 30; trial++) begin
       wait_loop_start(0);
-      #(trial * 0.83 * timer_period_ns);
-      write_register(0, OFFSET_FLAGS, 32'h11);
+      #((78.0 + trial * 0.83) * timer_period_ns);
+      write_register(0, OFFSET_FLAGS, 32'h19);
       check_register(0, OFFSET_FLAGS);
     end
     halt_engine(0);

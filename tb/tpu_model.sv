@@ -53,6 +53,12 @@ package tpu_model_pkg;
   localparam logic [31:0] TAP_IDCODE = 32'h17A0_1001;
   localparam int          CAPTURE_DEPTH = 256;
 
+  // A loop starts within 4 clocks of its pending mark, so at most three
+  // edges are held. A push may reach the buffer two edges after the push
+  // register took it.
+  localparam int          START_HOLD_LIMIT = 3;
+  localparam int          PUSH_SLACK_EDGES = 2;
+
   // HOST OPERATION ON ONE ENGINE
   localparam int HOST_NONE  = 0;
   localparam int HOST_WRITE = 1;
@@ -140,6 +146,7 @@ package tpu_model_pkg;
     bit          phase;
     bit          phase_known;
     bit          hold_start;
+    int          start_holds;
     bit          busy;
     bit          read_valid;
     logic [7:0]  read_word;
@@ -192,7 +199,6 @@ package tpu_model_pkg;
     realtime     pop_seen_by_ns [$];
     bit          pop_in_flight;
     realtime     optional_until_ns;
-    longint      last_push_edge;
 
     // RESET AND BIST
     bit          bist_window;
@@ -268,6 +274,7 @@ package tpu_model_pkg;
       phase = 0;
       phase_known = 1;
       hold_start = 0;
+      start_holds = 0;
       busy = 0;
       read_valid = 0;
       read_word = '0;
@@ -310,7 +317,6 @@ package tpu_model_pkg;
       dma_match = 0;
       for (int i = 0; i < 4; i++) dont_care_until[i] = 0;
       dma_level_free_ns = 0;
-      last_push_edge = -100;
       bist_window = 0;
       in_reset = 0;
       release_edges = 0;
@@ -393,10 +399,11 @@ package tpu_model_pkg;
       return 0;
     endfunction
 
-    // An idle start whose phase is unknown is forked by the tracker into an
-    // early and a late hypothesis.
+    // An idle start is forked by the tracker into a start at this edge and a
+    // held one, until the hold limit is reached.
     function bit start_ambiguous();
-      return !in_reset && release_edges == 0 && run && pending && !sequencer_active() && !phase_known && !hold_start;
+      return !in_reset && release_edges == 0 && run && pending && !sequencer_active() && !hold_start
+             && start_holds < START_HOLD_LIMIT;
     endfunction
 
     function bit host_edge_allowed(bit is_memory);
@@ -457,8 +464,10 @@ package tpu_model_pkg;
         OFFSET_LOOP_COUNT:     c.low = {16'h0, loop_count};
         OFFSET_CAPTURE_LEVEL: begin
           level_range(now_ns, low, high);
-          if (last_push_edge >= edge_index - 2)
-            low = low - 1;
+          foreach (fifo[i])
+            if (fifo[i].flush_ns == 0 && !fifo[i].optional
+                && fifo[i].pushed_ns > now_ns - (2 + PUSH_SLACK_EDGES) * timer_period_ns)
+              low = low - 1;
           if (low < 0)
             low = 0;
           c.low = 32'(low);
@@ -487,6 +496,14 @@ package tpu_model_pkg;
         end
         OFFSET_FLAGS: begin
           flags_clear = data[4:0];
+
+          // The outputs still show an open flag for two edges after its clear.
+          if (flags_unknown[FLAG_MATCH] && data[FLAG_MATCH] && dont_care_until[0] < at_edge + 2)
+            dont_care_until[0] = at_edge + 2;
+          if ((flags_unknown[2:1] & data[2:1]) != 0 && dont_care_until[1] < at_edge + 2)
+            dont_care_until[1] = at_edge + 2;
+          if (flags_unknown[FLAG_MATCH_DMA] && data[FLAG_MATCH_DMA] && dont_care_until[3] < at_edge + 2)
+            dont_care_until[3] = at_edge + 2;
           flags_unknown = flags_unknown & ~data[4:0];
           // The edge that sets MATCH, MATCH_DMA, OVERRUN and OVERFLOW is not
           // fixed, so a clear next to a set leaves the flag open.
@@ -534,7 +551,6 @@ package tpu_model_pkg;
       logic [7:0]  read_now_word;
       bit          loop_start;
       bit          held_edge;
-      bit          end_now;
       logic [31:0] clear_rise;
       logic [31:0] clear_fall;
       logic [31:0] rise_set;
@@ -662,7 +678,6 @@ package tpu_model_pkg;
       read_now_word = '0;
       loop_start = 0;
       held_edge = 0;
-      end_now = 0;
       third_next = 0;
       writeback_next_valid = 0;
       writeback_next_word = '0;
@@ -788,7 +803,6 @@ package tpu_model_pkg;
           end
         end
         if (last) begin
-          end_now = 1;
           busy_next = 0;
           if (pending && run) begin
             read_now = 1;
@@ -806,8 +820,10 @@ package tpu_model_pkg;
         if (hold_start) begin
           hold_start = 0;
           held_edge = 1;
+          start_holds++;
         end else if (phase == 0 || !phase_known) begin
           phase = 0;
+          start_holds = 0;
           read_now = 1;
           read_now_word = start_word;
           loop_start = 1;
@@ -826,7 +842,7 @@ package tpu_model_pkg;
       // LOOP TICK
       if (loop_tick) begin
         pending_next = 1;
-        if (busy && !end_now) begin
+        if (busy) begin
           flag_set[FLAG_OVERRUN] = 1;
           if (dont_care_until[1] < at_edge + 3) dont_care_until[1] = at_edge + 3;
         end
@@ -835,7 +851,7 @@ package tpu_model_pkg;
       // PHASE
       if (held_edge) begin
         phase = 0;
-        phase_known = 1;
+        phase_known = 0;
       end else if (sequencer_active() || read_now) begin
         phase = !phase;
         phase_known = 1;
@@ -876,8 +892,8 @@ package tpu_model_pkg;
           if (trace)
             $display("TRACE %0.1f ns engine %0d push %08h may drop, level %0d to %0d", edge_ns, engine, push_value, low, high);
         end
-        last_push_edge = at_edge;
-        if (dont_care_until[2] < at_edge + 4) dont_care_until[2] = at_edge + 4;
+        if (dont_care_until[2] < at_edge + 4 + PUSH_SLACK_EDGES)
+          dont_care_until[2] = at_edge + 4 + PUSH_SLACK_EDGES;
       end
 
       // HOST REGISTER WRITE
@@ -1016,7 +1032,7 @@ package tpu_model_pkg;
     function int pop(realtime sampled_ns, realtime acked_ns, logic [31:0] data, realtime dma_bound_ns,
                      output string reason);
       realtime visible_ns;
-      visible_ns = 3 * host_period_ns + timer_period_ns;
+      visible_ns = 3 * host_period_ns + (1 + PUSH_SLACK_EDGES) * timer_period_ns;
       reason = "";
       while (fifo.size() > 0 && fifo[0].flush_ns != 0 && fifo[0].flush_ns < sampled_ns)
         void'(fifo.pop_front());
@@ -1066,7 +1082,7 @@ package tpu_model_pkg;
     // HOST-SIDE FILL LEVEL RANGE
     function void host_level_range(realtime sampled_ns, realtime acked_ns, output int low, output int high);
       realtime visible_ns;
-      visible_ns = 3 * host_period_ns + timer_period_ns;
+      visible_ns = 3 * host_period_ns + (1 + PUSH_SLACK_EDGES) * timer_period_ns;
       low = 0;
       high = 0;
       foreach (fifo[i]) begin
@@ -1099,6 +1115,7 @@ package tpu_model_pkg;
       if (hr_count != other.hr_count || loop_tick_count != other.loop_tick_count) return 0;
       if (pending != other.pending || phase != other.phase || phase_known != other.phase_known) return 0;
       if (hold_start != other.hold_start || busy != other.busy) return 0;
+      if (start_holds != other.start_holds) return 0;
       if (read_valid != other.read_valid || read_word != other.read_word) return 0;
       if (fetch_valid != other.fetch_valid || fetch_word != other.fetch_word) return 0;
       if (third_edge != other.third_edge || writeback_valid != other.writeback_valid) return 0;
