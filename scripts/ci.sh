@@ -27,6 +27,9 @@ step flow make ci-flow
 step xcheck-rtl scripts/xcheck.sh
 step xcheck-netlist scripts/xcheck.sh build/riom_tpu/synth/riom_tpu.v
 
+# SCAN SHIFT ON THE PLACED NETLIST
+step scan scripts/scan_shift.sh build/riom_tpu/place/riom_tpu.odb
+
 # CLOCK GATING
 step gating make check-gating
 
