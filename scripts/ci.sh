@@ -18,7 +18,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/riom_tpu.toml --only lock,design,bench --out build/signoff/ci-function -j 8
+step function signoff run signoff/riom_tpu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow
