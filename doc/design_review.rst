@@ -25,7 +25,7 @@ First review
      - A host write replaces that field in the same edge's write-back and in
        the fetch register if it loads that word (specification, "Sequencer
        pipeline").
-     - ``inflight``: host write slid across edges e-1 to e5 of a COUNT
+     - ``program``: host write slid across edges e-1 to e5 of a COUNT
    * - R2
      - A COUNT that branches to itself is read again before its write-back,
        so two executions advance it by one. An ADDMOVE into the next word has
@@ -33,7 +33,7 @@ First review
      - serious
      - Forwarding from the write-back register into the fetch register by
        destination word and field.
-     - ``inflight``: self-branching COUNT, ADDMOVE into the next word
+     - ``program``: self-branching COUNT, ADDMOVE into the next word
    * - R3
      - With write-back and host both on port B, an all-writing program leaves
        the host no edge for a whole loop.
@@ -48,7 +48,7 @@ First review
      - serious
      - ``host_req`` is ignored on the edge after ``host_ack`` (interface
        specification, "Host port").
-     - ``host``: back-to-back pops of a known sequence
+     - ``capture``: back-to-back pops of a known sequence with ``host_req`` held
    * - R5
      - The capture buffer's write-side status sat behind the engine gate, so
        after a halt ``dma_req`` never falls while the host drains.
@@ -71,7 +71,7 @@ First review
      - serious
      - Either reset empties both sides, no acknowledge for a capture-buffer
        read while either side is in reset.
-     - ``reset``: each reset alone at its minimum length at every cycle
+     - ``resets``: each reset alone at its minimum length at every cycle
        offset of a read
    * - R8
      - An asynchronous reset clears a macro enable between edges, against
@@ -79,7 +79,7 @@ First review
      - serious
      - Registers that drive macro pins have no asynchronous reset and clear
        synchronously.
-     - ``reset``: timer resets at random phases during write-back traffic,
+     - ``resets``: timer resets at random phases during write-back traffic,
        program words compared afterwards
    * - R9
      - BIST_EN rises between a write-back and a fetch, and the host keeps
@@ -134,7 +134,9 @@ Second review
      - serious
      - Only the sequencer gate closes while waiting. Pin and
        high-resolution gates stay open while the engine runs.
-     - ``partial``: input edges and delayed actions during the wait
+     - ``partial`` runs a 128-instruction program with looped-back
+       captures. No run yet drives an input edge or a long delay across the
+       wait, so the case itself is not covered.
    * - S2
      - A timer reset stops the engine clock while a macro enable register,
        which has only a synchronous clear, still holds 1, so the first edge
@@ -142,7 +144,7 @@ Second review
      - serious
      - Gate-enable registers have no asynchronous reset, and the gates are
        held open during reset and two clocks after, so the enables clear.
-     - ``reset``: timer reset during write-back traffic, program words
+     - ``resets``: timer reset during write-back traffic, program words
        compared afterwards
    * - S3
      - Forwarding and cancelling a write-back give a lost host write or a
@@ -150,14 +152,14 @@ Second review
      - serious
      - A host write replaces the field in the same edge's write-back and in
        the fetch register. No later write-back is cancelled.
-     - ``inflight``: host write at every edge of a self-branching COUNT
+     - ``program``: host write at every edge of a self-branching COUNT
    * - S4
      - The host-write rule named the word an ADDMOVE was fetched from, not
        the word it writes.
      - serious
      - Every conflict is judged by the write-back's destination word and
        field.
-     - ``inflight``: ADDMOVE into a word the host writes on the same edge
+     - ``program``: ADDMOVE into a word the host writes on the same edge
    * - S5
      - A host reset clears both capture pointers asynchronously while the
        timer domain samples them, so the fill level passes through a false
@@ -166,5 +168,7 @@ Second review
      - Each domain clears its own pointers asynchronously. The other domain
        clears synchronously through a two-flop synchronizer, and its
        synchronized pointers pass one extra stage before use.
-     - ``reset``: each reset alone during capture traffic, no false
-       ``dma_req`` or ``irq``
+     - ``resets``: each reset alone during capture traffic, ``dma_req`` and
+       ``irq`` checked against the model. A zero-delay simulation clears the
+       pointers together, so the hazard itself is covered only by the
+       structure (two-flop clear ahead of a three-stage pointer path).
