@@ -332,7 +332,7 @@ outside Shift-IR and Shift-DR.
 To run BIST, the tester first writes BIST_CTRL with CLKSEL 1 and REQUEST 0,
 then with CLKSEL 1 and REQUEST 1, polls BIST_STATUS until both DONE bits are
 set, and writes CLKSEL 1 and REQUEST 0, then 0 and 0. A BIST run takes about
-5,300 ``clk_timer`` cycles. A BIST with CLKSEL 0 gives an undefined result
+5,150 ``clk_timer`` cycles from the rising REQUEST to DONE, within 10%. A BIST with CLKSEL 0 gives an undefined result
 for the capture buffers, and the host must not start a capture-buffer access
 while CLKSEL is 1 outside BIST. An access held by BIST completes after exit
 on the empty buffer without using the macro. Test-Logic-Reset clears REQUEST and CLKSEL.

@@ -275,7 +275,8 @@ loop period that gives no overrun. The limit is 520.
 
 Clearing RUN halts the engine. The instruction in flight completes its
 write-back, action, push and flags, no new read is made, the pending loop is
-cleared and pending high-resolution delays are dropped. Pin outputs keep
+cleared and pending high-resolution delays are dropped. A delay due on the
+edge at which RUN is cleared still applies. Pin outputs keep
 their state. While the engine is halted its pin units are clocked only for
 host accesses to the pin registers, so PIN_IN shows the input as sampled by
 the access, and edges seen while halted are not specified.

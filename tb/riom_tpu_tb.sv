@@ -2037,6 +2037,7 @@ module riom_tpu_tb;
   endtask
 
   // PINS
+  int sweep_offset = 0;                 // stimulus edge against each capture's read
 
   function automatic void pins_stimulus();
     int capture_pin;
@@ -2059,6 +2060,15 @@ module riom_tpu_tb;
         if (capture_pin != 15 && $urandom % 73 == 0) stimulus[capture_pin] = ~stimulus[capture_pin];
         if (start >= 0 && timer_edge == start + 2 * 14 && capture_pin != 15)
           stimulus[capture_pin] = ~stimulus[capture_pin];
+      end
+      3: begin
+        for (int e = 0; e < 2; e++) begin
+          longint start;
+          start = tracking[e] ? model(e).loop_start_edge : -1;
+          for (int p = 0; p < 32; p++)
+            if ((start >= 0 && timer_edge == start + 2 * (32 + p) + sweep_offset) || $urandom % 53 == 0)
+              stimulus[32 * e + p] = ~stimulus[32 * e + p];
+        end
       end
       default: ;
     endcase
@@ -2184,6 +2194,103 @@ module riom_tpu_tb;
     check_register(1, OFFSET_PIN_IN);
     halt_engine(0);
     halt_engine(1);
+    pin_sweep();
+  endtask
+
+  // PIN SWEEP
+  // Every COMPARE adds an odd step to its own delay on each match, so the
+  // delay counter of each pin runs through many values.
+  task automatic load_sweep(int e);
+    int delays [9] = '{1, 2, 4, 8, 16, 32, 64, 128, 255};
+    for (int p = 0; p < 32; p++) begin
+      logic [7:0] step;
+      step = 8'(37 + 22 * p + 6 * e) | 8'h01;
+      load_word(e, p, word_p0(OPCODE_COMPARE, p + 1, p + 1, 0), word_p1(p, ACTION_TOGGLE, 0, 0, 0, 0, 0, 1),
+                {PAST, 8'(delays[(p + 4 * e) % 9])}, {24'h0, step});
+      load_word(e, 32 + p, word_p0(OPCODE_CAPTURE, 33 + p, 33 + p, 0),
+                word_p1(p, ACTION_NONE, 0, 0, 1, p == 31, EDGE_BOTH, 0), 32'(e * 'h100 + p), 32'h0);
+    end
+  endtask
+
+  // The halt comes after the last delay, because the outcome of a delay due
+  // on the edge that clears RUN is not specified.
+  task automatic wait_delays(int e);
+    int waited;
+    waited = 0;
+    while (tracking[e] && waited < 2000) begin
+      bit pending;
+      pending = 0;
+      foreach (hypotheses[e][i])
+        if (hypotheses[e][i].any_delay_pending())
+          pending = 1;
+      if (!pending)
+        break;
+      @(negedge clk_timer);
+      waited++;
+    end
+  endtask
+
+  task automatic drain_all(int e);
+    logic [31:0] value;
+    int popped;
+    popped = 0;
+    timer_cycles(8);
+    while (tracking[e] && model(e).fifo.size() > 0 && popped < 300) begin
+      pop(e, value);
+      popped++;
+    end
+  endtask
+
+  // Input edges while an engine is halted leave its flags and stamps
+  // unspecified, so a timer reset with the inputs low starts the sweep, and
+  // the inputs change only while the engines run.
+  task automatic pin_sweep();
+    int edges [3] = '{EDGE_RISING, EDGE_FALLING, EDGE_BOTH};
+    for (int e = 0; e < 2; e++)
+      wait_idle(e);
+    stimulus = '0;
+    loopback = '0;
+    timer_cycles(4);
+    #1.0;
+    timer_reset_pulse(40.0);
+    settle_reset_status();
+    for (int e = 0; e < 2; e++) begin
+      load_sweep(e);
+      configure_pins(e, 32'hFFFF_FFFF, 32'h0F00_00F0, 32'h0);
+      write_register(e, OFFSET_HR_PRESCALE, e == 0 ? 0 : 2);
+      write_register(e, OFFSET_LOOP_PRESCALE, e == 0 ? 599 : 199);
+      pull_up[32 * e +: 32] = 32'h0F00_00F0;
+    end
+    for (int phase = 0; phase < 6; phase++) begin
+      bit looped;
+      looped = phase < 3;
+      // Edge selection of each capture
+      for (int e = 0; e < 2; e++)
+        for (int p = 0; p < 32; p++) begin
+          image[e][1][32 + p] = word_p1(p, ACTION_NONE, 0, 0, 1, p == 31, edges[(p + phase + e) % 3], 0);
+          host_write(program_address(e, 1, 32 + p), image[e][1][32 + p]);
+        end
+      for (int e = 0; e < 2; e++)
+        write_register(e, OFFSET_CTRL, 32'h1);
+      // Loopback, then random edges
+      stimulus = pin_in;
+      loopback = looped ? '1 : '0;
+      stimulus_mode = looped ? 0 : 3;
+      for (int loop = 0; loop < 4; loop++) begin
+        sweep_offset = (phase * 4 + loop) % 8 - 3;
+        wait_loop_start(0);
+      end
+      wait_loop_start(1);
+      stimulus_mode = 0;
+      for (int e = 0; e < 2; e++) begin
+        wait_delays(e);
+        halt_engine(e);
+      end
+      for (int e = 0; e < 2; e++) begin
+        wait_idle(e);
+        drain_all(e);
+      end
+    end
   endtask
 
   // RESETS
@@ -2390,33 +2497,74 @@ module riom_tpu_tb;
   endtask
 
   // TAP AND BIST
-  // A held pop occupies the host port until BIST exit, so host checks come
-  // first and the held pop is issued last.
-  task automatic run_bist(bit host_checks, bit held_pop, output logic [4:0] final_status);
+  // The stated run length is about 5,300 clk_timer cycles, taken as within 10%.
+  localparam int BIST_CYCLES = 5300;
+  bit bist_timing = 0;
+
+  // BIST RUN LENGTH
+  task automatic time_bist();
+    longint  done_cycles [2] = '{-1, -1};
+    bit      cleared [2] = '{0, 0};
+    realtime from_ns;
+    logic [31:0] value;
+    from_ns = request_rise_ns;
+    while ((done_cycles[0] < 0 || done_cycles[1] < 0) && $realtime < from_ns + 2.0 * BIST_CYCLES * timer_period_ns) begin
+      host_read(ADDRESS_BIST_STATUS, value);
+      for (int e = 0; e < 2; e++) begin
+        if (value[2 * e] && cleared[e] && done_cycles[e] < 0)
+          done_cycles[e] = longint'((host_posedge_ns - from_ns) / timer_period_ns);
+        if (!value[2 * e])
+          cleared[e] = 1;
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      note($sformatf("BIST of engine %0d done %0d clk_timer cycles after REQUEST", e, done_cycles[e]));
+      if (done_cycles[e] < BIST_CYCLES * 9 / 10 || done_cycles[e] > BIST_CYCLES * 11 / 10)
+        fail($sformatf("BIST of engine %0d took %0d clk_timer cycles", e, done_cycles[e]));
+    end
+    bist_timing = 0;
+  endtask
+
+  task automatic hold_pop(int buffer);
+    fork
+      begin
+        logic [31:0] value;
+        pop(buffer, value, MAY_BLOCK);
+        if (value !== 32'h0)
+          fail($sformatf("pop of buffer %0d held by BIST returned %08h", buffer, value));
+        if (host_posedge_ns < request_fall_ns || request_fall_ns < 0)
+          fail($sformatf("pop of buffer %0d acknowledged before BIST exit", buffer));
+      end
+    join_none
+  endtask
+
+  // A held pop occupies the host port until BIST exit, so host checks and
+  // the run length come first and the held pop is issued last.
+  task automatic run_bist(bit host_checks, int held_buffer, bit timed, output logic [4:0] final_status);
     logic [4:0] status;
     int polls;
+    bit held;
     bist_pause = 1;
     tap_write_bist(1'b1, 1'b0);
     tap_write_bist(1'b1, 1'b1);
     bist_pause = 0;
+    if (timed) begin
+      bist_timing = 1;
+      fork
+        time_bist();
+      join_none
+    end
     frozen_from_ns = $realtime + 1500.0;
     polls = 0;
+    held = 0;
     status = '0;
     while (!(status[0] && status[2]) && polls < 40) begin
       #2000.0;
       tap_read_bist_status(status);
       polls++;
-      if (polls == 3 && held_pop) begin
-        fork
-          begin
-            logic [31:0] value;
-            pop(0, value, MAY_BLOCK);
-            if (value !== 32'h0)
-              fail($sformatf("pop held by BIST returned %08h", value));
-            if (host_posedge_ns < request_fall_ns || request_fall_ns < 0)
-              fail("pop acknowledged before BIST exit");
-          end
-        join_none
+      if (polls >= 3 && held_buffer >= 0 && !held && !bist_timing) begin
+        held = 1;
+        hold_pop(held_buffer);
       end
       if (polls == 2 && host_checks) begin
         logic [31:0] value;
@@ -2437,6 +2585,12 @@ module riom_tpu_tb;
     end
     if (!(status[0] && status[2]))
       fail($sformatf("BIST not done after %0d polls, status %b", polls, status));
+    while (bist_timing)
+      host_cycles(1);
+    if (held_buffer >= 0 && !held) begin
+      hold_pop(held_buffer);
+      host_cycles(20);
+    end
     if (status[1] || status[3])
       fail($sformatf("BIST failed, status %b", status));
     final_status = status;
@@ -2475,9 +2629,10 @@ module riom_tpu_tb;
     tap_write_bist(1'b0, 1'b0);
     tap_read_bist_ctrl();
 
-    run_bist(1, 1, status);
+    run_bist(1, 0, 0, status);
     check_register(0, OFFSET_STATUS);
     check_register(1, OFFSET_STATUS);
+    run_bist(0, 1, 1, status);
 
     for (int e = 0; e < 2; e++)
       load_traffic(e);
@@ -2486,7 +2641,7 @@ module riom_tpu_tb;
     fork
       begin
         #($urandom % 3000 + ($urandom % 100) / 7.0);
-        run_bist(0, 0, status);
+        run_bist(0, -1, 0, status);
       end
       begin
         realtime until_ns;
@@ -2519,26 +2674,28 @@ module riom_tpu_tb;
       halt_engine(e);
     for (int e = 0; e < 2; e++)
       wait_idle(e);
-    load_pusher(0);
-    write_register(0, OFFSET_CTRL, 32'h1);
-    while (tracking[0] && model(0).level_nominal < 200)
-      timer_cycles(100);
-    halt_engine(0);
-    wait_idle(0);
-    fork
-      begin
-        #($urandom % 2000 + ($urandom % 100) / 9.0);
-        run_bist(0, 0, status);
-      end
-      begin
-        for (int i = 0; i < 260; i++) begin
-          while (bist_pause)
-            host_cycles(1);
-          pop(0, value, MAY_BLOCK);
+    for (int e = 0; e < 2; e++) begin
+      load_pusher(e);
+      write_register(e, OFFSET_CTRL, 32'h1);
+      while (tracking[e] && model(e).level_nominal < 200)
+        timer_cycles(100);
+      halt_engine(e);
+      wait_idle(e);
+      fork
+        begin
+          #($urandom % 2000 + ($urandom % 100) / 9.0);
+          run_bist(0, -1, 0, status);
         end
-      end
-    join
-    pop(0, value);
+        begin
+          for (int i = 0; i < 260; i++) begin
+            while (bist_pause)
+              host_cycles(1);
+            pop(e, value, MAY_BLOCK);
+          end
+        end
+      join
+      pop(e, value);
+    end
 
     tap_write_bist(1'b1, 1'b0);
     tap_write_bist(1'b1, 1'b1);
@@ -2552,6 +2709,45 @@ module riom_tpu_tb;
     check_register(0, OFFSET_STATUS);
     check_register(1, OFFSET_STATUS);
     pop(1, value);
+    tap_read_idcode();
+    dropped_requests();
+  endtask
+
+  // REQUEST DROPPED DURING ENTRY
+  // A second TAP write comes too late to drop REQUEST within the entry, so
+  // trst_n clears it at a set time after its rise.
+  task automatic dropped_requests();
+    logic [31:0] value;
+    for (int trial = 0; trial < 7; trial++) begin
+      // Entries for the exit to empty
+      for (int e = 0; e < 2; e++) begin
+        load_word(e, 0, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(0, ACTION_NONE, 0, 0, 1, 1, 0, 1),
+                  {PAST, 8'h00}, 32'(trial * 2 + e + 1));
+        write_register(e, OFFSET_CTRL, 32'h1);
+        timer_cycles(300);
+        halt_engine(e);
+        wait_idle(e);
+      end
+      timer_cycles(20);
+      fork
+        tap_write_bist(1'b1, 1'b1);
+        begin
+          wait (in_bist);
+          #(50.0 + trial * 15.0);
+          trst_n = 1'b0;
+          #100.0;
+          trst_n = 1'b1;
+        end
+      join
+      timer_cycles(600);
+      bist_settled(5'h0);
+      host_check(ADDRESS_BIST_STATUS);
+      for (int e = 0; e < 2; e++) begin
+        check_register(e, OFFSET_STATUS);
+        check_register(e, OFFSET_CTRL);
+        pop(e, value);
+      end
+    end
     tap_read_idcode();
   endtask
 
