@@ -12,7 +12,7 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 The design is **not signed off**. It is placed with setup met at the slow
 corner. Clock tree, routing, GDS and the full sign-off run are in progress,
-and the block's bench does not pass yet (see Open items).
+and the bench passes every run.
 
 ## Targets and measured results
 
@@ -26,14 +26,19 @@ and the block's bench does not pass yet (see Open items).
 | utilization | 56% | 54.8% placed (56.0% planned with growth) | 1873b3c, P9 |
 | size | about 29,000 logic cells | 24,825 synthesized logic cells (buffers and ties excluded), `HR_UNITS` 32 | 1873b3c, P9 |
 | pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 1873b3c, P9 |
-| loop of 256 instructions | <= 520 clocks | not measured by the block bench yet | |
-| compare match to pin | <= 5 clocks | not measured by the block bench yet | |
+| loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
+| bench | every run passes | 8 of 8 runs pass, 3.9 s | d9aba68 |
+| coverage | 90% of lines and branches | pass | d9aba68 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | d9aba68 |
 | static IR drop | <= 1.6% per rail | not run | |
 | idle and partial power | <= 15% and <= 55% of full load | not run | |
 | flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 1873b3c, P9 (`scripts/check_gating.tcl`) |
 | DRC, LVS, antennas | clean | not run | |
 
-The run table and the record of each run are in `runs/runs.rst`.
+The run table and the record of each run are in `runs/runs.rst`. The bench,
+coverage and mutant figures are from `signoff run signoff/riom_tpu.toml
+--only lock,design,bench,coverage,mutants` on commit d9aba68.
 
 ## Using it
 
@@ -74,10 +79,12 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-- The block bench (`tb/riom_tpu_tb.sv`) fails in `+test=workload` on the
-  timestamp of a looped-back capture; the cause is being traced. Its misses
-  are listed in `signoff/pending`.
-- Mutants and coverage are not in CI yet, because they need a passing bench.
+- Four mutants survive: the host reset synchronizer's first stage, an extra
+  capture-buffer clear at BIST entry, the START register's reset value, and
+  a pop completed or held at a BIST stop. None is visible at the ports under
+  the specification as written.
+- No run yet drives an input edge or a long delay across the wait of a
+  128-instruction loop (second review, case S1).
 - Clock tree, routing, GDS and the full sign-off have not run on the design
   of P9.
 - The locked planned size is 58,000 cells, twice the 29,000 of the
