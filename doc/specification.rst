@@ -527,6 +527,13 @@ from leaner units than the plan's estimate (pin units of 24 cells instead of
 logic is added to reach a size. Flops are 5,352 of the cells and about two
 thirds of the area.
 
+Timing closure at placement then changed synthesis and the RTL (see the run
+records): the hierarchy is kept through mapping, so that the floorplan can
+find whole units by name, and carries use a Kogge-Stone structure. With the
+per-field read registers and the stamp multiplexer as its own unit, the
+synthesized netlist has 24,815 logic cells by the sign-off count (26,082
+cells in all) and 5,634 flops.
+
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. With about
 0.60 mm2 of standard cells after the tree and repair, 56% utilization gives a
 core of about 2.8 mm2, 2,110 um by 1,320 um at 1.6:1. The outline is fixed

@@ -24,7 +24,8 @@ and the bench passes every run.
 | hold, every mode, slow and fast | >= 0 after repair | not repaired yet (-0.655 ns before the tree) | 1873b3c, P9 |
 | outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 1873b3c, P9 |
 | utilization | 56% | 54.8% placed (56.0% planned with growth) | 1873b3c, P9 |
-| size | about 29,000 logic cells | 24,825 synthesized logic cells (buffers and ties excluded), `HR_UNITS` 32 | 1873b3c, P9 |
+| size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count (26,082 in all), `HR_UNITS` 32 | d9aba68, `signoff --only size` |
+| gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs pass on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
 | pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 1873b3c, P9 |
 | loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
 | compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
