@@ -1,0 +1,131 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(PLACE_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_sdc constraints/func.sdc
+source $::env(RC_SCRIPT)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use $::env(CTS_DONT_USE)
+
+set block [ord::get_db_block]
+
+# SEQUENCER CHANNELS
+# The channel regions served global placement. The legalizer keeps every
+# cell outside their groups out of the channels, so a new clock buffer at a
+# macro's pins was moved across the next macro row, over 300 um. The regions
+# are removed before the tree.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks. The capture buffers' port B muxes have no generated clocks
+# and each mode's case analysis picks one input, so the tree builder treats
+# the mux as a gate with a tree of its own below it.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -apply_ndr none -dont_use_dummy_load
+estimate_parasitics -placement
+detailed_placement
+
+report_clock_skew -setup -digits 3 > $out/skew_tree.rpt
+report_clock_skew -hold -digits 3 >> $out/skew_tree.rpt
+
+# TEST NETS
+# Repair skips nets that case analysis holds constant, which left scan_en
+# and test_mode without a buffer tree. They are repaired with the case
+# analysis lifted, and the SDC read below sets it again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -verbose
+
+# TIMING REPAIR
+# Port budgets count from the mean register arrival, so every mode's SDC is
+# read again once the tree exists. Func is read last because it leaves no
+# constraint of shift or bist behind. Setup repair works on a share of the
+# failing endpoints, because paths that fail by over a nanosecond take every
+# pass and gain little.
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+
+read_sdc constraints/bist.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_SHARE) -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_SHARE) -verbose
+
+# Setup repair can string dozens of buffers in series on one net and still
+# fail there. Those chains are taken out and the paths repaired again
+# without new buffers.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+    lappend chained [$inst getName] [[lindex $loads 0] getName]
+  }
+}
+set chained [lsort -unique $chained]
+puts "buffer chains: [llength $chained] buffers removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_SHARE) -skip_buffering -verbose
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
+report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
+report_clock_skew -setup -digits 3 > $out/skew.rpt
+report_clock_skew -hold -digits 3 >> $out/skew.rpt
+
+set file [open $out/cts.rpt w]
+foreach mode {shift bist func} {
+  read_sdc constraints/$mode.sdc
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr count
+  }
+}
+puts $file "cells $count"
+close $file
+puts [exec cat $out/cts.rpt]
+
+write_db $out/riom_tpu.odb

@@ -1,0 +1,77 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(ROUTE_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+
+# FILL
+# Plain fill only, because the kit's decap cells break M1.b beside some
+# cells.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/riom_tpu.odb
+write_def $out/riom_tpu.def
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fill_masters $out/riom_tpu.v
+
+# EXTRACTION
+# One nominal extraction serves both corners here. Sign-off extracts each
+# corner with its own RC.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/riom_tpu.spef
+read_spef -corner slow $out/riom_tpu.spef
+read_spef -corner fast $out/riom_tpu.spef
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
+report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_func.rpt
+report_clock_skew -setup -digits 3 > $out/skew.rpt
+
+set file [open $out/final.rpt w]
+foreach mode {shift bist func} {
+  read_sdc constraints/$mode.sdc
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+set count 0
+set fill 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  if {[$master getName] in $fill_masters} {
+    incr fill
+  } else {
+    incr count
+  }
+}
+puts $file "cells $count, fill $fill"
+close $file
+puts [exec cat $out/final.rpt]

@@ -1,0 +1,84 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(CTS_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(RC_SCRIPT)
+set_dont_use $::env(CTS_DONT_USE)
+
+set block [ord::get_db_block]
+
+# LAYERS
+# Signals stay on Metal2 to Metal5 on the floorplan's tracks. Metal2 and
+# Metal3 lose most capacity to cell pins and the rails' vias, so they are
+# derated hard to keep the detailed router off them.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, before detailed routing.
+pin_access
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# ELECTRICAL REPAIR
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# HOLD REPAIR
+# Global-route parasitics moved hold from gated registers to the ungated
+# ones at the root by up to 0.4 ns, so hold is repaired again in every mode,
+# func last.
+foreach mode {shift bist func} {
+  read_sdc constraints/$mode.sdc
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_placement -verbose
+check_antennas -report_file $out/antenna.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
+report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_func.rpt
+
+set file [open $out/grt.rpt w]
+foreach mode {shift bist func} {
+  read_sdc constraints/$mode.sdc
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    incr count
+  }
+}
+puts $file "cells $count"
+close $file
+puts [exec cat $out/grt.rpt]
+
+write_db $out/riom_tpu.odb
