@@ -172,3 +172,35 @@ Second review
        ``irq`` checked against the model. A zero-delay simulation clears the
        pointers together, so the hazard itself is covered only by the
        structure (two-flop clear ahead of a three-stage pointer path).
+
+Found in implementation
+-----------------------
+
+These faults in the plan were found by runs, not by a review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The macros block both vertical signal layers, and two abutted columns
+       span the whole macro field, so nets between a channel and its band
+       (BIST bus, pushes, scan, BIST clock) cannot cross a macro row. Global
+       route of the first clock-tree database overflowed by 2,787, 2,438 of
+       it over rows R2 to R4.
+     - serious
+     - The columns stand 60 um apart (40 um left an overflow of 4).
+     - global-route overflow in the run table, floorplan check in CI
+   * - F2
+     - The per-engine 128-bit word from four macros spread over 1.4 mm made
+       the execute adder's path 7.7 ns at placement with ripple carries and
+       the opcode decode ahead of the adder.
+     - serious
+     - Three sums formed side by side and chosen by opcode last, Kogge-Stone
+       carries, pushes one clock after the results.
+     - placed setup at the slow corner, run P9

@@ -472,7 +472,7 @@ in the north half of the west edge.
        host interface and ``irq``/``dma_req`` registers at the north end, TAP
        and BIST control at the south end
    * - macro field, east
-     - two abutted columns of macros in five rows
+     - two columns of macros in five rows, 60 um apart
 
 .. list-table::
    :header-rows: 1
@@ -498,11 +498,20 @@ in the north half of the west edge.
 
 Each sequencer sits in the channel between R1 and R2 (R4 and R5), which all
 four of its macros face. Rows are placed from the measured core height.
+
+The macros block Metal2 and Metal4, the vertical signal layers, so no net
+crosses a macro row. The two columns therefore stand 60 um apart, which
+leaves about 125 vertical tracks a layer across the macro field for the nets
+between a channel and its band (the BIST bus, pushes into the capture
+buffer, scan and the BIST clock). With abutted columns, global route
+overflowed by 2,787 on those nets, and with 40 um by 4.
 Timer pins are on the west edge in pin-number order, host, ``irq`` and
 ``dma_req`` on the north edge above the middle column, and JTAG and scan on
 the south edge. Signals use Metal1 to Metal5. The block grid is Metal5
 (horizontal) and TopMetal1 (vertical), with Metal5 stripes across the macros'
-Metal4 supply pins. Each rail is fed from five TopMetal2 taps on the north
+Metal4 supply pins and 1 um Metal4 straps under the TopMetal1 straps, which
+carry the via stacks from Metal1 (pdngen stalled on direct Metal1 to
+TopMetal1 stacks through the Metal5 straps). Each rail is fed from five TopMetal2 taps on the north
 edge and five on the south edge, at x = (2k+1)W/10, landing on TopMetal1
 pins.
 

@@ -28,6 +28,7 @@ export CORE_MARGIN       = 12
 # routed block (clock tree, repair, hold buffers), and the 56% holds there.
 export AREA_GROWTH       = 1.17
 export MACRO_HALO        = 10
+export MACRO_COLUMN_GAP  = 60
 export CHANNEL_SHARE     = 0.53
 export PIN_STRIP_SHARE   = 0.48
 # Macro rows from north to south, west then east macro, by instance name
@@ -74,6 +75,9 @@ export CTS_BUF_DISTANCE  = 100
 export CTS_SETUP_MARGIN  = 0.05
 export CTS_HOLD_MARGIN   = 0.06
 export CTS_TNS_SHARE     = 25
+# Eight delay buffers (about 0.8 ns) stay before each capture clock mux: the
+# chain's source has 2.8 ns of insertion and the BIST registers 3.8 ns.
+export CTS_CAPTURE_DELAY_KEEP = 8
 
 # GRT
 export GRT_ADJUST_METAL2 = 0.65

@@ -39,6 +39,45 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none -dont_use_dummy_load
+
+# CAPTURE PORT B CLOCK
+# The tree builder balances the clk_timer input of each capture buffer's
+# port B clock mux with a chain of about 35 delay buffers (3.5 ns), which
+# only bist mode uses. B_CLK then came 2.8 ns after the BIST compare
+# registers' clock (bist setup -1.86 ns). The chain is cut back to the
+# buffers nearest its source, so that B_CLK arrives with the register tree.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match *u_b_clock_mux.u_mux [string map {\\ ""} [$inst getName]]]} continue
+  set input [$inst findITerm A1]
+  set net [$input getNet]
+  set chain {}
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set cut [expr {[llength $chain] - $::env(CTS_CAPTURE_DELAY_KEEP)}]
+  if {$cut <= 0} continue
+  $input disconnect
+  $input connect [[[lindex $chain $cut] findITerm X] getNet]
+  foreach buffer [lrange $chain 0 [expr {$cut - 1}]] {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+puts "delay buffers cut before the capture clock muxes: $removed"
+
 estimate_parasitics -placement
 detailed_placement
 

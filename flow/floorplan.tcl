@@ -103,8 +103,11 @@ set core_top [expr {$margin_y + $core_height}]
 set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $micron}]
 set macro_height [expr {double([$master getHeight]) / $micron}]
-set east_x [expr {$core_right - $macro_width}]
-set west_x [expr {$east_x - $macro_width}]
+# A gap between the two columns gives vertical Metal2 and Metal4 tracks across
+# the macro rows, which block both layers. Without it every net between a
+# channel and its band detoured west or ran over a macro.
+set east_x [expr {round(($core_right - $macro_width) * 200) / 200.0}]
+set west_x [expr {round(($east_x - $::env(MACRO_COLUMN_GAP) - $macro_width) * 200) / 200.0}]
 
 set r1 [expr {$core_top - $macro_height}]
 set r3 [expr {($core_bottom + $core_top - $macro_height) / 2.0}]

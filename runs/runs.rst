@@ -80,3 +80,33 @@ that stopped before global or detailed routing.
      -
      - 32,037, 588,900
      - ``p4_placement_closure.rst``
+   * - C1, G1
+     - 2271856
+     - global route, stopped on overflow
+     - +0.011 at the tree
+     - 0.0
+     - +0.060 slow, +0.053 fast
+     - 2,787
+     -
+     - 37,261 cells
+     - ``g1_global_route.rst``
+   * - G2
+     - between d9aba68 and the next commit, not committed
+     - global route, stopped on overflow
+     - -0.186 at the tree
+     - -1.4
+     - +0.073 slow, +0.057 fast
+     - 4
+     -
+     - 37,266 cells
+     - ``g1_global_route.rst``
+   * - G3
+     - between d9aba68 and the next commit, not committed
+     - global route
+     - -1.168
+     - -67.2
+     - +0.115 slow, -0.006 fast
+     - 0
+     -
+     - 38,458 cells
+     - ``g1_global_route.rst``

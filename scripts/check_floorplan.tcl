@@ -100,9 +100,11 @@ set bottom [lindex $ordered end]
 if {[[$top getBBox] yMax] != [$core yMax] || [[$bottom getBBox] yMin] != [$core yMin]} {
   lappend problems "rows R1 and R5 do not sit on the north and south core edges"
 }
+set gap [expr {round($::env(MACRO_COLUMN_GAP) * $micron)}]
 foreach {west east} $ordered {
-  if {[[$west getBBox] xMax] != [[$east getBBox] xMin] || [[$east getBBox] xMax] != [$core xMax]} {
-    lappend problems "[$west getName] and [$east getName] are not abutted at the east core edge"
+  set spacing [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+  if {abs($spacing - $gap) > $micron || [[$east getBBox] xMax] != [$core xMax]} {
+    lappend problems "[$west getName] and [$east getName] do not stand $::env(MACRO_COLUMN_GAP) um apart at the east core edge"
   }
 }
 result "macro rows, orientation, grid and overlap" $problems
