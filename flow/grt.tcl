@@ -37,6 +37,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
+# SETUP REPAIR
+# Global-route parasitics put the long nets into the pin strip and into the
+# sequencer's compare about 0.8 ns behind the tree's estimate, so setup is
+# repaired again on them, with the moves used at placement.
+read_sdc constraints/func.sdc
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence $::env(GRT_REPAIR_SEQUENCE)
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_setup.rpt
+
 # HOLD REPAIR
 # Global-route parasitics moved hold from gated registers to the ungated
 # ones at the root by up to 0.4 ns, so hold is repaired again in every mode,
