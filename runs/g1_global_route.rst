@@ -91,3 +91,28 @@ the delay buffers removed):
 
 The ``bist`` miss fell from -1.808 to -0.312 ns, and all three modes now share
 the same worst paths.
+
+G4 and G5: global route with the 60 um gap
+------------------------------------------
+
+G4 rebuilt P10 to C4 to global route from commit 973a266: no overflow, no
+antenna violation, and ``func`` at -1.107 ns (TNS -37.8) with global-route
+parasitics. The worst endpoint was the clock-gate enable of a
+high-resolution unit in the pin strip, reached from the sequencer's fetch
+register through the combinational edge-flag clear, and the time base into
+the sequencer's compare. G5 added incremental setup repair at global route
+(commit 92736ce):
+
+.. code-block:: text
+
+   func   slow  setup wns   -0.178 ns  tns     -1.915 ns  hold wns    0.016 ns
+   func   fast  setup wns    2.577 ns  tns      0.000 ns  hold wns   -0.123 ns
+   bist   slow  setup wns   -0.178 ns  tns     -1.915 ns  hold wns    0.016 ns
+   shift  slow  setup wns   -0.017 ns  tns     -0.024 ns  hold wns    0.016 ns
+
+   Total          1401532        514267           36.69%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+With no overflow and setup within 0.2 ns, detailed routing was started on
+the committed flow. The fast-corner hold miss (-0.123 ns, TNS -0.17) is left
+for the routed database, where the parasitics are extracted.

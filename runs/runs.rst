@@ -110,3 +110,23 @@ that stopped before global or detailed routing.
      -
      - 38,458 cells
      - ``g1_global_route.rst``
+   * - P10, C4, G4
+     - 973a266
+     - global route
+     - -0.049 placed, -0.312 at the tree, -1.107 at global route
+     - -37.8
+     - +0.077 slow, +0.060 fast at the tree
+     - 0
+     -
+     - 38,220 cells
+     - ``g1_global_route.rst``
+   * - G5
+     - 92736ce
+     - global route with setup repair
+     - -0.178
+     - -1.9
+     - +0.016 slow, -0.123 fast
+     - 0
+     -
+     - 38,244 cells
+     - ``g1_global_route.rst``

@@ -8,34 +8,43 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Placed layout, run P9](runs/placed.png)
+![Placed layout, run P10](runs/placed.png)
 
-The design is **not signed off**. It is placed with setup met at the slow
-corner. Clock tree, routing, GDS and the full sign-off run are in progress,
-and the bench passes every run.
+The design is **not signed off**. It is placed within the placement bound,
+the clock tree is built and global route has no overflow with setup within
+0.18 ns, but detailed routing, GDS and the full sign-off have not finished. The bench passes every run.
 
 ## Targets and measured results
 
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the fast corner
+(1.32 V, -40 C) for hold, from the flow's own reports with estimated
+parasitics. Runs are named as in `runs/runs.rst`.
+
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| timer clock, `func` setup at placement, slow corner, 5% OCV | 7.142 ns, WNS >= -0.36 ns at placement | WNS +0.074 ns, TNS 0 | 1873b3c, P9 |
-| `bist` setup at placement | as above | WNS -0.117 ns | 1873b3c, P9 |
-| `shift` setup at placement | 40 ns | WNS +0.113 ns | 1873b3c, P9 |
-| hold, every mode, slow and fast | >= 0 after repair | not repaired yet (-0.655 ns before the tree) | 1873b3c, P9 |
-| outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 1873b3c, P9 |
-| utilization | 56% | 54.8% placed (56.0% planned with growth) | 1873b3c, P9 |
+| timer clock, `func` setup at placement | 7.142 ns, WNS >= -0.36 ns at placement | WNS -0.049 ns, TNS -0.12 ns | 973a266, P10 |
+| `bist` and `shift` setup at placement | as above | -0.124 ns and +0.101 ns | 973a266, P10 |
+| setup after the clock tree, every mode | >= 0 | -0.312 ns in each mode, TNS -1.9 ns | 973a266, C4 |
+| hold after the clock tree, slow and fast | >= 0 | +0.077 ns slow, +0.060 ns fast | 973a266, C4 |
+| global route | no overflow | overflow 0, no antenna violation | 92736ce, G5 |
+| setup and hold at global route | >= 0 | func -0.178 ns (TNS -1.9), bist -0.178 ns, shift -0.017 ns; hold +0.016 ns slow, -0.123 ns fast | 92736ce, G5 |
+| routed timing, extracted, every mode and corner | >= 0 | not run (no detailed route) | |
+| outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 973a266, P10 |
+| utilization | 56% | 54.8% placed (56.0% planned with growth) | 973a266, P10 |
 | size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count (26,082 in all), `HR_UNITS` 32 | d9aba68, `signoff --only size` |
-| gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs pass on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
-| pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 1873b3c, P9 |
+| pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 973a266, P10 |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 973a266, P10 (`scripts/check_gating.tcl`) |
+| scan chains shift | every chain | 10 of 10 on the placed netlist (`scripts/scan_shift.sh`) | 1873b3c, P9 |
+| no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | 1873b3c |
 | loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
 | compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
 | bench | every run passes | 8 of 8 runs pass, 3.9 s | d9aba68 |
 | coverage | 90% of lines and branches | pass | d9aba68 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | d9aba68 |
+| gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
 | static IR drop | <= 1.6% per rail | not run | |
 | idle and partial power | <= 15% and <= 55% of full load | not run | |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 1873b3c, P9 (`scripts/check_gating.tcl`) |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | clean | not run | |
 
 The run table and the record of each run are in `runs/runs.rst`. The bench,
 coverage and mutant figures are from `signoff run signoff/riom_tpu.toml
@@ -86,8 +95,10 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
   the specification as written.
 - No run yet drives an input edge or a long delay across the wait of a
   128-instruction loop (second review, case S1).
-- Clock tree, routing, GDS and the full sign-off have not run on the design
-  of P9.
+- Setup at global route misses by 0.18 ns and fast-corner hold by 0.12 ns.
+  Detailed routing, GDS, extraction, power, IR, DRC, LVS and the full
+  sign-off have not run on a finished layout.
+- The RTL is not frozen.
 - The locked planned size is 58,000 cells, twice the 29,000 of the
   requirements. It does not bind the design, which is measured against the
   requirements' figure above.
