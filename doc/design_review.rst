@@ -134,9 +134,9 @@ Second review
      - serious
      - Only the sequencer gate closes while waiting. Pin and
        high-resolution gates stay open while the engine runs.
-     - ``partial`` runs a 128-instruction program with looped-back
-       captures. No run yet drives an input edge or a long delay across the
-       wait, so the case itself is not covered.
+     - ``partial``: an input pulse inside the wait is timestamped to the
+       clock and captured in the next loop, and a COMPARE at word 120 with a
+       delay of 200 clocks toggles its pin inside the wait, in every loop
    * - S2
      - A timer reset stops the engine clock while a macro enable register,
        which has only a synchronous clear, still holds 1, so the first edge

@@ -375,6 +375,7 @@ module riom_tpu_tb;
         if (tracking[e])
           track_engine(e);
     measure_loop();
+    check_wait();
     if (stimulus_mode != 0)
       pins_stimulus();
     pin_in = (loopback & pad_value()) | (~loopback & stimulus);
@@ -420,6 +421,96 @@ module riom_tpu_tb;
       loop_irq_previous[e] = 1'b0;
     end
   end
+
+  // EVENTS IN THE LOOP WAIT
+  // Engine 0 in the partial run waits about 256 clocks per loop with its
+  // sequencer gate closed. Offsets count timer edges from the toggle of pin 0
+  // by word 0, which comes after edge e0+4 of the loop.
+  localparam int WAIT_PULSE_PIN    = 11;     // its CAPTURE at word 43 pushes
+  localparam int WAIT_PULSE_RISE   = 296;
+  localparam int WAIT_PULSE_FALL   = 336;
+  localparam int WAIT_COMPARE_PIN  = 5;
+  localparam int WAIT_COMPARE_WORD = 120;
+  localparam int WAIT_DELAY        = 200;
+
+  bit          wait_checking = 0;
+  longint      wait_reference = -1;
+  bit          wait_toggle_due = 0;
+  logic        wait_pin0_previous = 1'b0;
+  logic        wait_compare_previous = 1'b0;
+  logic [31:0] wait_stamps [$];
+  int          wait_toggles = 0;
+  int          wait_stamps_checked = 0;
+
+  function automatic void check_wait();
+    logic   pin0;
+    logic   compare_pin;
+    longint offset;
+    pin0 = pin_out[0];
+    compare_pin = pin_out[WAIT_COMPARE_PIN];
+    if (!wait_checking || !tracking[0]) begin
+      wait_reference = -1;
+      wait_toggle_due = 0;
+      wait_pin0_previous = pin0;
+      wait_compare_previous = compare_pin;
+      return;
+    end
+
+    // Loop reference
+    if (pin0 !== wait_pin0_previous) begin
+      if (wait_toggle_due)
+        fail($sformatf("pin %0d missed its delayed toggle in the wait before edge %0d", WAIT_COMPARE_PIN,
+                       timer_edge));
+      wait_reference = timer_edge;
+      wait_toggle_due = 1;
+    end
+    offset = timer_edge - wait_reference;
+    if (wait_reference >= 0 && offset inside {WAIT_PULSE_RISE, WAIT_PULSE_FALL, 2 * WAIT_COMPARE_WORD + WAIT_DELAY}
+        && model(0).sequencer_active())
+      fail($sformatf("edge %0d after the loop toggle of pin 0 is not in the loop wait", offset));
+
+    // Delayed COMPARE action
+    if (wait_reference >= 0 && compare_pin !== wait_compare_previous) begin
+      if (offset == 2 * WAIT_COMPARE_WORD + WAIT_DELAY) begin
+        wait_toggle_due = 0;
+        wait_toggles++;
+      end else if (offset != 2 * WAIT_COMPARE_PIN) begin
+        fail($sformatf("pin %0d toggled %0d edges after the loop toggle of pin 0, expected %0d or %0d",
+                       WAIT_COMPARE_PIN, offset, 2 * WAIT_COMPARE_PIN, 2 * WAIT_COMPARE_WORD + WAIT_DELAY));
+      end
+    end
+
+    // Input pulse and its stamp
+    if (wait_reference >= 0) begin
+      if (offset == WAIT_PULSE_RISE)
+        stimulus[WAIT_PULSE_PIN] = 1'b1;
+      if (offset == WAIT_PULSE_RISE + 1)
+        wait_stamps.push_back({model(0).time_base, 8'h00});    // phase 0 at HR_PRESCALE 0
+      if (offset == WAIT_PULSE_FALL)
+        stimulus[WAIT_PULSE_PIN] = 1'b0;
+    end
+    wait_pin0_previous = pin0;
+    wait_compare_previous = compare_pin;
+  endfunction
+
+  // The model only tells which word pushed the head entry. The expected
+  // stamp is TIME as the pulse reached the input register.
+  function automatic void check_wait_stamp(int e, logic [31:0] read_data);
+    logic [31:0] expected;
+    if (!wait_checking || e != 0 || read_data === 32'h0 || hypotheses[0][0].fifo.size() == 0
+        || hypotheses[0][0].fifo[0].word != 32 + WAIT_PULSE_PIN)
+      return;
+    if (wait_stamps.size() == 0) begin
+      fail($sformatf("word %0d pushed %08h with no pulse on pin %0d", 32 + WAIT_PULSE_PIN, read_data,
+                     WAIT_PULSE_PIN));
+      return;
+    end
+    expected = wait_stamps.pop_front();
+    wait_stamps_checked++;
+    if (read_data !== expected)
+      fail($sformatf("pin %0d stamp %08h, expected %08h from the rising edge in the wait (%0d clocks off)",
+                     WAIT_PULSE_PIN, read_data, expected, int'(signed'(read_data[31:8] - expected[31:8]))));
+  endfunction
 
   // HOST MONITOR
   bit      host_checking = 0;
@@ -801,6 +892,7 @@ module riom_tpu_tb;
     bound_ns = 3 * host_period_ns + 7 * timer_period_ns;
     if (!tracking[e])
       return;
+    check_wait_stamp(e, read_data);
     first_reason = "";
     for (int i = 0; i < hypotheses[e].size(); i++) begin
       engine_model h;
@@ -1568,7 +1660,7 @@ module riom_tpu_tb;
       host_write(program_address(e, field, w), image[e][field][w]);
     end else if (choice < 7 && tracking[e] && length > 96) begin
       w = (int'(model(e).read_word) + 80 + $urandom % 60) % length;
-      if (w >= 64 && w % 16 != 0 && w != length - 1) begin
+      if (w >= 64 && w % 16 != 0 && w != length - 1 && image[e][0][w][31:28] == OPCODE_COUNT) begin
         image[e][2][w] = $urandom % 10;
         host_write(program_address(e, 2, w), image[e][2][w]);
       end
@@ -1583,7 +1675,7 @@ module riom_tpu_tb;
   endtask
 
   // WORKLOAD, IDLE, PARTIAL
-  task automatic run_load(bit both, int length, int loops);
+  task automatic run_load(bit both, int length, int loops, bit wait_events);
     int overhead;
     int period;
     longint first;
@@ -1604,11 +1696,18 @@ module riom_tpu_tb;
       loopback[32*e +: 32] = '1;
       pull_up[32*e +: 32] = 32'hF000_0000;
     end
+    if (wait_events) begin
+      load_word(0, WAIT_COMPARE_WORD, word_p0(OPCODE_COMPARE, WAIT_COMPARE_WORD + 1, WAIT_COMPARE_WORD + 1, 0),
+                word_p1(WAIT_COMPARE_PIN, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), {PAST, 8'(WAIT_DELAY)},
+                32'h0000_0100);
+      loopback[WAIT_PULSE_PIN] = 1'b0;
+    end
     for (int e = 0; e < 2; e++)
       if (both || e == 0)
         start_engine(e, 0, 0, period - 1);
     wait_loops(0, 2);
     measuring = 1;
+    wait_checking = wait_events;
     start_ns = $realtime;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     first = model(0).loop_starts;
@@ -1626,6 +1725,7 @@ module riom_tpu_tb;
       iteration++;
     end
     measuring = 0;
+    wait_checking = 0;
     $display("FIGURE load_end_ns %0d", longint'($realtime));
     for (int e = 0; e < 2; e++)
       if (both || e == 0) begin
@@ -1634,6 +1734,12 @@ module riom_tpu_tb;
         if (flags[FLAG_OVERRUN] || flags[FLAG_OVERFLOW])
           fail($sformatf("engine %0d FLAGS %02h under full load", e, flags));
       end
+    if (wait_events) begin
+      if (wait_toggles < loops - 2 || wait_stamps_checked < loops / 2)
+        fail($sformatf("only %0d delayed toggles and %0d stamps checked in %0d loops", wait_toggles,
+                       wait_stamps_checked, loops));
+      $display("wait events: %0d delayed toggles and %0d stamps checked", wait_toggles, wait_stamps_checked);
+    end
     if (loop_spacings == 0)
       fail("no loop period measured");
     if (match_latency_max < 0)
@@ -1659,11 +1765,11 @@ module riom_tpu_tb;
   endtask
 
   task automatic test_workload();
-    run_load(1, 256, 120);
+    run_load(1, 256, 120, 0);
   endtask
 
   task automatic test_partial();
-    run_load(0, 128, 120);
+    run_load(0, 128, 120, 1);
   endtask
 
   task automatic test_idle();

@@ -38,7 +38,7 @@ parasitics. Runs are named as in `runs/runs.rst`.
 | no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | 1873b3c |
 | loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
 | compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
-| bench | every run passes | 8 of 8 runs pass, 3.9 s | d9aba68 |
+| bench | every run passes | 8 of 8 runs pass, 4.5 s | HEAD of this landing, `signoff --only lock,design,bench` |
 | coverage | 90% of lines and branches | pass | d9aba68 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | d9aba68 |
 | gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
@@ -93,8 +93,6 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
   capture-buffer clear at BIST entry, the START register's reset value, and
   a pop completed or held at a BIST stop. None is visible at the ports under
   the specification as written.
-- No run yet drives an input edge or a long delay across the wait of a
-  128-instruction loop (second review, case S1).
 - Setup at global route misses by 0.18 ns and fast-corner hold by 0.12 ns.
   Detailed routing, GDS, extraction, power, IR, DRC, LVS and the full
   sign-off have not run on a finished layout.
