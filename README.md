@@ -38,7 +38,7 @@ parasitics. Runs are named as in `runs/runs.rst`.
 | no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | 1873b3c |
 | loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
 | compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
-| bench | every run passes | 8 of 8 runs pass, 4.5 s | HEAD of this landing, `signoff --only lock,design,bench` |
+| bench | every run passes | 8 of 8 runs pass, 4.5 s | 4884af9, `signoff --only lock,design,bench` |
 | coverage | 90% of lines and branches | pass | d9aba68 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | d9aba68 |
 | gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
