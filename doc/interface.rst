@@ -2,8 +2,8 @@ Riom-TPU interface
 ==================
 
 This is what is seen at the ports and registers of ``riom_tpu``. The bench
-is written from it. Timing inside the engines is in the specification
-(doc/specification.rst).
+is written from it. Timing inside the engines is in the Riom-TPU
+specification.
 
 Ports
 -----

@@ -9,7 +9,7 @@ registers, the program memories and the capture buffers. The block is built
 flat in IHP SG13G2 and is timed at 140 MHz at the slow corner (1.08 V, 125 C).
 
 The ports, registers and the outcome of colliding requests are given in the
-interface specification (doc/interface.rst). This document is the plan: units,
+Riom-TPU interface. This document is the plan: units,
 pipeline, instruction set, clocks, resets, test, floorplan and the derivation
 of the main sizes.
 

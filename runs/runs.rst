@@ -39,7 +39,7 @@ that stopped before global or detailed routing.
      -
      -
      - 27,074, 535,310
-     - ``p1_first_placement.rst``
+     - P1: first placement
    * - P2
      - between a0249df and 1873b3c, not committed
      - global placement, stopped
@@ -49,7 +49,7 @@ that stopped before global or detailed routing.
      -
      -
      -
-     - ``p2_placement_failures.rst``
+     - P2 and P3: placement runs that stopped
    * - P3
      - between a0249df and 1873b3c, not committed
      - detailed placement, stopped
@@ -59,7 +59,7 @@ that stopped before global or detailed routing.
      -
      -
      -
-     - ``p2_placement_failures.rst``
+     - P2 and P3: placement runs that stopped
    * - P4 to P8
      - between a0249df and 1873b3c, not committed
      - placement with setup repair
@@ -69,7 +69,7 @@ that stopped before global or detailed routing.
      -
      -
      -
-     - ``p4_placement_closure.rst``
+     - P4 to P9: closing setup at placement
    * - P9
      - 1873b3c
      - placement with setup repair
@@ -79,7 +79,7 @@ that stopped before global or detailed routing.
      -
      -
      - 32,037, 588,900
-     - ``p4_placement_closure.rst``
+     - P4 to P9: closing setup at placement
    * - C1, G1
      - 2271856
      - global route, stopped on overflow
@@ -89,7 +89,7 @@ that stopped before global or detailed routing.
      - 2,787
      -
      - 37,261 cells
-     - ``g1_global_route.rst``
+     - C1 to G3: clock tree and global route
    * - G2
      - between d9aba68 and the next commit, not committed
      - global route, stopped on overflow
@@ -99,7 +99,7 @@ that stopped before global or detailed routing.
      - 4
      -
      - 37,266 cells
-     - ``g1_global_route.rst``
+     - C1 to G3: clock tree and global route
    * - G3
      - between d9aba68 and the next commit, not committed
      - global route
@@ -109,7 +109,7 @@ that stopped before global or detailed routing.
      - 0
      -
      - 38,458 cells
-     - ``g1_global_route.rst``
+     - C1 to G3: clock tree and global route
    * - P10, C4, G4
      - 973a266
      - global route
@@ -119,7 +119,7 @@ that stopped before global or detailed routing.
      - 0
      -
      - 38,220 cells
-     - ``g1_global_route.rst``
+     - C1 to G3: clock tree and global route
    * - G5
      - 92736ce
      - global route with setup repair
@@ -129,4 +129,4 @@ that stopped before global or detailed routing.
      - 0
      -
      - 38,244 cells
-     - ``g1_global_route.rst``
+     - C1 to G3: clock tree and global route
