@@ -12,7 +12,8 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 The design is **not signed off**. It is placed within the placement bound,
 the clock tree is built and global route has no overflow with setup within
-0.18 ns, but detailed routing, GDS and the full sign-off have not finished. The bench passes every run.
+0.18 ns, but detailed routing, GDS and the full sign-off have not
+finished. The bench passes every run.
 
 ## Targets and measured results
 
@@ -34,13 +35,13 @@ parasitics. Runs are named as in `runs/runs.rst`.
 | size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count (26,082 in all), `HR_UNITS` 32 | d9aba68, `signoff --only size` |
 | pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 973a266, P10 |
 | flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 973a266, P10 (`scripts/check_gating.tcl`) |
-| scan chains shift | every chain | 10 of 10 on the placed netlist (`scripts/scan_shift.sh`) | 1873b3c, P9 |
-| no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | 1873b3c |
+| scan chains shift | every chain | 10 of 10 on the placed netlist, 579 to 587 flops on `clk_timer`, 291 on `clk_host` (`scripts/scan_shift.sh`) | abfa34a, P10 in CI |
+| no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | abfa34a, in CI |
 | loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
 | compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
 | bench | every run passes | 8 of 8 runs pass, 4.5 s | 4884af9, `signoff --only lock,design,bench` |
-| coverage | 90% of lines and branches | pass | d9aba68 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | d9aba68 |
+| coverage | 90% of lines and branches | pass | 4884af9 |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | 4884af9 |
 | gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
 | static IR drop | <= 1.6% per rail | not run | |
 | idle and partial power | <= 15% and <= 55% of full load | not run | |
@@ -48,7 +49,7 @@ parasitics. Runs are named as in `runs/runs.rst`.
 
 The run table and the record of each run are in `runs/runs.rst`. The bench,
 coverage and mutant figures are from `signoff run signoff/riom_tpu.toml
---only lock,design,bench,coverage,mutants` on commit d9aba68.
+--only lock,design,bench,coverage,mutants`.
 
 ## Using it
 
@@ -56,9 +57,12 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/riom_tpu.toml --only lock,design,bench`, the flow
-from synthesis through placement with the floorplan and scan check, and
-`signoff run --early` on the placed database. Stages of the flow:
+It runs `signoff run signoff/riom_tpu.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through
+placement with the floorplan and scan check, the scan shift simulation, the
+four-state reset check on the RTL and the synthesized netlist, the clock-gating
+share, and `signoff run --early` on the placed database, and ends with a line
+of passed and failed steps. It takes about seven minutes. Stages of the flow:
 
 | target | writes |
 |---|---|
