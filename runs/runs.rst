@@ -130,3 +130,13 @@ that stopped before global or detailed routing.
      -
      - 38,244 cells
      - C1 to G3: clock tree and global route
+   * - R1
+     - 92736ce
+     - detailed route, fill, extraction, GDS
+     - -1.966
+     - -151.5
+     - -0.083 slow, -0.251 fast
+     - 0
+     - 0 router markers, 0 antennas
+     - 38,287 cells, 81,369 fill
+     - R1: first detailed route
