@@ -10,10 +10,10 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 ![Placed layout, run P10](runs/placed.png)
 
-The design is **not signed off**. It is placed within the placement bound,
-the clock tree is built and global route has no overflow with setup within
-0.18 ns, but detailed routing, GDS and the full sign-off have not
-finished. The bench passes every run.
+The design is **not signed off**. It is placed within the placement bound
+and routed with no router marker or antenna violation, but the routed
+timing misses by 1.97 ns at the slow corner and the full sign-off has not
+run on it. The bench passes every run.
 
 ## Targets and measured results
 
@@ -29,7 +29,8 @@ parasitics. Runs are named as in `runs/runs.rst`.
 | hold after the clock tree, slow and fast | >= 0 | +0.077 ns slow, +0.060 ns fast | 973a266, C4 |
 | global route | no overflow | overflow 0, no antenna violation | 92736ce, G5 |
 | setup and hold at global route | >= 0 | func -0.178 ns (TNS -1.9), bist -0.178 ns, shift -0.017 ns; hold +0.016 ns slow, -0.123 ns fast | 92736ce, G5 |
-| routed timing, extracted, every mode and corner | >= 0 | not run (no detailed route) | |
+| detailed route | no router marker, no antenna | 0 markers, 0 antenna violations, Metal2 to Metal5 only | 92736ce, R1 |
+| routed timing, the flow's extraction | >= 0 | func and bist -1.966 ns (TNS -151.5), shift -0.381 ns; hold -0.083 ns slow, -0.251 ns fast; slew up to 4.27 ns against 2.51 ns | 92736ce, R1 |
 | outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 973a266, P10 |
 | utilization | 56% | 54.8% placed (56.0% planned with growth) | 973a266, P10 |
 | size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count (26,082 in all), `HR_UNITS` 32 | d9aba68, `signoff --only size` |
@@ -97,9 +98,10 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
   capture-buffer clear at BIST entry, the START register's reset value, and
   a pop completed or held at a BIST stop. None is visible at the ports under
   the specification as written.
-- Setup at global route misses by 0.18 ns and fast-corner hold by 0.12 ns.
-  Detailed routing, GDS, extraction, power, IR, DRC, LVS and the full
-  sign-off have not run on a finished layout.
+- Routed setup misses by 1.97 ns and fast-corner hold by 0.25 ns, on long
+  nets that also break the slew limit; a repair round on the routed
+  database comes next. Power, IR, DRC, LVS and the full sign-off have not
+  run on the routed layout.
 - The RTL is not frozen.
 - The locked planned size is 58,000 cells, twice the 29,000 of the
   requirements. It does not bind the design, which is measured against the
