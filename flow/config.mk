@@ -75,8 +75,9 @@ export CTS_BUF_DISTANCE  = 100
 export CTS_SETUP_MARGIN  = 0.05
 export CTS_HOLD_MARGIN   = 0.06
 export CTS_TNS_SHARE     = 25
-# Eight delay buffers (about 0.8 ns) stay before each capture clock mux: the
-# chain's source has 2.8 ns of insertion and the BIST registers 3.8 ns.
+# Each capture clock mux taps the delay chain eight buffers (about 0.8 ns)
+# after its source: the source has 2.8 ns of insertion, the BIST registers
+# 3.8 ns.
 export CTS_CAPTURE_DELAY_KEEP = 8
 
 # GRT

@@ -41,12 +41,13 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
 
 # CAPTURE PORT B CLOCK
-# The tree builder balances the clk_timer input of each capture buffer's
-# port B clock mux with a chain of about 35 delay buffers (3.5 ns), which
-# only bist mode uses. B_CLK then came 2.8 ns after the BIST compare
-# registers' clock (bist setup -1.86 ns). The chain is cut back to the
-# buffers nearest its source, so that B_CLK arrives with the register tree.
-set removed 0
+# The tree builder balances each capture buffer's write side with a chain
+# of about 35 delay buffers (3.5 ns) that also feeds the clk_timer input of
+# its port B clock mux, which only bist mode uses. B_CLK then came 2.8 ns
+# after the BIST compare registers' clock (bist setup -1.86 ns). The mux
+# input moves to a tap near the chain's source, and the chain stays for
+# the write side.
+set moved 0
 foreach inst [$block getInsts] {
   if {![string match *u_b_clock_mux.u_mux [string map {\\ ""} [$inst getName]]]} continue
   set input [$inst findITerm A1]
@@ -63,20 +64,13 @@ foreach inst [$block getInsts] {
     lappend chain [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  set cut [expr {[llength $chain] - $::env(CTS_CAPTURE_DELAY_KEEP)}]
-  if {$cut <= 0} continue
+  set tap [expr {[llength $chain] - $::env(CTS_CAPTURE_DELAY_KEEP)}]
+  if {$tap <= 0} continue
   $input disconnect
-  $input connect [[[lindex $chain $cut] findITerm X] getNet]
-  foreach buffer [lrange $chain 0 [expr {$cut - 1}]] {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    if {[llength [$output getITerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
+  $input connect [[[lindex $chain $tap] findITerm X] getNet]
+  incr moved
 }
-puts "delay buffers cut before the capture clock muxes: $removed"
+puts "capture clock mux inputs moved to an earlier tap: $moved"
 
 estimate_parasitics -placement
 detailed_placement

@@ -54,3 +54,29 @@ and hold repair, incremental routing), as a scripted stage.
 Not run on this database when it was recorded: the full sign-off (DRC and
 LVS from the GDS, power, IR, gate-level bench on the final netlist, timing
 with its own extraction) and the own checks of the final layout.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run --only placement,macros,grid,antenna,routing,structure`` on the
+R1 database:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  structure    5 of 6 items passed
+           fail undriven: g_engine[1].u_capture_buffer.u_b_clock_mux.u_mux.A1,
+           g_engine[1].u_capture_buffer.u_write_gate.u_gate.CLK
+
+The delay chain that the clock-tree stage cut back also fed the write-side
+clock gate of capture buffer 1, so removing its buffers left that gate and
+the mux input undriven. R1 is therefore not a valid layout. The clock-tree
+stage now leaves the chain in place for the write side and moves only the
+mux's ``clk_timer`` input to a tap eight buffers from the chain's source. A
+clock tree rebuilt that way had no undriven net and the same timing as C4
+(every mode -0.312 ns, hold +0.077 ns slow and +0.060 ns fast). Global and
+detailed route have not been rerun on it.

@@ -29,7 +29,7 @@ parasitics. Runs are named as in `runs/runs.rst`.
 | hold after the clock tree, slow and fast | >= 0 | +0.077 ns slow, +0.060 ns fast | 973a266, C4 |
 | global route | no overflow | overflow 0, no antenna violation | 92736ce, G5 |
 | setup and hold at global route | >= 0 | func -0.178 ns (TNS -1.9), bist -0.178 ns, shift -0.017 ns; hold +0.016 ns slow, -0.123 ns fast | 92736ce, G5 |
-| detailed route | no router marker, no antenna | 0 markers, 0 antenna violations, Metal2 to Metal5 only | 92736ce, R1 |
+| detailed route | no router marker, no antenna | 0 markers, 0 antenna violations, Metal2 to Metal5 only; sign-off placement, macros, grid, antenna and routing pass, structure fails on 2 undriven pins | 92736ce, R1 |
 | routed timing, the flow's extraction | >= 0 | func and bist -1.966 ns (TNS -151.5), shift -0.381 ns; hold -0.083 ns slow, -0.251 ns fast; slew up to 4.27 ns against 2.51 ns | 92736ce, R1 |
 | outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 973a266, P10 |
 | utilization | 56% | 54.8% placed (56.0% planned with growth) | 973a266, P10 |
@@ -98,6 +98,9 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
   capture-buffer clear at BIST entry, the START register's reset value, and
   a pop completed or held at a BIST stop. None is visible at the ports under
   the specification as written.
+- The routed database R1 has two undriven clock pins in capture buffer 1,
+  left by the clock-tree stage's cut of a delay chain (sign-off's structure
+  check). The stage is fixed, and the route must be rebuilt on it.
 - Routed setup misses by 1.97 ns and fast-corner hold by 0.25 ns, on long
   nets that also break the slew limit; a repair round on the routed
   database comes next. Power, IR, DRC, LVS and the full sign-off have not
