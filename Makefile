@@ -16,12 +16,14 @@ export PLACE_DB = $(BUILD)/place/riom_tpu.odb
 export CTS_DB = $(BUILD)/cts/riom_tpu.odb
 export GRT_DB = $(BUILD)/grt/riom_tpu.odb
 export ROUTE_DB = $(BUILD)/route/riom_tpu.odb
+export ECO_DB = $(BUILD)/eco/riom_tpu.odb
 export FINAL_DB = $(BUILD)/final/riom_tpu.odb
 export FINAL_DEF = $(BUILD)/final/riom_tpu.def
 export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
+export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route finish gds signoff ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -29,7 +31,7 @@ all: place
 # A stage runs again only when the content of its inputs or the values of
 # its settings (its own section of flow/config.mk and KIT) have changed.
 section = $(shell awk '/^\# $(1)$$/ {on = 1; next} /^\# [A-Z]+$$/ {on = 0} on && /=/ {print ($$1 == "export" ? $$2 : $$1)}' flow/config.mk)
-settings = $(foreach name,$(call section,KIT) $(call section,$(1)),$(name)=$($(name)))
+settings = $(foreach part,KIT $(1),$(foreach name,$(call section,$(part)),$(name)=$($(name))))
 
 define stage
 @dir=$(BUILD)/$(1); \
@@ -67,16 +69,49 @@ grt: cts
 route: grt
 	$(call stage,route,$(GRT_DB) flow/route.tcl $(SDC),ROUTE,$(OPENROAD) flow/route.tcl)
 
+# Repair on the routed database, as a stage of its own so that a change to
+# it leaves the routed database in place.
+eco: route
+	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl $(SDC),ECO CTS GRT FINISH,$(OPENROAD) flow/eco.tcl)
+
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.
-finish: route
-	$(call stage,final,$(ROUTE_DB) flow/finish.tcl flow/gds.py $(SDC),FINISH,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py)
+finish: eco
+	$(call stage,final,$(ECO_DB) flow/finish.tcl flow/gds.py flow/picture.py $(SDC),FINISH,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
+	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/final/riom_tpu.png klayout -zz -r flow/picture.py)
 
 gds: finish
 
+# HAND-OFF VIEWS
+# Abstract, constraints and a timing model for each corner, from the final
+# database with its nominal extraction, beside the GDS, netlist and SPEF of
+# the final folder.
+views: finish
+	$(call stage,views,$(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(SDC),VIEWS CTS,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+
 # SIGN-OFF
+# The full sign-off run and the project's own checks of the final layout and
+# netlist. Every check runs, and the target fails if any of them fails.
 signoff: gds
-	signoff run signoff/riom_tpu.toml
+	@status=0; \
+	signoff run signoff/riom_tpu.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	scripts/scan_shift.sh $(FINAL_DB) || status=1; \
+	scripts/xcheck.sh $(BUILD)/final/riom_tpu.v || status=1; \
+	GATING_DB=$(FINAL_DB) $(OPENROAD) scripts/check_gating.tcl || status=1; \
+	exit $$status
+
+check-layout: gds
+	@status=0; \
+	CHECK_DB=$(FINAL_DB) UTILIZATION_MARGIN=1 $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	LAYOUT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_layout.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_gds.py $(FINAL_GDS) riom_tpu || status=1; \
+	exit $$status
 
 # REPORTS
 # Timing of every mode at the slow corner in a fresh session, and a picture.
@@ -103,4 +138,4 @@ early: place
 	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final

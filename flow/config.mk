@@ -24,9 +24,10 @@ export SYNTH_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 export CORE_UTILIZATION  = 56
 export DIE_ASPECT        = 1.6
 export CORE_MARGIN       = 12
-# Standard-cell area grows by about a sixth from the scan netlist to the
-# routed block (clock tree, repair, hold buffers), and the 56% holds there.
-export AREA_GROWTH       = 1.17
+# Standard-cell area grew by 45% from the scan netlist to the first routed
+# block (ties, fanout and repair buffers, hold delay cells, the tree), and
+# the 56% holds there.
+export AREA_GROWTH       = 1.46
 export MACRO_HALO        = 10
 export MACRO_COLUMN_GAP  = 60
 export CHANNEL_SHARE     = 0.53
@@ -94,8 +95,21 @@ export GRT_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ROUTE_END_ITERATION = 64
 export ROUTE_ANTENNA_ITERATIONS = 3
 
+# ECO
+# Repair on the routed database with extracted parasitics, then incremental
+# routing of the nets whose cells changed.
+export ECO_ROUNDS        = 1
+export ECO_SLEW_MARGIN   = 10
+export ECO_CAP_MARGIN    = 10
+export ECO_SETUP_MARGIN  = 0.15
+export ECO_HOLD_MARGIN   = 0.05
+export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
+
 # FINISH
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export CELL_GDS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS         = $(SRAM)/gds/$(MACRO).gds
 export RCX_RULES         = $(PLATFORM)/rcx_patterns.rules
+
+# VIEWS
+export TYP_LIBS          = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(MACRO)_typ_1p20V_25C.lib

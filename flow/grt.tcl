@@ -57,6 +57,11 @@ foreach mode {shift bist func} {
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 }
+
+# Setup repair's clones and the hold buffers left fanouts of up to 16 on the
+# limit of 8, so the electrical repair runs once more.
+estimate_parasitics -global_routing
+repair_design -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt

@@ -1,4 +1,4 @@
-read_db $::env(PLACE_DB)
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $::env(PLACE_DB)}]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -27,12 +27,14 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $micron}]]
 }
 
+# Fill cells of the routed database count as free area.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
     lappend cells $inst
   }
 }
@@ -49,8 +51,9 @@ foreach inst [concat $macros $cells] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-if {$utilization > $::env(CORE_UTILIZATION)} {
-  lappend problems [format "utilization %.1f%% is over %s%%" $utilization $::env(CORE_UTILIZATION)]
+set margin [expr {[info exists ::env(UTILIZATION_MARGIN)] ? $::env(UTILIZATION_MARGIN) : 0}]
+if {$utilization > $::env(CORE_UTILIZATION) + $margin} {
+  lappend problems [format "utilization %.1f%% is over %s%%" $utilization [expr {$::env(CORE_UTILIZATION) + $margin}]]
 }
 result [format "outline %s x %s um, utilization %.1f%%" [um [$die dx]] [um [$die dy]] $utilization] $problems
 
@@ -295,6 +298,8 @@ proc clock_of {inst} {
   }
 }
 
+# Hold repair after the tree puts delay cells on the scan paths, so the
+# chain is traced through them as through buffers.
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -303,7 +308,7 @@ proc next_flop {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
       set flop [next_flop [[[$iterm getInst] findITerm X] getNet]]
       if {$flop ne ""} {
         return $flop
@@ -320,7 +325,7 @@ proc drives_port {net port} {
     }
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
       if {[drives_port [[[$iterm getInst] findITerm X] getNet] $port]} {
         return 1
       }

@@ -2,10 +2,14 @@ include = "signoff/riom_tpu.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run kept in another build folder is judged with -D build=FOLDER.
+[vars]
+build = "build/riom_tpu"
+
 [files]
-synth = "build/riom_tpu/synth/riom_tpu.v"
-odb = "build/riom_tpu/final/riom_tpu.odb"
-gds = "build/riom_tpu/final/riom_tpu.gds"
+synth = "$build/synth/riom_tpu.v"
+odb = "$build/final/riom_tpu.odb"
+gds = "$build/final/riom_tpu.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -21,3 +25,9 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Power is read over the measured loops of the full-load run, after the
+# programs are loaded.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,137 @@
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $::env(ROUTE_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(RC_SCRIPT)
+set_dont_use $::env(CTS_DONT_USE)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Placement estimates stand behind the extracted nets, so that nets that
+# the repair creates or changes are not timed with zero wire.
+proc extract {out} {
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/eco.spef
+  read_spef -corner slow $out/eco.spef
+  read_spef -corner fast $out/eco.spef
+}
+
+proc summary {label} {
+  set line [format "%-7s" $label]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    append line [format "  %s setup %7.3f tns %9.3f hold %7.3f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  append line "  slew violations [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+  puts $line
+  return $line
+}
+
+set record [open $out/eco.rpt w]
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  # ROUTED PARASITICS
+  read_sdc constraints/func.sdc
+  extract $out
+  puts $record [summary "before$round"]
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # REPAIR
+  # Setup is repaired with a margin for the slow corner's maximum RC, which
+  # sign-off extracts about a tenth above the nominal rules used here.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+  foreach mode {shift bist func} {
+    read_sdc constraints/$mode.sdc
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  read_sdc constraints/func.sdc
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+  # LEGALIZE
+  # Unchanged cells are locked, so only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![dict exists $masters $name]} continue
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # REROUTE
+  # The router cannot take back the wires of a database that has been read
+  # from disk (DRT-1010 on the macro pins), and incremental global routing
+  # stops on such a database (GRT-0703). So every signal net is routed
+  # again, on new guides with the global-route stage's settings.
+  puts $record "round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+  foreach net [signal_nets $block] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+  pin_access
+  global_route -congestion_report_file $out/congestion_$round.rpt
+  detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+  # ANTENNAS
+  set pass 0
+  while {[check_antennas] && $pass < $::env(ROUTE_ANTENNA_ITERATIONS)} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    incr pass
+  }
+}
+check_antennas -report_file $out/antenna.rpt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# The database is written before extraction, which drops the router's
+# patches.
+write_db $out/riom_tpu.odb
+
+# REPORTS
+read_sdc constraints/func.sdc
+extract $out
+puts $record [summary "after"]
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
+report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_func.rpt
+close $record
+puts [exec cat $out/eco.rpt]
