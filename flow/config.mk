@@ -80,6 +80,7 @@ export CTS_TNS_SHARE     = 25
 # after its source: the source has 2.8 ns of insertion, the BIST registers
 # 3.8 ns.
 export CTS_CAPTURE_DELAY_KEEP = 8
+export CTS_MACRO_BUFFER  = sg13g2_buf_2
 
 # GRT
 export GRT_ADJUST_METAL2 = 0.65

@@ -85,6 +85,40 @@ report_clock_skew -hold -digits 3 >> $out/skew_tree.rpt
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -verbose
 
+# MACRO INPUT BRANCHES
+# Hold repair pads a macro's address and data pins at their driver, which
+# also delayed the host-write conflict compare on port B's address by 1.2 ns
+# (setup -0.46 ns). Where a net reaches logic as well as macro inputs, the
+# macro pins get a buffer of their own, so that hold padding stays on them.
+set split 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set macro_pins {}
+    set logic 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend macro_pins [string map {\\ ""} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      } else {
+        incr logic
+      }
+    }
+    if {$logic == 0 || [lsearch -exact $macro_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]] != [llength $macro_pins] - 1} continue
+    set where {}
+    if {[llength $macro_pins] > 1} {
+      set where [list -net [get_nets [string map {\\ ""} [$net getName]]]]
+    }
+    insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) {*}$where -load_pins [get_pins $macro_pins] \
+      -buffer_name macro_branch_$split -net_name macro_branch_$split
+    incr split
+  }
+}
+puts "macro input nets split from their logic loads: $split"
+
 # TIMING REPAIR
 # Port budgets count from the mean register arrival, so every mode's SDC is
 # read again once the tree exists. Func is read last because it leaves no

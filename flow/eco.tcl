@@ -68,6 +68,29 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # sign-off extracts about a tenth above the nominal rules used here.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+
+  # Setup repair strung up to 25 buffers in series on one side path of the
+  # sequencer (1.46 ns lost after routing). Such chains are taken out and
+  # the paths repaired again without new buffers.
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      lappend chained [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts $record "round $round: [llength $chained] chained buffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
+  }
   foreach mode {shift bist func} {
     read_sdc constraints/$mode.sdc
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -11,6 +11,14 @@ synth = "$build/synth/riom_tpu.v"
 odb = "$build/final/riom_tpu.odb"
 gds = "$build/final/riom_tpu.gds"
 
+# The chains are stitched by location at placement, so the scan ports are
+# rewired there and the netlists compare with scan held off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, in ten chains by location"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
