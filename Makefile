@@ -23,7 +23,7 @@ export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout power ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -104,7 +104,12 @@ final-checks:
 	scripts/scan_shift.sh $(FINAL_DB) || status=1; \
 	scripts/xcheck.sh $(BUILD)/final/riom_tpu.v || status=1; \
 	GATING_DB=$(FINAL_DB) $(OPENROAD) scripts/check_gating.tcl || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
 	exit $$status
+
+# Power of the full, partial and idle workloads on the routed netlist.
+power: finish
+	scripts/power.sh $(FINAL_DB) $(BUILD)/final/riom_tpu.v $(FINAL_SPEF)
 
 check-layout: gds
 	@status=0; \

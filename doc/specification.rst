@@ -543,10 +543,32 @@ per-field read registers and the stamp multiplexer as its own unit, the
 synthesized netlist has 24,815 logic cells by the sign-off count (26,082
 cells in all) and 5,634 flops.
 
-The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. With about
-0.60 mm2 of standard cells after the tree and repair, 56% utilization gives a
-core of about 2.8 mm2, 2,110 um by 1,320 um at 1.6:1. The outline is fixed
-from the synthesized area at RTL freeze.
+The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. The scan
+netlist has 0.532 mm2 of standard cells. The first routed block (R1) grew
+that by 45%, with ties on every flop without a reset, fanout and repair
+buffers, hold delay cells and the clock tree, so the core holds 1.46 times
+the scan netlist's cell area and the macros at 56%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ec767a, the last change to ``rtl/``. From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test. The frozen design gives this outline at 56% utilization and 1.6:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 2,259.36 um by 1,413.72 um, 3.194 mm2
+   * - core
+     - 2,235.36 um by 1,391.04 um, 3.109 mm2
+   * - standard cells, scan netlist
+     - 0.532 mm2, 1.46 times that after routing
+   * - macros
+     - 0.963 mm2
 
 The IR limit of 2% per rail at 1.25 times full-load power is 1.6% at the
 measured full-load power.

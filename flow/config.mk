@@ -70,6 +70,8 @@ export FAST_LIBS         = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(
 # Delay cells stay free for hold repair on the macro inputs.
 export CTS_DONT_USE      = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
                            sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER   = sg13g2_buf_16
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE  = 100
@@ -102,7 +104,7 @@ export ROUTE_ANTENNA_ITERATIONS = 3
 export ECO_ROUNDS        = 1
 export ECO_SLEW_MARGIN   = 10
 export ECO_CAP_MARGIN    = 10
-export ECO_SETUP_MARGIN  = 0.15
+export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 
@@ -111,6 +113,9 @@ export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 export CELL_GDS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS         = $(SRAM)/gds/$(MACRO).gds
 export RCX_RULES         = $(PLATFORM)/rcx_patterns.rules
+# Maximum and minimum RC scale the nominal rules' capacitance.
+export RC_SLOW_CAP       = 1.12
+export RC_FAST_CAP       = 0.88
 
 # VIEWS
 export TYP_LIBS          = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(MACRO)_typ_1p20V_25C.lib

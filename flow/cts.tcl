@@ -30,11 +30,14 @@ foreach region [$block getRegions] {
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks. The capture buffers' port B muxes have no generated clocks
+# at most 8 sinks. Left to itself the builder made every tree and delay
+# buffer a buf_16 (2,548 cells), which took a third of the idle power, so
+# only the root keeps one. The capture buffers' port B muxes have no generated clocks
 # and each mode's case analysis picks one input, so the tree builder treats
 # the mux as a gate with a tree of its own below it.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

@@ -27,14 +27,18 @@ proc signal_nets {block} {
 }
 
 # Placement estimates stand behind the extracted nets, so that nets that
-# the repair creates or changes are not timed with zero wire.
+# the repair creates or changes are not timed with zero wire. The kit's
+# rules are nominal, and each corner scales their capacitance as sign-off
+# does for maximum and minimum RC.
 proc extract {out} {
   estimate_parasitics -placement
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/eco.spef
-  read_spef -corner slow $out/eco.spef
-  read_spef -corner fast $out/eco.spef
+  foreach corner {slow fast} factor [list $::env(RC_SLOW_CAP) $::env(RC_FAST_CAP)] {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $out/eco_$corner.spef
+    read_spef -corner $corner $out/eco_$corner.spef
+  }
 }
 
 proc summary {label} {
@@ -52,6 +56,27 @@ proc summary {label} {
 
 set record [open $out/eco.rpt w]
 
+# UNLOADED BUFFERS
+# Moving a capture clock mux to an earlier tap leaves the end of its delay
+# chain driving nothing. Such buffers are removed, from the end of the chain.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts $record "unloaded buffers removed: $removed"
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # ROUTED PARASITICS
   read_sdc constraints/func.sdc
@@ -64,8 +89,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 
   # REPAIR
-  # Setup is repaired with a margin for the slow corner's maximum RC, which
-  # sign-off extracts about a tenth above the nominal rules used here.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 

@@ -37,13 +37,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill_masters $out/riom_tpu.v
 
 # EXTRACTION
-# One nominal extraction serves both corners here. Sign-off extracts each
-# corner with its own RC.
+# The hand-off SPEF is nominal. The reports scale its capacitance for each
+# corner as sign-off does for maximum and minimum RC.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/riom_tpu.spef
-read_spef -corner slow $out/riom_tpu.spef
-read_spef -corner fast $out/riom_tpu.spef
+foreach corner {slow fast} factor [list $::env(RC_SLOW_CAP) $::env(RC_FAST_CAP)] {
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $out/riom_tpu_$corner.spef
+  read_spef -corner $corner $out/riom_tpu_$corner.spef
+}
 
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
