@@ -14,6 +14,50 @@ read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 
+# SUPPLY PINS
+# The grid stage draws each TopMetal1 block pin at an exact tenth of the die
+# width, up to 4 nm off the 5 nm drawing grid (DRC 3.1 on R2), while its
+# strap sits on the grid. Each pin takes the x extent of its strap.
+set tm1 [[$block getTech] findLayer TopMetal1]
+set aligned 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $tm1 && ![$sbox isVia]} {
+        lappend straps $sbox
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $tm1} continue
+        set strap ""
+        foreach sbox $straps {
+          if {[$sbox xMin] < [$box xMax] && [$box xMin] < [$sbox xMax] && [$sbox yMin] <= [$box yMin] && [$box yMax] <= [$sbox yMax]} {
+            set strap $sbox
+          }
+        }
+        if {$strap eq ""} {
+          error "the $net_name pin at x [$box xMin] lies on no TopMetal1 strap"
+        }
+        if {[$box xMin] == [$strap xMin] && [$box xMax] == [$strap xMax]} continue
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $tm1 [$strap xMin] $y0 [$strap xMax] $y1
+        $pin setPlacementStatus FIRM
+        incr aligned
+        break
+      }
+    }
+  }
+}
+puts "supply pins aligned to their straps: $aligned"
+
 # FILL
 # Plain fill only, because the kit's decap cells break M1.b beside some
 # cells.
