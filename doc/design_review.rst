@@ -64,6 +64,8 @@ First review
      - All workloads at one loop period, unit gates closed while waiting,
        shared power budgeted at 10%, about 150 ungated flops.
      - power of ``workload``, ``idle`` and ``partial`` on the routed netlist
+       with the shared power and the ungated flop count
+       (``scripts/power.sh``, ``make power``)
    * - R7
      - A reset of one domain clears one capture pointer while the other
        domain still counts, so the host sees old entries or a pop is
@@ -113,7 +115,9 @@ First review
      - minor
      - The planned size is the synthesized logic count. The routed count is
        recorded beside it.
-     - routed instance count in the run table
+     - routed instance count without fill beside the synthesized count
+       (``scripts/check_layout.tcl``, ``make check-layout``) and in the run
+       table
 
 Second review
 -------------

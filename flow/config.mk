@@ -107,6 +107,7 @@ export ECO_CAP_MARGIN    = 10
 export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
+export ECO_PORT_BUFFER   = sg13g2_buf_4
 
 # FINISH
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -88,6 +88,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
+  # PORT BUFFERS
+  # Sign-off wants a buffer at every port that switches, and the registers
+  # at the output ports and the logic at the inputs had none.
+  if {$round == 1} {
+    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+  }
+
   # REPAIR
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
