@@ -29,7 +29,7 @@ export CORE_MARGIN       = 12
 # the 56% holds there.
 export AREA_GROWTH       = 1.46
 export MACRO_HALO        = 10
-export MACRO_COLUMN_GAP  = 60
+export MACRO_COLUMN_GAP  = 120
 export CHANNEL_SHARE     = 0.53
 export PIN_STRIP_SHARE   = 0.48
 # Macro rows from north to south, west then east macro, by instance name
@@ -88,6 +88,7 @@ export CTS_MACRO_BUFFER  = sg13g2_buf_2
 export GRT_ADJUST_METAL2 = 0.65
 export GRT_ADJUST_METAL3 = 0.5
 export GRT_ADJUST_UPPER  = 0.15
+export GRT_ADJUST_GAP    = 0.15
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 export GRT_HOLD_MARGIN   = 0.05

@@ -16,6 +16,7 @@ set_dont_use $::env(CTS_DONT_USE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
+source flow/gaps.tcl
 
 proc signal_nets {block} {
   set nets {}
@@ -158,6 +159,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
+  foreach gap [macro_column_gaps $block] {
+    set_global_routing_region_adjustment $gap -layer Metal2 -adjustment $::env(GRT_ADJUST_GAP)
+  }
   pin_access
   global_route -congestion_report_file $out/congestion_$round.rpt
   detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1

@@ -156,7 +156,29 @@ if {$placed != [llength $macros]} {
 }
 
 set halo $::env(MACRO_HALO)
+
+# COLUMN GAPS
+# In R1 and R2 the 60 um gaps filled with cells, and over 400 nets between
+# a channel and its band detoured west by up to 2.5 mm. The gaps are now
+# wider and hold no rows, so that all their tracks cross the macro rows.
+# A placement blockage would not serve, because global placement counts its
+# whole area into every region.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+source flow/gaps.tcl
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach gap [macro_column_gaps $block] {
+    lassign $gap x0 y0 x1 y1
+    if {[$box xMin] < round($x1 * $micron) && round($x0 * $micron) < [$box xMax] && \
+        [$box yMin] < round($y1 * $micron) && round($y0 * $micron) < [$box yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      break
+    }
+  }
+}
+puts "rows removed from the column gaps: $removed"
 
 # SEQUENCER CHANNELS
 # Each sequencer's registers are held in the channel that its four macros

@@ -25,6 +25,13 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 
+# The column gaps hold no cells, so their Metal2 has no pins to leave room
+# for and keeps most of its tracks.
+source flow/gaps.tcl
+foreach gap [macro_column_gaps $block] {
+  set_global_routing_region_adjustment $gap -layer Metal2 -adjustment $::env(GRT_ADJUST_GAP)
+}
+
 # GLOBAL ROUTE
 # Overflow stops the stage here, before detailed routing.
 pin_access

@@ -140,3 +140,123 @@ that stopped before global or detailed routing.
      - 0 router markers, 0 antennas
      - 38,287 cells, 81,369 fill
      - R1: first detailed route
+   * - G6
+     - 30e2929
+     - global route on the rebuilt tree (P10 core)
+     - -0.282
+     - -0.5
+     - -0.103 slow, -0.094 fast
+     - 0
+     -
+     - 38,523 cells
+     - R2: route on the rebuilt tree
+   * - R2
+     - 30e2929
+     - detailed route
+     - -1.499
+     - -114.2
+     - -0.092 slow, -0.152 fast
+     - 0
+     - 0 router markers, 0 antennas
+     - 39,004 cells
+     - R2: route on the rebuilt tree
+   * - E2
+     - 8e48644
+     - ECO round on R2, fill, GDS
+     - -1.456 (sign-off -1.797)
+     - -51.6
+     - +0.060 slow, -0.134 fast (sign-off -0.103)
+     - 0
+     - 0 router markers; kit DRC 96 off-grid TopMetal1 pin shapes
+     - 39,278 cells, 80,740 fill
+     - R2: route on the rebuilt tree
+   * - P11, C5, G7
+     - 8e48644
+     - global route on the resized core
+     - -0.216 placed, -0.184 at the tree, -0.459 at global route
+     - -10.7
+     - +0.100 slow, +0.027 fast
+     - 0
+     -
+     - 38,231 cells
+     - R3 to R5: the resized core
+   * - R3
+     - 8e48644
+     - detailed route
+     - -1.925
+     - -223.9
+     - -0.152 slow, -0.123 fast
+     - 0
+     - 0 router markers, 1 antenna net
+     -
+     - R3 to R5: the resized core
+   * - C6, G8, R4
+     - 5d1c1c3
+     - detailed route, macro input branches
+     - -0.156 at the tree, -0.298 at global route, -2.133 routed (maximum RC)
+     - -373.5 routed
+     - -0.520 slow, -0.130 fast routed
+     - 0
+     - 0 router markers, 0 antennas
+     - 38,642 cells at global route
+     - R3 to R5: the resized core
+   * - E4
+     - 8e2a28b (ECO stage only)
+     - ECO round on R4
+     - -2.893 (maximum RC)
+     - -191.4
+     - -0.294 slow, -0.079 fast
+     - 0
+     -
+     -
+     - R3 to R5: the resized core
+   * - C7, G9, R5
+     - 8e2a28b
+     - detailed route, buf_4 and buf_8 trees
+     - +0.046 at the tree, -0.341 at global route, -2.387 routed (maximum RC)
+     - -338.3 routed
+     - -0.629 slow, -0.156 fast routed
+     - 0
+     - 0 router markers, 0 antennas
+     - 38,695 cells at global route
+     - R3 to R5: the resized core
+   * - E5
+     - 23c7b5c
+     - ECO round on R5, fill, GDS
+     - -1.388 (sign-off)
+     - -55.9
+     - -0.059 slow, -0.025 fast (sign-off)
+     - 0
+     - 0 router markers; kit DRC clean
+     - 39,772 cells, 105,687 fill
+     - R3 to R5: the resized core
+   * - P12, C8, G10
+     - this commit
+     - global route, 120 um empty column gaps
+     - +0.004 placed, -0.073 at the tree, -0.182 at global route
+     - -0.9
+     - -0.001 slow, -0.007 fast
+     - 0
+     -
+     - 38,757 cells
+     - R6: empty, wider column gaps
+   * - R6
+     - this commit
+     - detailed route
+     - -1.840 (maximum RC)
+     - -201.6
+     - -0.001 slow, -0.065 fast
+     - 0
+     - 0 router markers, 0 antennas
+     -
+     - R6: empty, wider column gaps
+   * - E6
+     - this commit
+     - ECO round on R6, fill, GDS
+     - -0.831 (finish stage report)
+     - -12.3
+     - +0.110 slow, -0.034 fast
+     - 0
+     -
+     - 39,616 cells, 100,380 fill
+     - R6: empty, wider column gaps
