@@ -10,7 +10,12 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $::env(FINAL_SPEF)
+# The finish stage writes the nominal SPEF and one scaled to each corner's RC.
+set spef $::env(FINAL_SPEF)
+if {$corner ne "typ"} {
+  set spef [file rootname $spef]_$corner.spef
+}
+read_spef $spef
 
 write_timing_model -library_name riom_tpu_$corner $out/riom_tpu_$corner.lib
 

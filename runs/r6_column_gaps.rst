@@ -70,3 +70,38 @@ The trace of its DEF still finds detours, fewer and shorter:
 
 The scan inputs and outputs are the longest nets (up to 2.9 mm), since the
 chains start and end where their first and last flops were placed.
+
+ECO round and sign-off
+----------------------
+
+The ECO round (E6) removed 51 buffers left without a load by the capture
+clock mux taps and 19 chained rebuffers, added 205 port buffers (25 inputs, 180 outputs) and 408
+cells in all, and routed every net again. The finish stage then reported
+-0.831 ns (TNS -12.3 ns) at the slow corner with maximum RC, and the full
+sign-off run on E6 gave the same setup figure:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+   FAIL  electrical   15 of 28 items passed
+   FAIL  slack        52 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.83073 ns (at least 0), g_engine[1].u_capture_buffer.write_pointer[0]$_DFFE_PN0P_/Q to dma_req[2]$_DFF_PN0_/D; 77 of 12915 endpoints miss, by 12.26 ns in all
+           fail hold/shift/slow_1p08V_125C: -0.23791 ns (at least 0), scan_in[4] to g_engine[0].u_engine.pin_slice[26].u_pin.pin_oe$_DFF_PN0_/SCD; 4 of 12603 endpoints miss
+   FAIL  clocks       30 of 33 items passed
+   PASS  drc          3 of 3 items passed, 1708 s
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL riom_tpu (not signed off): 25 passed; failed: antenna, slack, clocks, electrical
+
+Against E5 (the 60 um gaps, same ECO stage) setup went from -1.388 ns over
+209 endpoints to -0.831 ns over 77, and the port-register skew check, which
+E5 failed by 0.09 ns, passes. The own checks on E6 (``make final-checks``):
+outline 1.598:1 and 54.9% without fill, no TopMetal2, all ten chains shift
+on the final netlist, 96.1% of flops gated, idle power 19.2% and partial
+53.7% of full load; the four-state check fails on ``scan_out`` only. Each
+miss is in ``signoff/pending``.
+
+Not run on E6: the kit's density rules (sign-off leaves them out), and
+``make signoff`` from a clean checkout in one piece; the stages were run
+one by one with the same commands, and every stamp of E6 matches commit
+d8d565d.

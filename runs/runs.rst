@@ -231,7 +231,7 @@ that stopped before global or detailed routing.
      - 39,772 cells, 105,687 fill
      - R3 to R5: the resized core
    * - P12, C8, G10
-     - this commit
+     - d8d565d
      - global route, 120 um empty column gaps
      - +0.004 placed, -0.073 at the tree, -0.182 at global route
      - -0.9
@@ -241,7 +241,7 @@ that stopped before global or detailed routing.
      - 38,757 cells
      - R6: empty, wider column gaps
    * - R6
-     - this commit
+     - d8d565d
      - detailed route
      - -1.840 (maximum RC)
      - -201.6
@@ -251,12 +251,12 @@ that stopped before global or detailed routing.
      -
      - R6: empty, wider column gaps
    * - E6
-     - this commit
-     - ECO round on R6, fill, GDS
-     - -0.831 (finish stage report)
+     - d8d565d
+     - ECO round on R6, fill, GDS, full sign-off
+     - -0.831 (finish stage and sign-off)
      - -12.3
-     - +0.110 slow, -0.034 fast
+     - +0.110 slow, -0.034 fast; shift -0.238 at the scan inputs (sign-off)
      - 0
-     -
+     - 0 router markers; kit DRC and LVS clean; 1 antenna net at 201.7
      - 39,616 cells, 100,380 fill
      - R6: empty, wider column gaps

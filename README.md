@@ -8,49 +8,56 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Placed layout, run P10](runs/placed.png)
+![Routed layout, run E6 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-The design is **not signed off**. It is placed within the placement bound
-and routed with no router marker or antenna violation, but the routed
-timing misses by 1.97 ns at the slow corner and the full sign-off has not
-run on it. The bench passes every run.
+The design is **not signed off**. The RTL is frozen at commit 5ec767a. The
+full sign-off has run on the routed layout E6 (commit d8d565d) and ends in
+SIGNOFF FAIL on setup and hold slack, slew and capacitance on long nets,
+clock-pin slew at the typical corner and one antenna ratio; DRC and LVS
+are clean and the bench passes on the RTL, the synthesized and the final
+netlist. Every miss is listed with its figure and cause in
+`signoff/pending`, beside those of the project's own checks.
 
 ## Targets and measured results
 
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the fast corner
-(1.32 V, -40 C) for hold, from the flow's own reports with estimated
-parasitics. Runs are named as in `runs/runs.rst`.
+Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
+the kit's extraction rules scaled to maximum RC, hold also at the fast
+corner (1.32 V, -40 C). Sign-off figures are from `signoff run
+signoff/riom_tpu.toml` on E6 unless a row says otherwise. Runs are named as
+in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| timer clock, `func` setup at placement | 7.142 ns, WNS >= -0.36 ns at placement | WNS -0.049 ns, TNS -0.12 ns | 973a266, P10 |
-| `bist` and `shift` setup at placement | as above | -0.124 ns and +0.101 ns | 973a266, P10 |
-| setup after the clock tree, every mode | >= 0 | -0.312 ns in each mode, TNS -1.9 ns | 973a266, C4 |
-| hold after the clock tree, slow and fast | >= 0 | +0.077 ns slow, +0.060 ns fast | 973a266, C4 |
-| global route | no overflow | overflow 0, no antenna violation | 92736ce, G5 |
-| setup and hold at global route | >= 0 | func -0.178 ns (TNS -1.9), bist -0.178 ns, shift -0.017 ns; hold +0.016 ns slow, -0.123 ns fast | 92736ce, G5 |
-| detailed route | no router marker, no antenna | 0 markers, 0 antenna violations, Metal2 to Metal5 only; sign-off placement, macros, grid, antenna and routing pass, structure fails on 2 undriven pins | 92736ce, R1 |
-| routed timing, the flow's extraction | >= 0 | func and bist -1.966 ns (TNS -151.5), shift -0.381 ns; hold -0.083 ns slow, -0.251 ns fast; slew up to 4.27 ns against 2.51 ns | 92736ce, R1 |
-| outline | 1.6:1 | 2158.56 x 1349.46 um die, 1.600:1 | 973a266, P10 |
-| utilization | 56% | 54.8% placed (56.0% planned with growth) | 973a266, P10 |
-| size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count (26,082 in all), `HR_UNITS` 32 | d9aba68, `signoff --only size` |
-| pin sides and order, layers, macro rows | requirements | pass (`scripts/check_floorplan.tcl`) | 973a266, P10 |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated: synchronizers, gate-enable registers, TAP) | 973a266, P10 (`scripts/check_gating.tcl`) |
-| scan chains shift | every chain | 10 of 10 on the placed netlist, 579 to 587 flops on `clk_timer`, 291 on `clk_host` (`scripts/scan_shift.sh`) | abfa34a, P10 in CI |
-| no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist (`scripts/xcheck.sh`) | abfa34a, in CI |
-| loop of 256 instructions | <= 520 clocks | 516 clocks, shortest loop period without overrun (`FIGURE loop_cycles`) | d9aba68, `+test=workload` |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d9aba68, `+test=workload` |
-| bench | every run passes | 8 of 8 runs pass, 4.5 s | 4884af9, `signoff --only lock,design,bench` |
-| coverage | 90% of lines and branches | pass | 4884af9 |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | 4884af9 |
-| gate-level bench | every run on the synthesized and final netlists | 8 of 8 runs on the synthesized netlist from random and all-ones starts, MBIST included; final netlist not built | d9aba68, `signoff --only gatesim` |
-| static IR drop | <= 1.6% per rail | not run | |
-| idle and partial power | <= 15% and <= 55% of full load | not run | |
-| DRC, LVS | clean | not run | |
+| `func` and `bist` setup | >= 0 at 7.142 ns | -0.831 ns, 77 of 12,915 endpoints, TNS -12.3 ns (capture write pointer to `dma_req`) | d8d565d, E6 sign-off |
+| `shift` setup | >= 0 | -0.164 ns, 12 endpoints | d8d565d, E6 sign-off |
+| hold, every mode and corner | >= 0 | -0.034 ns fast (2 endpoints, port B data); `shift` -0.238 ns from `scan_in` ports | d8d565d, E6 sign-off |
+| slew, capacitance, fanout | Liberty and SDC limits | 15 slew and 19 capacitance pins over at the slow corner; fanout and port buffers pass | d8d565d, E6 sign-off |
+| clock-pin slew at typical | <= 150 ps | 258 ps, 56 of 5,638 clock pins (capture BIST compare registers) | d8d565d, E6 sign-off |
+| port registers near the mean clock arrival | sign-off's bounds | pass | d8d565d, E6 sign-off |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | d8d565d, E6 sign-off |
+| antenna | no violation | 1 net at ratio 201.7 against 200 (`host_wdata[13]`) | d8d565d, E6 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | d8d565d, E6 sign-off |
+| static IR drop | <= 1.6% per rail at full load | 0.68% (7.4 mV) | d8d565d, E6 sign-off |
+| full-load power | reported | 40.2 mW, 19.7 mW of it in the clock trees (sign-off); 39.67 mW, 29.03 mW standard cells (`scripts/power.sh`) | d8d565d, E6 |
+| idle standard-cell power | <= 15% of full load | 19.2% (5.57 mW) | d8d565d, E6 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 53.7% (15.57 mW) | d8d565d, E6 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 19.2% | d8d565d, E6 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,638; 218 ungated) | d8d565d, E6 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56% | 2,259.36 x 1,413.72 um, 3.194 mm2, 1.598:1; 54.9% without fill | d8d565d, E6 (`make check-layout`) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | d8d565d, E6 (`make check-layout`) |
+| size | about 29,000 logic cells | 24,815 synthesized logic cells by sign-off's count; 39,626 routed without fill against 26,092 synthesized (R13) | d8d565d, E6 |
+| scan chains shift | every chain | 10 of 10 on the final netlist, 291 to 542 flops | d8d565d, E6 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on RTL and synthesized netlist; final netlist fails on `scan_out` only (see `signoff/pending`) | d8d565d, CI and E6 (`scripts/xcheck.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | d8d565d, E6 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | d8d565d, sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | d8d565d, sign-off bench |
+| bench, gate level | every run | 8 of 8 on RTL, synthesized and final netlists, MBIST of all ten macros included | d8d565d, E6 sign-off |
+| coverage | 90% of lines and branches | pass | d8d565d, E6 sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 in control logic | d8d565d, E6 sign-off |
 
-The run table and the record of each run are in `runs/runs.rst`. The bench,
-coverage and mutant figures are from `signoff run signoff/riom_tpu.toml
---only lock,design,bench,coverage,mutants`.
+The run table and the record of each run are in `runs/runs.rst`. The
+main figures of the E6 sign-off run are in `runs/signoff.csv`, written by
+`signoff run signoff/riom_tpu.toml --record`.
 
 ## Using it
 
@@ -68,14 +75,42 @@ of passed and failed steps. It takes about seven minutes. Stages of the flow:
 | target | writes |
 |---|---|
 | `make synth` | `build/riom_tpu/synth/riom_tpu.v` and the cell count |
-| `make floorplan` | outline, macro rows, pins, scan flops |
+| `make floorplan` | outline, macro rows, empty column gaps, pins, scan flops |
 | `make pdn` | Metal5 and TopMetal1 grid, ten TopMetal1 pins per rail |
-| `make place` | placed database, timing reports of the three modes, picture |
-| `make cts`, `grt`, `route`, `finish` | clock tree, global and detailed routing, final database and GDS |
-| `make signoff` | the full sign-off run on the final database |
+| `make place` | placed database with scan chains, timing of the three modes, picture |
+| `make cts`, `grt`, `route` | clock trees and repair, global routing with repair and antennas, detailed routing |
+| `make eco` | repair on the extracted routed database (port buffers, slew, setup, hold), routed again |
+| `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF, GDS and the routed picture |
+| `make views` | LEF abstract, SDC and one Liberty timing model per corner |
+| `make signoff` | the full sign-off run and `make final-checks` |
+| `make final-checks` | `check-layout`, scan shift and four-state check on the final netlist, gating share, `power` |
 
 A stage reruns only when the content of its inputs or its settings changes.
-`build/` may be a link to a cache folder.
+`build/` may be a link to a cache folder. The whole flow from a clean
+checkout to GDS takes about two hours at four threads, most of it in
+detailed routing, which the ECO stage repeats. A run kept in another build
+folder is judged with `signoff run signoff/riom_tpu.toml -D build=FOLDER`.
+
+## Own checks
+
+The sign-off command makes every check that it lists. The project's scripts
+cover only what it does not measure, and each was seen to fail on a bad
+input:
+
+| script | measures |
+|---|---|
+| `scripts/check_floorplan.tcl` | outline, utilization, macro rows, keep-outs, pin sides, power pins, scan chains, on the placed (CI) or routed database |
+| `scripts/check_layout.tcl` | outline and utilization of the routed block without fill, routed cell count beside the synthesized count (design review R13) |
+| `scripts/check_gds.py` | no shape on TopMetal2 or TopVia2 in the GDS |
+| `scripts/scan_shift.sh` | a pattern shifted through every scan chain |
+| `scripts/xcheck.sh` | no output unknown after reset, in Icarus |
+| `scripts/check_gating.tcl` | share of flops behind a clock gate |
+| `scripts/power.sh` | power of the full, partial and idle workloads on the routed netlist, their ratios and the shared power |
+
+The SDC sets no slew limit on clock paths, so no own clock-slew check is
+needed. Memory BIST on the final netlist is the bench's `+test=bist` run in
+sign-off's gate-level check, which reads each engine's done and fail bits;
+no run plants a memory fault.
 
 ## Tools
 
@@ -87,25 +122,29 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 ## Documents
 
 - `doc/specification.rst`: the plan, with instruction set, pipeline, clocks,
-  resets, test, floorplan and sizes
+  resets, test, floorplan, sizes and the RTL freeze
 - `doc/interface.rst`: ports, registers and the outcome of colliding requests
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/integration.rst`: notes for chip integration
 
 ## Open items
 
-- Four mutants survive: the host reset synchronizer's first stage, an extra
-  capture-buffer clear at BIST entry, the START register's reset value, and
-  a pop completed or held at a BIST stop. None is visible at the ports under
-  the specification as written.
-- The routed database R1 has two undriven clock pins in capture buffer 1,
-  left by the clock-tree stage's cut of a delay chain (sign-off's structure
-  check). The stage is fixed, and the route must be rebuilt on it.
-- Routed setup misses by 1.97 ns and fast-corner hold by 0.25 ns, on long
-  nets that also break the slew limit; a repair round on the routed
-  database comes next. Power, IR, DRC, LVS and the full sign-off have not
-  run on the routed layout.
-- The RTL is not frozen.
+The misses of the last sign-off run and of the own checks stand in
+`signoff/pending`. In short:
+
+- Setup misses by 0.83 ns and hold by up to 0.24 ns (shift, at the scan
+  inputs). Long nets between the sequencer channels, the capture bands and
+  the pin strip still detour after routing, and the ECO round, which routes
+  every net again, finds new detours. Slew, capacitance and clock-pin slew
+  misses are on the same nets.
+- Idle power is 19.2% of full load against 15%: the clock trees' delay
+  chains of `buf_16` and the ungated root run in idle.
+- The four-state check fails on the final netlist at `scan_out`, which the
+  stitched chains drive from flops without reset; every functional output
+  is known.
+- Three mutants survive: the host reset synchronizer's first stage, an
+  extra capture-buffer clear at BIST entry, and a capture buffer held
+  stopped. None is visible at the ports under the specification as written.
 - The locked planned size is 58,000 cells, twice the 29,000 of the
   requirements. It does not bind the design, which is measured against the
   requirements' figure above.
