@@ -1,5 +1,5 @@
 R2: route on the rebuilt tree, and the first repair on the routed database
-=========================================================================
+==========================================================================
 
 G6 routed globally the database of the fixed clock-tree stage (commit
 30e2929, the core of P10) with overflow 0. R2 routed it in detail in 22

@@ -1,5 +1,5 @@
 R3 to R5: the resized core, macro input branches and smaller clock buffers
-=========================================================================
+==========================================================================
 
 The final-layout check on R1 measured 61.2% utilization without fill, on a
 core sized for 17% growth of the scan netlist's cell area. The routed cells
