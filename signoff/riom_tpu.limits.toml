@@ -105,3 +105,9 @@ max = 520
 [[goal]]
 figure = "bench_max_match_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: the frozen design at 56% utilization and 1.6:1
+# (2,259.36 um by 1,413.72 um). The part is priced on die area.
+[[goal]]
+figure = "die_area_um2"
+max = 3194100
