@@ -19,11 +19,17 @@ set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven -keep_res
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
 # SCAN CHAINS
-# Flops are chained by location, clk_timer flops into the first chains and
-# clk_host flops into the last. A chain never ends on the first stage of a
-# synchronizer, whose output the tester could not read reliably.
+# Every chain starts and ends beside its own ports on the south edge. The
+# flops of a clock are split into sectors of equal size around the scan
+# ports, and each chain runs through its sector as a serpentine of radial
+# lanes, out and back.
 proc location {inst} {
   set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_location {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -35,25 +41,148 @@ proc scan_flops {clock} {
       lappend flops [list {*}[location $inst] $inst]
     }
   }
-  return [lsort -integer -index 1 $flops]
+  return $flops
 }
 
-proc stitch {flops first_chain chains} {
-  set block [ord::get_db_block]
-  set size [expr {int(ceil([llength $flops] / double($chains)))}]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
-    set order [expr {$chain % 2 ? "-decreasing" : "-increasing"}]
-    set members {}
-    foreach flop [lsort -integer -index 0 $order $band] {
-      lappend members [lindex $flop 2]
+# A flop without a reset has RESET_B tied high and is unknown after reset.
+# A flop with one turns unknown again once it loads data that depends on
+# such a flop or on a macro output. A chain must end on a flop that is
+# known after reset, so that its scan output is, and never on the first
+# stage of a synchronizer, whose output the tester could not read reliably.
+proc reset_by_function {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
     }
-    set last [lindex $members end]
-    if {[regexp {meta} [$last getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 $last]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      return [regexp {reset_sync} [$driver getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 
+proc known_after_reset {} {
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![reset_by_function $inst])} {
+      lappend queue $inst
+    }
+  }
+
+  # Unknown data
+  # Any gate that an unknown value reaches is taken as unknown. That is
+  # pessimistic, but never calls an unknown flop known.
+  set unknown [dict create]
+  set reached [dict create]
+  for {set position 0} {$position < [llength $queue]} {incr position} {
+    foreach output [[lindex $queue $position] getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [dict exists $reached $net]} continue
+      dict set reached $net 1
+      foreach input [$net getITerms] {
+        if {![$input isInputSignal]} continue
+        set inst [$input getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $unknown $inst]} continue
+        if {![$master isSequential] || [[$input getMTerm] getName] eq "D"} {
+          dict set unknown $inst 1
+          lappend queue $inst
+        }
+      }
+    }
+  }
+
+  set known [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![dict exists $unknown $inst] && [reset_by_function $inst] && ![regexp {meta} [$inst getName]]} {
+      dict set known $inst 1
+    }
+  }
+  return $known
+}
+
+proc stitch {flops known first_chain chains lanes} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set last_chain [expr {$first_chain + $chains - 1}]
+
+  # Last flops
+  # Each scan output takes the nearest free flop that is known after reset
+  # before the sectors are cut. Such flops are few, mostly the pin units'
+  # level registers, and most sectors hold none near the ports.
+  set endings {}
+  for {set index $first_chain} {$index <= $last_chain} {incr index} {
+    lassign [port_location "scan_out\[$index\]"] out_x out_y
+    set best -1
+    set nearest 0
+    set position 0
+    foreach flop $flops {
+      lassign $flop x y inst
+      set distance [expr {abs($x - $out_x) + abs($y - $out_y)}]
+      if {($best < 0 || $distance < $nearest) && [dict exists $known $inst]} {
+        set best $position
+        set nearest $distance
+      }
+      incr position
+    }
+    if {$best < 0} {
+      error "no flop known after reset is left for scan_out\[$index\]"
+    }
+    lappend endings [list [lindex $flops $best 2] $nearest]
+    set flops [lreplace $flops $best $best]
+  }
+
+  # Sectors from west to east
+  set port_x {}
+  for {set index $first_chain} {$index <= $last_chain} {incr index} {
+    lappend port_x [lindex [port_location "scan_in\[$index\]"] 0] [lindex [port_location "scan_out\[$index\]"] 0]
+  }
+  set origin_x [expr {([tcl::mathfunc::min {*}$port_x] + [tcl::mathfunc::max {*}$port_x]) / 2.0}]
+  set origin_y [lindex [port_location "scan_in\[$first_chain\]"] 1]
+  set polar {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    set dx [expr {$x - $origin_x}]
+    set dy [expr {$y - $origin_y}]
+    lappend polar [list $inst [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}]]
+  }
+  set polar [lsort -real -decreasing -index 1 $polar]
+  set size [expr {int(ceil([llength $polar] / double($chains)))}]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set sector [lrange $polar [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
     set index [expr {$first_chain + $chain}]
+
+    # Lanes alternate outward and inward, so an even count ends at the ports
+    set lane_size [expr {int(ceil([llength $sector] / double($lanes)))}]
+    set members {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set part [lrange $sector [expr {$lane * $lane_size}] [expr {($lane + 1) * $lane_size - 1}]]
+      set order [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+      foreach flop [lsort -real -index 2 $order $part] {
+        lappend members [lindex $flop 0]
+      }
+    }
+    lassign [lindex $endings $chain] last distance
+    lappend members $last
+
     set previous [$block findNet "scan_in\[$index\]"]
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
@@ -62,12 +191,17 @@ proc stitch {flops first_chain chains} {
     set port [$block findBTerm "scan_out\[$index\]"]
     $port disconnect
     $port connect $previous
-    puts "chain $index: [llength $members] flops"
+    puts [format "chain %d: %d flops, ends on %s at %.0f um from scan_out" $index [llength $members] \
+      [$last getName] [expr {double($distance) / $micron}]]
   }
 }
 
-stitch [scan_flops clk_timer] 0 $::env(SCAN_TIMER_CHAINS)
-stitch [scan_flops clk_host] $::env(SCAN_TIMER_CHAINS) 1
+# Six lanes gave the least scan wiring on the placement of run E6 (162 mm,
+# against 182 mm with four lanes and 168 mm with eight).
+set lanes 6
+set known [known_after_reset]
+stitch [scan_flops clk_timer] $known 0 $::env(SCAN_TIMER_CHAINS) $lanes
+stitch [scan_flops clk_host] $known $::env(SCAN_TIMER_CHAINS) 1 $lanes
 
 # REGIONS
 # The channel and band regions steer global placement only. The legalizer

@@ -334,6 +334,37 @@ proc drives_port {net port} {
   return 0
 }
 
+# A scan output is known after reset only behind a flop that a reset port
+# or a reset synchronizer clears. Flops without a reset have RESET_B tied.
+proc reset_source {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    return none
+  }
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return "[$driver getName] ([[$driver getMaster] getName])"
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
 set problems {}
 set chained 0
 set chains 0
@@ -364,6 +395,10 @@ foreach term [$block getBTerms] {
   }
   if {[regexp {meta} [$last getName]]} {
     lappend problems "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  set source [reset_source $last]
+  if {![regexp {^rst_(timer|host)_n$|reset_sync} $source]} {
+    lappend problems "chain $index ends on [$last getName], whose reset comes from $source"
   }
   if {$length > $::env(SCAN_MAX_LENGTH)} {
     lappend problems "chain $index holds $length flops, over $::env(SCAN_MAX_LENGTH)"
