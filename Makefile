@@ -61,7 +61,7 @@ place: pdn
 	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
 
 cts: place
-	$(call stage,cts,$(PLACE_DB) flow/cts.tcl $(SDC),CTS,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl $(SDC),CTS,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call stage,grt,$(CTS_DB) flow/grt.tcl $(SDC),GRT,$(OPENROAD) flow/grt.tcl)

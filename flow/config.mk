@@ -71,7 +71,10 @@ export FAST_LIBS         = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(
 export CTS_DONT_USE      = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
                            sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUFFER   = sg13g2_buf_16
+# The builder makes its delay buffers of the root cell, and it roots every
+# gated clock net, so the root cell sets most of the tree's power.
+export CTS_ROOT_BUFFER   = sg13g2_buf_4
+export CTS_PIN_SLEW      = 0.15
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE  = 100

@@ -30,11 +30,12 @@ foreach region [$block getRegions] {
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks. Left to itself the builder made every tree and delay
-# buffer a buf_16 (2,548 cells), which took a third of the idle power, so
-# only the root keeps one. The capture buffers' port B muxes have no generated clocks
-# and each mode's case analysis picks one input, so the tree builder treats
-# the mux as a gate with a tree of its own below it.
+# at most 8 sinks. The builder roots every gated clock net with the root
+# cell and balances the gated levels (engine, unit, register) and the macro
+# branches with chains of that same cell, so a small root keeps both cheap.
+# The capture buffers' port B muxes have no generated clocks and each
+# mode's case analysis picks one input, so the tree builder treats the mux
+# as a gate with a tree of its own below it.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -42,6 +43,35 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none -dont_use_dummy_load
+
+# LEAF BUFFERS
+# The builder leaves about a quarter of its leaf buffers at branch points
+# of the tree, up to 780 um from the flops that they drive, and those leaf
+# nets broke the clock-pin slew limit. Each leaf buffer moves to the centre
+# of its sinks, and the legalizer below finds it a site.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[regexp {^(clkbuf|delaybuf)} [$sink getName]]} {
+      set sinks 0
+      break
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+  incr moved
+}
+puts "leaf buffers moved to their sinks: $moved"
 
 # CAPTURE PORT B CLOCK
 # The tree builder balances each capture buffer's write side with a chain
@@ -77,6 +107,29 @@ puts "capture clock mux inputs moved to an earlier tap: $moved"
 
 estimate_parasitics -placement
 detailed_placement
+
+# CLOCK PIN SLEW
+# The clock-pin slew limit is met at the slow corner. A tree buffer that
+# drives a pin over it is sized up, at most twice.
+set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set resized {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $::env(CTS_PIN_SLEW)} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]] || [lsearch $resized [$inst getName]] >= 0} continue
+    set master [$inst getMaster]
+    if {![dict exists $larger [$master getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger [$master getName]]]
+    lappend resized [$inst getName]
+  }
+  puts "clock buffers sized up for pin slew, round $round: [llength $resized]"
+}
+detailed_placement
+estimate_parasitics -placement
 
 report_clock_skew -setup -digits 3 > $out/skew_tree.rpt
 report_clock_skew -hold -digits 3 >> $out/skew_tree.rpt
@@ -177,6 +230,9 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -format full_cloc
 report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
 report_clock_skew -setup -digits 3 > $out/skew.rpt
 report_clock_skew -hold -digits 3 >> $out/skew.rpt
+
+source flow/clock_report.tcl
+clock_tree_report $out/clock_tree.rpt slow
 
 set file [open $out/cts.rpt w]
 foreach mode {shift bist func} {
