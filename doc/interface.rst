@@ -120,6 +120,12 @@ and are acknowledged within 8 ``clk_host`` and 16 ``clk_timer`` cycles,
 unless the timer domain is in reset, a capture buffer is in reset or held by
 BIST, as described below.
 
+A request that is held high while ``rst_host_n`` is released is taken on the
+third rising ``clk_host`` edge after the release. A read of a block register
+taken there is acknowledged on the fourth edge. The counts assume that the
+release is not close to a ``clk_host`` edge, since one edge more is possible
+there in silicon.
+
 Address map
 -----------
 
@@ -244,6 +250,10 @@ The outputs follow the flags through one more register:
   least THRESHOLD
 * ``dma_req[2e+1]`` = DMA_ENABLE[1] and FLAGS[4]
 
+The comparison of CAPTURE_LEVEL with THRESHOLD passes one more register
+beside the capture buffer, so ``dma_req[2e]`` follows a change of the level
+or of THRESHOLD one ``clk_timer`` cycle later than a change of DMA_ENABLE[0].
+
 A flag set by the engine on the edge at which the host clears it stays set.
 Writes take effect at once. TIME written while the engine runs takes the
 written value on that edge.
@@ -336,6 +346,13 @@ set, and writes CLKSEL 1 and REQUEST 0, then 0 and 0. A BIST run takes about
 for the capture buffers, and the host must not start a capture-buffer access
 while CLKSEL is 1 outside BIST. An access held by BIST completes after exit
 on the empty buffer without using the macro. Test-Logic-Reset clears REQUEST and CLKSEL.
+
+A capture buffer stops for BIST only between pops. With both engines idle, a
+pop taken by the host port on or before the first rising ``clk_host`` edge
+after the BIST stop request (see the Riom-TPU specification, section Test)
+completes with its entry. A pop taken on a later edge is held until exit.
+After exit both capture buffers are empty. STATUS reads level 0 with EMPTY
+set, and the first entry pushed after exit is the first one popped.
 
 Requests that meet
 ------------------

@@ -325,11 +325,15 @@ the OVERFLOW flag. A host read of the data address pops the oldest entry; a
 read of an empty buffer returns 0 and pops nothing.
 
 The write side keeps the fill level (write pointer less the synchronized read
-pointer) for the threshold request ``dma_req[2e]``. That status logic has its
-own clock gate outside the engine gate, opened by a pointer change on either
-side, because the host drains a buffer after its engine has halted.
-``dma_req[2e]`` falls at most 3 ``clk_host`` and 7 ``clk_timer`` cycles after
-the ``host_ack`` of the pop that takes the level below the threshold.
+pointer) for the threshold request ``dma_req[2e]``. The comparison with
+THRESHOLD is registered beside the buffer on the free ``clk_timer``, and the
+``dma_req[2e]`` register at the north edge takes only that register's
+output, because the compare and the two macro rows of wire do not fit in one
+clock. The rest of that status logic has its own clock gate outside the
+engine gate, opened by a pointer change on either side, because the host
+drains a buffer after its engine has halted. ``dma_req[2e]`` falls at
+most 3 ``clk_host`` and 8 ``clk_timer`` cycles after the ``host_ack`` of the
+pop that takes the level below the threshold.
 
 Each synchronized pointer passes one extra register stage after its
 two-flop synchronizer before the level, flags or accesses use it. The reset
@@ -450,6 +454,13 @@ falling REQUEST the controller holds the enables low for one edge, lowers
 ``BIST_EN``, waits one more edge, empties the capture buffer on both sides and
 releases the engine and the host side. DONE and FAIL hold until the next
 request. The macros' contents after BIST are undefined.
+
+With the engine idle, entry takes a fixed number of edges. The stop request
+of step 3 rises on the fifth ``clk_timer`` edge after the ``tck`` edge that
+sets REQUEST. Two of these edges are the synchronizer, and the others are the
+halt, one wait edge and the idle check that raises the request. The host side takes the stop on the second
+``clk_host`` edge after that, or after the acknowledge of a pop in progress.
+In silicon each synchronizer can take one edge more.
 
 Floorplan
 ---------

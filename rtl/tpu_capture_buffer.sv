@@ -13,7 +13,7 @@ module tpu_capture_buffer (
   input  logic [8:0]  threshold,
   output logic [8:0]  level,
   output logic        full,
-  output logic        level_request,   // threshold not 0 and level at least threshold
+  output logic        level_request,   // threshold not 0 and level at least threshold, registered
 
   // READ SIDE, clk_host
   input  logic        rd_valid,        // level, held until rd_ack
@@ -59,6 +59,7 @@ module tpu_capture_buffer (
   logic [8:0]  write_gray;
   logic [8:0]  write_level;
   logic        accept;
+  logic        level_reached;
   logic        a_enable;
   logic [7:0]  a_addr;
   logic [31:0] a_din;
@@ -237,7 +238,20 @@ module tpu_capture_buffer (
   // WRITE SIDE STATUS
   assign level         = write_level;
   assign full          = write_level[8];
-  assign level_request = threshold != 9'd0 && write_level >= threshold;
+  assign level_reached = threshold != 9'd0 && write_level >= threshold;
+
+  // LEVEL REQUEST
+  // Registered beside the buffer, so that only a flop output travels to the
+  // dma_req registers at the north edge. The flop runs on the free clock,
+  // because a THRESHOLD write or a settling read pointer changes the request
+  // on edges that the write gate does not pass.
+  always_ff @(posedge clk_timer or negedge rst_timer_n) begin
+    if (!rst_timer_n) begin
+      level_request <= 1'b0;
+    end else begin
+      level_request <= level_reached;
+    end
+  end
 
   // READ SIDE SYNCHRONIZERS
   tpu_sync #(

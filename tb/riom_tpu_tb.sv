@@ -889,7 +889,7 @@ module riom_tpu_tb;
     string reason;
     string first_reason;
     realtime bound_ns;
-    bound_ns = 3 * host_period_ns + 7 * timer_period_ns;
+    bound_ns = 3 * host_period_ns + 8 * timer_period_ns;
     if (!tracking[e])
       return;
     check_wait_stamp(e, read_data);
@@ -1197,6 +1197,41 @@ module riom_tpu_tb;
     host_reset_assert();
     #(length_ns);
     host_reset_release();
+  endtask
+
+  // FIRST ACCESS AFTER A HOST RESET
+  // The driver is bypassed, because it waits for the release before it
+  // raises host_req. Here the ID read is held through the release, which
+  // comes offset_ns after a falling edge of clk_host.
+  task automatic held_request_release(realtime offset_ns);
+    int edges;
+    while (request_queue.size() != 0 || requests_served != requests_posted)
+      host_edge();
+    host_edge();
+    host_reset_assert();
+    #(40.0);
+    host_edge();
+    host_req <= 1'b1;
+    host_we <= 1'b0;
+    host_addr <= ADDRESS_ID;
+    accesses_started++;
+    host_edge();
+    #(offset_ns);
+    host_reset_release();
+    edges = 0;
+    while (edges < HOST_RELEASE_ACK_EDGE + 4 && host_ack !== 1'b1) begin
+      @(posedge clk_host);
+      #0.5;
+      edges++;
+    end
+    if (edges != HOST_RELEASE_ACK_EDGE)
+      fail($sformatf("ID read held through the host reset release acknowledged on edge %0d, expected %0d",
+                     edges, HOST_RELEASE_ACK_EDGE));
+    else if (host_rdata !== BLOCK_ID)
+      fail($sformatf("ID read held through the host reset release returned %08h", host_rdata));
+    host_edge();
+    host_req <= 1'b0;
+    settle_reset_status();
   endtask
 
   // TAP MODEL
@@ -2534,6 +2569,10 @@ module riom_tpu_tb;
       host_check(ADDRESS_RESET_STATUS);
     end
 
+    note("host request held through the release of a host reset");
+    for (int offset = 0; offset < 8; offset++)
+      held_request_release(0.2 + offset * 1.23);
+
     note("test access port reset alone during TAP traffic");
     fork
       repeat (3) tap_read_idcode();
@@ -2816,7 +2855,63 @@ module riom_tpu_tb;
     check_register(1, OFFSET_STATUS);
     pop(1, value);
     tap_read_idcode();
+    for (int trial = 0; trial < 6; trial++)
+      pop_at_stop(trial % 2, trial / 2 - 1, trial);
     dropped_requests();
+  endtask
+
+  // POP AT THE STOP
+  // The pop is taken one edge before, on, or one edge after the first
+  // clk_host edge that follows the stop request. The stop request is not
+  // seen at the ports, so its edge is counted from the tck edge that sets
+  // REQUEST.
+  task automatic pop_at_stop(int e, int step, int trial);
+    realtime stop_ns;
+    realtime first_ns;
+    realtime taken_ns;
+    logic [31:0] value;
+    load_word(e, 0, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(0, ACTION_NONE, 0, 0, 1, 1, 0, 1),
+              {PAST, 8'h00}, 32'(trial * 16 + e + 1));
+    write_register(e, OFFSET_CTRL, 32'h1);
+    timer_cycles(100);
+    halt_engine(e);
+    wait_idle(e);
+    for (int other = 0; other < 2; other++)
+      wait_idle(other);
+    tap_write_bist(1'b1, 1'b0);
+    fork
+      begin
+        tap_write_bist(1'b1, 1'b1);
+        #600.0;
+        tap_write_bist(1'b1, 1'b0);
+        tap_write_bist(1'b0, 1'b0);
+      end
+      begin
+        wait (in_bist);
+        stop_ns = timer_edge_ns;
+        while (stop_ns <= $realtime + tck_period_ns / 2.0)
+          stop_ns += timer_period_ns;
+        stop_ns += (BIST_STOP_TIMER_EDGES - 1) * timer_period_ns;
+        first_ns = host_posedge_ns;
+        while (first_ns <= stop_ns)
+          first_ns += host_period_ns;
+        taken_ns = first_ns + step * host_period_ns;
+        while ($realtime < taken_ns - host_period_ns)
+          host_edge();
+        pop(e, value, MAY_BLOCK);
+        if (step <= 0 && (value === 32'h0 || last_ack_ns > taken_ns + 10 * host_period_ns))
+          fail($sformatf("pop of buffer %0d taken %0d clk_host edges from the stop returned %08h at %0.1f ns",
+                         e, step, value, last_ack_ns));
+        if (step > 0 && (value !== 32'h0 || request_fall_ns < taken_ns || last_ack_ns < request_fall_ns))
+          fail($sformatf("pop of buffer %0d taken after the stop returned %08h at %0.1f ns, not held to exit",
+                         e, value, last_ack_ns));
+      end
+    join
+    timer_cycles(200);
+    bist_settled(5'h0);
+    host_check(ADDRESS_BIST_STATUS);
+    for (int buffer = 0; buffer < 2; buffer++)
+      host_check(12'(ADDRESS_CAPTURE_STATUS + buffer * 'h80));
   endtask
 
   // REQUEST DROPPED DURING ENTRY

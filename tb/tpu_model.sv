@@ -59,6 +59,14 @@ package tpu_model_pkg;
   localparam int          START_HOLD_LIMIT = 3;
   localparam int          PUSH_SLACK_EDGES = 2;
 
+  // A request held through the release of rst_host_n is taken on the third
+  // rising clk_host edge after it, and a block register read is acknowledged
+  // on the fourth. With both engines idle, BIST raises its stop request on
+  // the fifth clk_timer edge after the tck edge that sets REQUEST, and a pop
+  // taken on the first clk_host edge after that still completes.
+  localparam int          HOST_RELEASE_ACK_EDGE = 4;
+  localparam int          BIST_STOP_TIMER_EDGES = 5;
+
   // HOST OPERATION ON ONE ENGINE
   localparam int HOST_NONE  = 0;
   localparam int HOST_WRITE = 1;
@@ -193,6 +201,7 @@ package tpu_model_pkg;
     realtime     dma_level_free_ns;
 
     // CAPTURE BUFFER
+    bit          level_request;     // registered beside the buffer, one edge before dma_req
     capture_entry_t fifo [$];
     int          level_nominal;     // entries certainly written, less acknowledged pops
     int          level_optional;    // entries that may have been dropped
@@ -315,6 +324,7 @@ package tpu_model_pkg;
       irq_status = 0;
       dma_level = 0;
       dma_match = 0;
+      level_request = 0;
       for (int i = 0; i < 4; i++) dont_care_until[i] = 0;
       dma_level_free_ns = 0;
       bist_window = 0;
@@ -575,6 +585,7 @@ package tpu_model_pkg;
       logic [31:0] push_next_value;
       bit          irq_match_next;
       bit          irq_status_next;
+      bit          level_request_next;
       bit          dma_level_next;
       bit          dma_match_next;
       bit          host_memory_write;
@@ -973,11 +984,13 @@ package tpu_model_pkg;
       irq_match_next = flags_before[FLAG_MATCH] && irq_enable_before[0];
       irq_status_next = |(flags_before[3:1] & irq_enable_before[3:1]);
       dma_match_next = flags_before[FLAG_MATCH_DMA] && dma_enable_before[1];
-      dma_level_next = dma_enable_before[0] && threshold_before != 0 && level_nominal >= int'(threshold_before);
+      level_request_next = threshold_before != 0 && level_nominal >= int'(threshold_before);
+      dma_level_next = dma_enable_before[0] && level_request;
       irq_match = irq_match_next;
       irq_status = irq_status_next;
       dma_match = dma_match_next;
       dma_level = dma_level_next;
+      level_request = level_request_next;
 
       // SEQUENCER REGISTERS
       third_edge = third_next;
@@ -1139,6 +1152,7 @@ package tpu_model_pkg;
       if (pin_out != other.pin_out || pin_oe != other.pin_oe) return 0;
       if (irq_match != other.irq_match || irq_status != other.irq_status) return 0;
       if (dma_level != other.dma_level || dma_match != other.dma_match) return 0;
+      if (level_request != other.level_request) return 0;
       if (fifo.size() != other.fifo.size() || level_nominal != other.level_nominal) return 0;
       if (level_optional != other.level_optional) return 0;
       foreach (fifo[i])
