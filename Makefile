@@ -23,7 +23,7 @@ export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout power ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout power ir ir-stage views-check bist-fault ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -83,16 +83,27 @@ finish: eco
 gds: finish
 
 # HAND-OFF VIEWS
-# Abstract, constraints and a timing model for each corner, from the final
-# database with its nominal extraction, beside the GDS, netlist and SPEF of
-# the final folder.
+# From the final database: abstract, netlists with and without fill, SPEF at
+# maximum and minimum RC, the SDC of each mode and a func-mode timing model
+# for each corner, one corner and mode a session. The GDS stays in the final
+# folder.
+VIEW_SESSIONS := slow:func typ:func fast:func slow:shift slow:bist
+
 views: finish
-	$(call stage,views,$(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(SDC),VIEWS CTS,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	$(call stage,views,$(FINAL_DB) $(FINAL_SPEF) $(FINAL_SPEF:.spef=_slow.spef) $(FINAL_SPEF:.spef=_fast.spef) flow/views.tcl $(SDC),VIEWS CTS,\
+	  for session in $(VIEW_SESSIONS); do \
+	    echo "VIEW_CORNER=$${session%:*} VIEW_MODE=$${session#*:} $(OPENROAD) flow/views.tcl"; \
+	    VIEW_CORNER=$${session%:*} VIEW_MODE=$${session#*:} $(OPENROAD) flow/views.tcl || exit 1; \
+	  done)
+
+# Each view read back once with the tool that integration uses.
+views-check: views
+	$(call stage,views-check,$(BUILD)/views/inputs.sha256 scripts/views_check.sh scripts/views_check.tcl,VIEWS CTS,scripts/views_check.sh $(BUILD)/views $$STAGE_DIR)
 
 # SIGN-OFF
 # The full sign-off run and the project's own checks of the final layout and
 # netlist. Every check runs, and the target fails if any of them fails.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/riom_tpu.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
@@ -103,13 +114,36 @@ final-checks:
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	scripts/scan_shift.sh $(FINAL_DB) || status=1; \
 	scripts/xcheck.sh $(BUILD)/final/riom_tpu.v || status=1; \
+	BIST_FAULT_WORK=$(BUILD)/bist_fault scripts/bist_fault.sh $(BUILD)/final/riom_tpu.v || status=1; \
 	GATING_DB=$(FINAL_DB) $(OPENROAD) scripts/check_gating.tcl || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory ir-stage || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
-# Power of the full, partial and idle workloads on the routed netlist.
+# Memory BIST with a planted stuck bit and address alias, on the RTL and the
+# final netlist. A case that plants nothing must fail.
+bist-fault:
+	scripts/bist_fault.sh
+	BIST_FAULT_WORK=$(BUILD)/bist_fault scripts/bist_fault.sh $(BUILD)/final/riom_tpu.v
+	! BIST_FAULT_WORK=$(BUILD)/bist_fault_bad BIST_FAULT_CASES=tests/cases/bist_unknown_macro.txt scripts/bist_fault.sh > /dev/null
+
+# Power of the full, partial and idle workloads on the routed netlist, at the
+# slow corner with maximum RC.
+power_run = POWER_WORK=$(BUILD)/power scripts/power.sh $(FINAL_DB) $(dir $(FINAL_DB))riom_tpu.v $(FINAL_SPEF:.spef=_slow.spef)
+
 power: finish
-	scripts/power.sh $(FINAL_DB) $(BUILD)/final/riom_tpu.v $(FINAL_SPEF)
+	$(power_run)
+
+# Static IR drop of each workload and at 1.25 times full-load power. It needs
+# the workloads' activity from power, whatever the power verdict.
+ir: finish
+	-$(power_run)
+	$(MAKE) --no-print-directory ir-stage
+
+ir-stage:
+	$(call stage,ir,$(FINAL_DB) $(FINAL_SPEF:.spef=_slow.spef) $(BUILD)/power/power.rpt scripts/ir.sh scripts/ir.tcl,,\
+	  POWER_WORK=$(BUILD)/power IR_WORK=$$STAGE_DIR scripts/ir.sh $(FINAL_DB) $(FINAL_SPEF:.spef=_slow.spef))
 
 check-layout: gds
 	@status=0; \

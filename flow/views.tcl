@@ -1,15 +1,18 @@
 set out $::env(STAGE_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set_thread_count $::env(THREADS)
 
-# One corner a session, because with several corners loaded the fast view
-# takes the slow corner's clock-to-output and hides hold misses at the top.
+# One corner and one mode a session, because with several corners loaded the
+# fast view takes the slow corner's clock-to-output and hides hold misses at
+# the top, and read_sdc adds to the constraints already read.
 read_db $::env(FINAL_DB)
 foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
+
 # The finish stage writes the nominal SPEF and one scaled to each corner's RC.
 set spef $::env(FINAL_SPEF)
 if {$corner ne "typ"} {
@@ -17,9 +20,39 @@ if {$corner ne "typ"} {
 }
 read_spef $spef
 
-write_timing_model -library_name riom_tpu_$corner $out/riom_tpu_$corner.lib
+# TIMING MODEL
+if {$mode eq "func"} {
+  write_timing_model -library_name riom_tpu_$corner $out/riom_tpu_$corner.lib
+}
 
+# CONSTRAINTS
+# The mode SDCs place the port delays at the layout's mean clock arrival,
+# which write_sdc resolves to a reference pin.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/riom_tpu.lef
-  write_sdc -no_timestamp $out/riom_tpu.sdc
+  write_sdc -no_timestamp $out/$mode.sdc
+}
+
+if {$corner ne "slow" || $mode ne "func"} {
+  exit
+}
+
+# ABSTRACT
+write_abstract_lef -bloat_occupied_layers $out/riom_tpu.lef
+
+# NETLISTS
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill_masters [$master getName]
+    }
+  }
+}
+write_verilog $out/riom_tpu_fill.v
+write_verilog -remove_cells $fill_masters $out/riom_tpu.v
+
+# PARASITICS
+# Maximum and minimum RC as the finish stage extracted them.
+foreach extreme {slow fast} {
+  file copy -force [file rootname $::env(FINAL_SPEF)]_$extreme.spef $out/riom_tpu_$extreme.spef
 }

@@ -71,8 +71,9 @@ result [format "outline %.3f x %.3f um, %.0f um2 (%.4f mm2), width to height %.4
   $width $height $die_area [expr {$die_area / 1e6}] $aspect] $problems
 
 # UTILIZATION
-# The routed block may exceed the floorplan's utilization by one point,
-# because the core was sized from an estimate of the routed cell area.
+# The routed block must land within one point of the floorplan's
+# utilization either way, because the core was sized from an estimate of
+# the routed cell area and the part is priced on die area.
 set problems {}
 set margin 1.0
 set core_area [area_um2 [$core dx] [$core dy]]
@@ -87,8 +88,8 @@ set with_fill [expr {100.0 * ($cell_area + $area(macro) + $area(fill)) / $core_a
 if {$cell_area == 0} {
   lappend problems "the database holds no standard cells"
 }
-if {$utilization > $::env(CORE_UTILIZATION) + $margin} {
-  lappend problems [format "utilization %.2f%% is over %s%% by more than %.0f point" $utilization $::env(CORE_UTILIZATION) $margin]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > $margin} {
+  lappend problems [format "utilization %.2f%% is more than %.0f point from %s%%" $utilization $margin $::env(CORE_UTILIZATION)]
 }
 puts [format "      core %.0f um2 (%.4f mm2), standard cells %.0f um2, macros %.0f um2, fill %.0f um2" \
   $core_area [expr {$core_area / 1e6}] $cell_area $area(macro) $area(fill)]

@@ -27,6 +27,9 @@ step flow make ci-flow
 step xcheck-rtl scripts/xcheck.sh
 step xcheck-netlist scripts/xcheck.sh build/riom_tpu/synth/riom_tpu.v
 
+# MEMORY BIST WITH PLANTED FAULTS
+step bist-fault bash -c 'scripts/bist_fault.sh && ! BIST_FAULT_WORK=build/bist_fault_bad BIST_FAULT_CASES=tests/cases/bist_unknown_macro.txt scripts/bist_fault.sh > /dev/null'
+
 # SCAN SHIFT ON THE PLACED NETLIST
 step scan scripts/scan_shift.sh build/riom_tpu/place/riom_tpu.odb
 

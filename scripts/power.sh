@@ -6,8 +6,9 @@ cd "$(dirname "$0")/.."
 
 database=${1:-${POWER_DB:-build/riom_tpu/final/riom_tpu.odb}}
 netlist=${2:-${POWER_NETLIST:-build/riom_tpu/final/riom_tpu.v}}
-spef=${3:-${POWER_SPEF:-build/riom_tpu/final/riom_tpu.spef}}
+spef=${3:-${POWER_SPEF:-build/riom_tpu/final/riom_tpu_slow.spef}}
 work=${POWER_WORK:-build/power}
+threads=${THREADS:-3}
 tests=(workload partial idle)
 
 mkdir -p $work
@@ -65,7 +66,7 @@ if [ -x $work/obj/power_dump ] && [ "$stamp" = "$(cat $work/obj/inputs.sha256 2>
 else
   rm -rf $work/obj
   SECONDS=0
-  timeout 3600 verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  timeout 3600 verilator --binary --timing --trace -j $threads -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     +define+FUNCTIONAL --top-module power_dump -Itb --timescale 1ns/1ps -Mdir $work/obj -o power_dump \
     tests/power_dump.vlt $work/cells.v "${macro_models[@]}" "$netlist" tb/riom_tpu_tb.sv tests/power_dump.sv > $work/build.log 2>&1 \
     || { tail -20 $work/build.log; stop "the gate-level bench did not build, see $work/build.log"; }
@@ -136,8 +137,8 @@ for test in "${tests[@]}"; do
 done
 
 # POWER
-# One OpenROAD session for each workload and one for the clock gating count,
-# each on one thread.
+# One OpenROAD session for each workload on one thread each, then the clock
+# gating count.
 pids=()
 for test in "${tests[@]}"; do
   (
@@ -149,9 +150,6 @@ for test in "${tests[@]}"; do
   ) &
   pids+=($!)
 done
-GATING_DB=$database openroad -threads 1 -no_init -no_splash -exit scripts/check_gating.tcl > $work/gating.log 2>&1 &
-gating_pid=$!
-
 declare -A figure share
 index=0
 for test in "${tests[@]}"; do
@@ -169,7 +167,7 @@ for test in "${tests[@]}"; do
     figure[$test.$name]=$value
   done < $work/$test/figures.txt
 done
-wait $gating_pid
+GATING_DB=$database openroad -threads 1 -no_init -no_splash -exit scripts/check_gating.tcl > $work/gating.log 2>&1
 
 # RESULTS
 percent() {
@@ -177,18 +175,21 @@ percent() {
 }
 
 say ""
-say "$(printf '%-9s %9s %9s %7s %8s %9s %9s %9s' run from_ns to_ns clocks vcd_pins total_mw cells_mw macros_mw)"
+say "$(printf '%-9s %9s %9s %7s %8s' run from_ns to_ns clocks vcd_pins)"
 for test in "${tests[@]}"; do
   clocks=$(awk -v window=$((end[$test] - start[$test])) -v period=$period 'BEGIN {printf "%d", window / period}')
   share[$test]=$(percent ${figure[$test.annotated_pins]} ${figure[$test.pins]})
-  say "$(printf '%-9s %9d %9d %7d %7.1f%% %9.2f %9.2f %9.2f' $test ${start[$test]} ${end[$test]} $clocks ${share[$test]} \
-    ${figure[$test.total_mw]} ${figure[$test.cells_mw]} ${figure[$test.macros_mw]})"
+  say "$(printf '%-9s %9d %9d %7d %7.1f%%' $test ${start[$test]} ${end[$test]} $clocks ${share[$test]})"
 done
+
+# The clock trees are OpenSTA's clock group: tree buffers, clock gates and
+# the capture clock multiplexers. Flop clock pins count as sequential.
 say ""
-say "$(printf '%-9s %9s %9s %9s' run seq_mw comb_mw clock_mw)"
+say "$(printf '%-9s %9s %9s %9s %9s %9s %9s %10s' run total_mw cells_mw macros_mw clock_mw seq_mw comb_mw cells/full)"
 for test in "${tests[@]}"; do
-  say "$(printf '%-9s %9.2f %9.2f %9.2f' $test ${figure[$test.sequential_mw]} ${figure[$test.combinational_mw]} \
-    ${figure[$test.clock_mw]})"
+  say "$(printf '%-9s %9.2f %9.2f %9.2f %9.2f %9.2f %9.2f %9.1f%%' $test ${figure[$test.total_mw]} ${figure[$test.cells_mw]} \
+    ${figure[$test.macros_mw]} ${figure[$test.clock_mw]} ${figure[$test.sequential_mw]} ${figure[$test.combinational_mw]} \
+    $(percent ${figure[$test.cells_mw]} ${figure[workload.cells_mw]}))"
 done
 say ""
 
