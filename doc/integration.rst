@@ -1,64 +1,413 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block. These notes are for the chip
-that places it.
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,259.36 um by
+1,413.72 um, with signals on Metal1 to Metal5 and its power grid on Metal5
+and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
+three asynchronous clocks and one reset per clock. Figures below are from
+run E6 (commit d8d565d) unless a line says otherwise.
 
-Views
+The block is not signed off, because the full sign-off of run E6 ended in
+SIGNOFF FAIL (see "Open items").
+
+Pins
+----
+
+The table is printed from the routed DEF of run E6 by
+``scripts/pin_table.py``::
+
+    python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
+
+Positions are pin centers in um from the south-west corner of the die, along
+the edge. The size is the length along the edge by the depth into the block.
+The ports of each group are listed in their order along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - layer
+     - size (um)
+     - span (um)
+     - pitch (um)
+     - order
+   * - timer pins
+     - 192
+     - west
+     - Metal3
+     - 1 x 0.3
+     - 1,398.60 to 15.12
+     - 7.14 to 7.56
+     - north to south: pin_in[k], pin_out[k], pin_oe[k] for k = 0 to 63
+   * - interrupts, DMA
+     - 8
+     - north
+     - Metal2
+     - 0.3 x 1
+     - 349.92 to 377.76
+     - 3.84 to 4.32
+     - west to east: irq[0:3], dma_req[0:3]
+   * - clocks, resets
+     - 4
+     - north
+     - Metal2
+     - 0.3 x 1
+     - 382.08 to 393.60
+     - 3.84
+     - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
+   * - host port
+     - 79
+     - north
+     - Metal2
+     - 0.3 x 1
+     - 397.92 to 709.92
+     - 3.84 to 4.32
+     - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
+   * - JTAG
+     - 5
+     - south
+     - Metal2
+     - 0.3 x 1
+     - 354.72 to 408.48
+     - 13.44
+     - west to east: tck, trst_n, tms, tdi, tdo
+   * - scan
+     - 22
+     - south
+     - Metal2
+     - 0.3 x 1
+     - 421.92 to 705.12
+     - 13.44 to 13.92
+     - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
+   * - VDD
+     - 5
+     - north
+     - TopMetal1
+     - 4 x 4
+     - 225.94 to 2,033.38
+     - 451.86
+     - west to east: VDD (5)
+   * - VDD
+     - 5
+     - south
+     - TopMetal1
+     - 4 x 4
+     - 225.94 to 2,033.38
+     - 451.86
+     - west to east: VDD (5)
+   * - VSS
+     - 5
+     - north
+     - TopMetal1
+     - 4 x 4
+     - 263.59 to 2,071.03
+     - 451.86
+     - west to east: VSS (5)
+   * - VSS
+     - 5
+     - south
+     - TopMetal1
+     - 4 x 4
+     - 263.59 to 2,071.03
+     - 451.86
+     - west to east: VSS (5)
+
+Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
+pins are described under "Power".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func and bist (ns)
+     - period in shift (ns)
+     - setup uncertainty (ns)
+     - insertion delay, slow corner (ns)
+     - drives
+   * - ``clk_timer``
+     - 7.142 (140 MHz)
+     - 40.0
+     - 0.2
+     - 4.10 to 5.40
+     - engines, write side of the capture buffers, timer side of the host
+       bridge, BIST
+   * - ``clk_host``
+     - 10.0 (100 MHz)
+     - 40.0
+     - 0.3
+     - 1.40 to 1.86
+     - host interface, read side of the capture buffers
+   * - ``tck``
+     - 40.0 (25 MHz)
+     - 40.0
+     - 0.8
+     - 0.77 to 0.86
+     - TAP
+
+In ``shift`` the setup uncertainty is 0.8 ns on all three clocks. The hold
+uncertainty is 0.05 ns on each clock in all modes. The insertion delays are
+the clock-tree arcs of the slow timing model. The three clocks are
+asynchronous to each other. Each crossing inside the block passes a
+two-flop synchronizer, a Gray pointer or data held under a synchronized
+request, and its paths are bounded by a maximum delay of 7.0 ns without a
+hold check. The chip needs no timing relation between the clocks.
+
+Port B of each capture buffer is clocked through a clock multiplexer that
+the TAP's CLKSEL bit selects. It runs on ``clk_host`` in ``func`` and
+``shift`` and on ``clk_timer`` in ``bist``. The mode files fix the select by
+case analysis, so each mode times port B on one clock only.
+
+The block has no scan clock multiplexer. In ``shift`` the tester must drive
+``clk_timer`` and ``clk_host`` at 25 MHz through a clock selection in the
+chip.
+
+Resets
+------
+
+Each reset is asynchronous and active low. It is asserted at once and
+released after two edges of its clock through a reset synchronizer. The
+clock must run while its reset is asserted, because the macro enables and the
+bridge are cleared synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+   * - ``rst_timer_n``
+     - ``clk_timer``
+     - 40 ns
+     - both engines, the timer side of the bridge, the BIST controllers and
+       the write sides of both capture buffers
+   * - ``rst_host_n``
+     - ``clk_host``
+     - 40 ns
+     - the host interface, the host side of the bridge and the read sides of
+       both capture buffers
+   * - ``trst_n``
+     - ``tck``
+     - 80 ns
+     - the TAP, with IDCODE in the instruction register and REQUEST and
+       CLKSEL low
+
+The chip can rely on these rules:
+
+* A reset of one domain leaves the other domains running.
+* Either ``rst_timer_n`` or ``rst_host_n`` empties both capture buffers.
+* No port accepts a transfer while the logic behind it is in reset. A host
+  access to an engine is acknowledged only after the timer reset has been
+  released, and RESET_STATUS shows when the timer domain is ready.
+* ``test_mode`` high bypasses the synchronizers, so in ``shift`` the resets
+  act straight from the ports.
+
+Modes
 -----
 
-``make views`` builds the hand-off views under ``build/riom_tpu/views/``.
+The block is timed in three modes, with one SDC file for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - CLKSEL
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - scan shift through ten chains
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - memory BIST of the ten macros, run through the TAP
+
+The chip must hold ``scan_en``, ``test_mode`` and ``scan_in`` low outside
+``shift``, because ``func`` and ``bist`` are timed with these ports at 0.
+Chains 0 to 8 hold the ``clk_timer`` flops and chain 9 the ``clk_host``
+flops. The clock gates pass the clock while ``scan_en`` is high. TAP flops
+are not on the chains.
+
+BIST is run from the TAP with ``scan_en`` and ``test_mode`` low and all three
+clocks running. ``clk_host`` is needed too, because the host side of each
+capture buffer acknowledges the stop request on that clock. The tester:
+
+#. writes BIST_CTRL with CLKSEL 1 and REQUEST 0,
+#. writes BIST_CTRL with CLKSEL 1 and REQUEST 1,
+#. reads BIST_STATUS until both DONE bits are set (about 5,150
+   ``clk_timer`` cycles) and reads the FAIL bits,
+#. writes CLKSEL 1 with REQUEST 0, then CLKSEL 0 with REQUEST 0.
+
+The instruction codes and register fields are given in the Riom-TPU
+interface, section "Test access port". The host can read the same results
+in the BIST_STATUS block register. After BIST both capture buffers are empty
+and the program memories hold undefined data, so the programs must be loaded
+again. The host must not start a capture-buffer access while CLKSEL is 1
+outside BIST.
+
+Port budgets
+------------
+
+Input and output delays are the parts of the period that belong to the chip.
+The budgets apply in all three modes, except that the scan ports are timed
+only in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+   * - timer pins
+     - ``pin_in``, ``pin_out``, ``pin_oe``
+     - ``clk_timer``
+     - 3.2 and 0.0
+     - 3.6 and 0.0
+   * - interrupts, DMA
+     - ``irq``, ``dma_req``
+     - ``clk_timer``
+     -
+     - 2.5 and 0.0
+   * - host port
+     - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``, ``host_ack``,
+       ``host_rdata``
+     - ``clk_host``
+     - 4.0 and 0.0
+     - 4.5 and 0.0
+   * - JTAG
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 16.0 and 0.0
+     - 16.0 and 0.0
+   * - scan chains 0 to 8
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk_timer``
+     - 16.0 and 0.0
+     - 16.0 and 0.0
+   * - scan chain 9
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_host``
+     - 16.0 and 0.0
+     - 16.0 and 0.0
+
+Note that the delays count from the clock as it arrives at the block's
+registers (a register clock pin at the mean arrival of the tree), not from
+the clock pin. The registers in the chip on these paths must be clocked at
+about the same time, or the difference comes out of the chip's part.
+``tdo`` is launched on the falling edge of ``tck``. In ``func`` and ``bist``
+the scan inputs are held at 0 and the scan outputs are not timed.
+``scan_en`` and ``test_mode`` are static in all modes.
+
+The reset ports are not timed against a clock. Their paths to the flops are
+bounded by 7.0 ns, and they have no hold check at the block edge. Inputs are
+assumed to be driven by ``sg13g2_buf_2`` (clocks by ``sg13g2_buf_8``), and
+outputs see 10 fF (``pin_out`` and ``pin_oe`` 20 fF). Each switching port is
+buffered inside the block. Timing uses a 5% derate on cells and wires.
+
+Power
+-----
+
+The block grid is Metal5 (horizontal) and TopMetal1 (vertical), with
+TopMetal1 straps 4 um wide at a pitch of 75.31 um. The macros' array supply
+is joined to ``VDD`` inside the block. Each rail has five TopMetal1 pins on
+the north edge and five on the south edge, 4 um by 4 um at the ends of its
+straps. ``VDD`` pins lie at x = (2k+1)W/10 for k = 0 to 4, where W is the die
+width, and each ``VSS`` pin is half a strap pitch further east.
+
+The chip feeds each rail from five TopMetal2 taps on the north edge and five
+on the south edge, landing on these pins. The block draws nothing on
+TopMetal2 or TopVia2, so the chip places the TopVia2 on the pins. All
+TopMetal2 over the block belongs to the chip.
+
+The requirement allows a static drop of 2% of the supply per rail at 1.25
+times full-load power, for the chip's grid and the block's together. The
+block's limit is 1.6% at full-load power, measured by sign-off with the ten
+pins of each rail as the sources. Run E6 (commit d8d565d) measured 0.68%
+(7.4 mV), which is 0.86% at 1.25 times full load and leaves the chip 1.14%
+from its supply to the taps.
+
+Hand-off views
+--------------
+
+The views are made from the final database. ``make gds`` writes the layout
+and ``make views`` the rest. Paths are relative to ``build/riom_tpu``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - contents
    * - layout
-     - ``riom_tpu.gds``
+     - ``final/riom_tpu.gds``
+     - the kit's cell and SRAM layouts, fill included
    * - abstract
-     - ``riom_tpu.lef``
-   * - timing
-     - ``riom_tpu_<corner>.lib`` for the slow, typical and fast corners
+     - ``views/riom_tpu.lef``
+     - outline, pins, obstructions on Metal1 to TopMetal1
    * - netlist
-     - ``riom_tpu.v``
+     - ``views/riom_tpu.v``, ``views/riom_tpu_fill.v``
+     - without and with fill cells
    * - parasitics
-     - ``riom_tpu_<corner>.spef``
+     - ``views/riom_tpu_slow.spef``, ``views/riom_tpu_fast.spef``
+     - maximum and minimum RC, the nominal extraction with its capacitance
+       scaled by 1.12 and 0.88 (resistance nominal)
    * - constraints
-     - ``func.sdc``, ``shift.sdc``, ``bist.sdc``
+     - ``views/func.sdc``, ``views/shift.sdc``, ``views/bist.sdc``
+     - one file per mode, written out flat
+   * - timing models
+     - ``views/riom_tpu_slow.lib``, ``views/riom_tpu_typ.lib``,
+       ``views/riom_tpu_fast.lib``
+     - port timing in ``func`` at the slow, typical and fast corners, with
+       maximum, nominal and minimum RC
 
-Supplies
---------
+The SDC views have the mean clock arrival resolved as reference pins on
+registers of the block. The mode files in ``constraints/`` source the
+sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
+read only where that command is installed.
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
-macros' array supply is joined to ``VDD`` inside the block. Each rail has
-five TopMetal1 pins on the north edge and five on the south edge, at
-x = (2k+1)W/10 for k = 0 to 4, with ``VSS`` offset half a strap pitch to the
-east. The chip lands its TopMetal2 taps on these pins. The block draws no
-TopMetal2, so chip-level TopMetal2 may run over it.
+The views of run E6 were made by an earlier version of this stage, which
+wrote only the abstract, the timing models and the ``func`` SDC. The E6
+netlist without fill and its SPEF files are in ``build/riom_tpu/final``.
 
-The IR limit of the requirements (2% per rail at 1.25 times full-load power)
-is shared between the block and the chip. The block's own drop, fed at its
-ten pins per rail, is reported in the power and IR reports. The chip must
-keep its own drop to the pins within the rest.
+The timing models describe the ports of the routed block and leave out:
 
-Clocks and resets
------------------
+* ``shift`` and ``bist``, because the models are made in ``func`` with the
+  capture buffers' port B on ``clk_host``,
+* internal paths, crossings and the behaviour of the clock gates,
+* arcs on ``scan_en``, ``test_mode`` and ``scan_in``, which are held by case
+  analysis (``scan_out`` has arcs, although ``func`` does not time it),
+* removal and hold on the resets, which carry only a setup arc of their
+  rising edge,
+* power.
 
-``clk_timer`` (140 MHz), ``clk_host`` (100 MHz) and ``tck`` (25 MHz) are
-asynchronous to each other and enter on the north edge (``tck`` on the
-south). Each reset is asynchronous, active low and synchronized inside the
-block. Resets must be held for the minimum lengths in the specification,
-with the clocks running. In scan shift the tester drives ``clk_timer`` and
-``clk_host`` at 25 MHz, with ``scan_en`` and ``test_mode`` high.
+The area in the models is not the die area. The outline comes from the LEF.
+For ``shift`` and ``bist``, the netlist, the SPEF and the mode's SDC must be
+used.
 
-Pins
-----
+The fast model is at 1.32 V and -40 C, the corner of the cells' fast view.
+The kit has one fast view of the SRAM macro, at 1.32 V and -55 C, and the
+fast model and the fast sign-off corner both use it.
 
-Timer pins lie on the west edge in pin-number order, pin 0 at the north end,
-with ``pin_in``, ``pin_out`` and ``pin_oe`` of one pin side by side. The pin
-multiplexer must bring inputs synchronous to ``clk_timer`` and may take 3.2 ns
-of the input period and 3.6 ns of the output period. Interrupt and DMA
-requests leave from registers at the north edge with 2.5 ns left for the
-interrupt controller. The host port has 4.0 ns of input delay and 4.5 ns of
-output delay on ``clk_host``. JTAG and scan use the south edge with 16 ns.
+Open items
+----------
+
+The README's table of targets and measured results gives the latest figures,
+and ``signoff/pending`` lists each miss with its cause. We do not copy them
+here because they change with each run. The views above are made from run
+E6, whose misses they contain.
