@@ -77,7 +77,7 @@ eco: route
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.
 finish: eco
-	$(call stage,final,$(ECO_DB) flow/finish.tcl flow/gds.py flow/picture.py $(SDC),FINISH,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
+	$(call stage,final,$(ECO_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
 	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/final/riom_tpu.png klayout -zz -r flow/picture.py)
 
 gds: finish
@@ -116,6 +116,7 @@ final-checks:
 	scripts/xcheck.sh $(BUILD)/final/riom_tpu.v || status=1; \
 	BIST_FAULT_WORK=$(BUILD)/bist_fault scripts/bist_fault.sh $(BUILD)/final/riom_tpu.v || status=1; \
 	GATING_DB=$(FINAL_DB) $(OPENROAD) scripts/check_gating.tcl || status=1; \
+	grep -H "" $(BUILD)/final/clock_tree.rpt && ! grep -q FAIL $(BUILD)/final/clock_tree.rpt || { echo "clock tree: insertion or spread over target"; status=1; }; \
 	$(MAKE) --no-print-directory power || status=1; \
 	$(MAKE) --no-print-directory ir-stage || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \

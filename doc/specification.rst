@@ -384,6 +384,40 @@ Gate-enable registers have no asynchronous reset. While a timer reset is
 asserted, and for two clocks after its release, the engine and unit gates
 are held open, so that the macro enable registers clear synchronously.
 
+Clock trees
+~~~~~~~~~~~
+
+Every gated clock net gets a tree of its own below its gate, and the tree
+builder balances the gated levels (engine, unit, register) and the macro
+branches against each other with chains of delay buffers. The balancing is
+needed: without it the register clocks of ``clk_timer`` spread from 0.87 to
+5.3 ns and hold repair took about 2,000 delay cells instead of 1,150. The
+builder makes its roots and delay buffers of the root cell, so the root cell
+is ``sg13g2_buf_4``, and each leaf buffer is moved to the centre of the flops
+that it drives. The targets at the slow corner, over the register and macro
+clock pins, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay
+     - spread
+   * - ``clk_timer``
+     - at most 6.0 ns
+     - at most 2.5 ns
+   * - ``clk_host``
+     - at most 2.5 ns
+     - at most 1.0 ns
+   * - ``tck``
+     - at most 1.5 ns
+     - at most 0.5 ns
+
+Every clock pin has a slew of at most 150 ps at the slow corner. The
+macros are clocked with their registers, not ahead of them. An earlier macro
+clock would help the read paths, which had at least 0.21 ns of slack on E6,
+and cost the next-address path into ``A_ADDR``, which missed by 0.357 ns.
+
 Resets
 ------
 
@@ -555,10 +589,11 @@ synthesized netlist has 24,815 logic cells by the sign-off count (26,082
 cells in all) and 5,634 flops.
 
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. The scan
-netlist has 0.532 mm2 of standard cells. The first routed block (R1) grew
-that by 45%, with ties on every flop without a reset, fanout and repair
-buffers, hold delay cells and the clock tree, so the core holds 1.46 times
-the scan netlist's cell area and the macros at 56%.
+netlist has 0.532 mm2 of standard cells. The routed block E6 grew that 1.40
+times, with ties on every flop without a reset, fanout and repair buffers,
+hold delay cells and the clock tree. The buf_4 clock tree (see "Clock
+trees") takes about 0.041 mm2 off at the clock-tree stage, so the core holds
+1.32 times the scan netlist's cell area and the macros at 56%.
 
 RTL freeze
 ----------

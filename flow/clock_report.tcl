@@ -1,12 +1,13 @@
 # CLOCK TREE REPORT
 # Per clock at one corner: tree cells by master, buffer levels from
 # the clock port, insertion delay and spread over the register and macro
-# clock pins, and the tree's power at full clock activity. Reads an STA
-# session with the clocks propagated and parasitics in place.
+# clock pins against their targets, and the tree's power at full clock
+# activity. Reads an STA session with the clocks propagated and parasitics
+# in place.
 proc clock_tree_report {file scene} {
   set block [ord::get_db_block]
   set out [open $file w]
-  puts $out [format "%-10s %6s %6s %8s %8s %8s %9s  %s" clock sinks levels "min ns" "max ns" "skew ns" "power mW" "cells by master"]
+  puts $out [format "%-10s %6s %6s %8s %8s %8s %9s %7s  %s" clock sinks levels "min ns" "max ns" "spread" "power mW" verdict "cells by master"]
   foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
     set port [$block findBTerm $clock]
     if {$port eq "NULL"} continue
@@ -75,7 +76,11 @@ proc clock_tree_report {file scene} {
     }
     set summary {}
     dict for {kind count} $masters { lappend summary "$kind $count" }
-    puts $out [format "%-10s %6d %6d %8.3f %8.3f %8.3f %9.3f  %s" $clock $sinks $levels $low $high [expr {$high - $low}] [expr {$power * 1e3}] [join $summary ", "]]
+    set verdict PASS
+    if {$high > [dict get $::env(CTS_INSERTION_TARGET) $clock] || $high - $low > [dict get $::env(CTS_SPREAD_TARGET) $clock]} {
+      set verdict FAIL
+    }
+    puts $out [format "%-10s %6d %6d %8.3f %8.3f %8.3f %9.3f %7s  %s" $clock $sinks $levels $low $high [expr {$high - $low}] [expr {$power * 1e3}] $verdict [join $summary ", "]]
   }
   close $out
 }

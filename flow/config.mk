@@ -24,10 +24,11 @@ export SYNTH_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 export CORE_UTILIZATION  = 56
 export DIE_ASPECT        = 1.6
 export CORE_MARGIN       = 12
-# Standard-cell area grew by 45% from the scan netlist to the first routed
-# block (ties, fanout and repair buffers, hold delay cells, the tree), and
-# the 56% holds there.
-export AREA_GROWTH       = 1.46
+# Standard-cell area grew 1.40 times from the scan netlist to the routed
+# block E6 (ties, fanout and repair buffers, hold delay cells, the tree).
+# The buf_4 tree takes about 40,500 um2 off at the clock-tree stage, so the
+# core is sized for 1.32 times.
+export AREA_GROWTH       = 1.32
 export MACRO_HALO        = 10
 export MACRO_COLUMN_GAP  = 120
 export CHANNEL_SHARE     = 0.53
@@ -75,6 +76,9 @@ export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
 # gated clock net, so the root cell sets most of the tree's power.
 export CTS_ROOT_BUFFER   = sg13g2_buf_4
 export CTS_PIN_SLEW      = 0.15
+# Insertion and spread over register and macro clock pins at the slow corner
+export CTS_INSERTION_TARGET = clk_timer 6.0 clk_host 2.5 tck 1.5
+export CTS_SPREAD_TARGET = clk_timer 2.5 clk_host 1.0 tck 0.5
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE  = 100
@@ -101,6 +105,7 @@ export GRT_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 # ROUTE
 export ROUTE_END_ITERATION = 64
 export ROUTE_ANTENNA_ITERATIONS = 3
+export ROUTE_ANTENNA_MARGIN = 5
 
 # ECO
 # Repair on the routed database with extracted parasitics, then incremental

@@ -97,6 +97,8 @@ report_checks -path_delay max -group_path_count 5 -scenes slow -format full_cloc
 report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_func.rpt
 report_clock_skew -setup -digits 3 > $out/skew.rpt
+source flow/clock_report.tcl
+clock_tree_report $out/clock_tree.rpt slow
 
 set file [open $out/final.rpt w]
 foreach mode {shift bist func} {

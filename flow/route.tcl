@@ -14,7 +14,23 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Each round places diodes on the nets that still break the ratio and
-# routes the changed nets again.
+# routes the changed nets again. The first round repairs with a margin on
+# the ratio, because sign-off failed a net (201.7 against 200) that the
+# router's own check passed.
+proc diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+set placed [diodes]
+repair_antennas sg13g2_antennanp -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+if {[diodes] != $placed} {
+  detailed_route {*}$route_args
+}
 set round 0
 while {[check_antennas] && $round < $::env(ROUTE_ANTENNA_ITERATIONS)} {
   repair_antennas sg13g2_antennanp
