@@ -462,10 +462,21 @@ Test
 
 Scan uses the kit's mux-scan flops. There are ten chains. Chains 0 to 8 hold
 the ``clk_timer`` flops, about 590 each at ``HR_UNITS`` 32, and chain 9 the
-about 290 ``clk_host`` flops. Chains are stitched by location after global
-placement. Outside ``shift`` the tester holds ``scan_in`` low. No chain ends on a synchronizer's first stage. TAP flops stay off the
-chains, because they hold the test control. In ``shift`` the tester drives
-``clk_timer`` and ``clk_host`` at 25 MHz.
+about 290 ``clk_host`` flops. Chains are stitched after global placement.
+Each chain takes a sector of the core around the scan ports on the south
+edge and runs through it in six lanes, so that it starts near its
+``scan_in`` port and ends near its ``scan_out`` port. The last flop of a
+chain has a functional reset and no unreset flop or macro in its fan-in, so
+``scan_out`` is known after reset. No chain ends on a synchronizer's first
+stage. Outside ``shift`` the tester holds ``scan_in`` low. TAP flops stay off
+the chains, because they hold the test control. In ``shift`` the tester
+drives ``clk_timer`` and ``clk_host`` at 25 MHz.
+
+The kit's scan flop times its D pin whatever SCE is. Shift holds SCE at 1 on
+every chained flop, so D is never sampled there, and the crossing bound into
+the D pins of scan flops is the 40 ns shift period in ``shift`` instead of
+7.0 ns. The scan shift simulation of every chain on the final netlist shows
+each chained flop loading its scan input while ``scan_en`` is high.
 
 The BIST controllers drive the macros' own BIST pins, so no test multiplexer
 sits on a functional memory path. BIST is requested through the TAP. On a
