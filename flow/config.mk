@@ -58,6 +58,7 @@ export PDN_PIN_DEPTH     = 4.0
 # PLACE
 export PLACE_DENSITY     = 0.62
 export PLACE_TIMING_DRIVEN = 1
+export PLACE_TIMING_OVERFLOW = 64
 export PLACE_SETUP_MARGIN = 0.1
 # Downsizing is left out: on the legal placement it traded the slack of the
 # sequencer's adders for area that the core does not need.

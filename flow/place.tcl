@@ -14,8 +14,12 @@ set block [ord::get_db_block]
 # GLOBAL PLACEMENT
 # Timing-driven placement repairs virtually to weight nets. Its changes are
 # not kept, because they strung long chains of small buffers onto the
-# sequencer's data paths, which repair_design then could not undo.
-set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven -keep_resize_below_overflow 0" : ""}]
+# sequencer's data paths, which repair_design then could not undo. Nets are
+# weighted once, because the virtual rebuffering at the default second
+# point (overflow 0.2) stopped the tool on a sequencer pin (RSZ-2008, wire
+# step options empty) once the core shrank.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? [list -timing_driven -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)] : ""}]
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven
 
 # SCAN CHAINS
