@@ -472,11 +472,10 @@ stage. Outside ``shift`` the tester holds ``scan_in`` low. TAP flops stay off
 the chains, because they hold the test control. In ``shift`` the tester
 drives ``clk_timer`` and ``clk_host`` at 25 MHz.
 
-The kit's scan flop times its D pin whatever SCE is. Shift holds SCE at 1 on
-every chained flop, so D is never sampled there, and the crossing bound into
-the D pins of scan flops is the 40 ns shift period in ``shift`` instead of
-7.0 ns. The scan shift simulation of every chain on the final netlist shows
-each chained flop loading its scan input while ``scan_en`` is high.
+The kit's scan flop times its D pin whatever SCE is, so the 7.0 ns
+crossing bounds also hold into D pins in ``shift``, with the test clock's
+0.8 ns uncertainty. D is never sampled there, but a crossing keeps its bound
+in every mode, and no bound may exceed 7.0 ns.
 
 The BIST controllers drive the macros' own BIST pins, so no test multiplexer
 sits on a functional memory path. BIST is requested through the TAP. On a

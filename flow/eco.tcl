@@ -18,28 +18,50 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 source flow/gaps.tcl
 
-proc signal_nets {block} {
+# The routed database is extracted in a session of its own and only the
+# SPEF files come back. extract_parasitics rewrites the wires in memory as
+# ordered paths, and the router then reads the stubs at off-grid port and
+# macro pins as diagonal wires (DRT-1010). Placement estimates stand behind
+# the extracted nets, so that nets that the repair creates or changes are
+# not timed with zero wire. The kit's rules are nominal, and each corner
+# scales their capacitance as sign-off does for maximum and minimum RC.
+proc extract {db out} {
+  set commands [list "read_db $db"]
+  foreach lib $::env(SLOW_LIBS) {
+    lappend commands "read_liberty $lib"
+  }
+  lappend commands "define_process_corner -ext_model_index 0 nominal" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  foreach corner {slow fast} factor [list $::env(RC_SLOW_CAP) $::env(RC_FAST_CAP)] {
+    lappend commands "adjust_rc -cc_factor $factor -gndc_factor $factor" "write_spef $out/eco_$corner.spef"
+  }
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit << [join $commands "\n"] >@ stdout 2>@ stderr
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco_$corner.spef
+  }
+}
+
+# Master, location and orientation of every cell, and the pins of every
+# signal net
+proc connections {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
   set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    lappend nets $net
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
   }
-  return $nets
-}
-
-# Placement estimates stand behind the extracted nets, so that nets that
-# the repair creates or changes are not timed with zero wire. The kit's
-# rules are nominal, and each corner scales their capacitance as sign-off
-# does for maximum and minimum RC.
-proc extract {out} {
-  estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow fast} factor [list $::env(RC_SLOW_CAP) $::env(RC_FAST_CAP)] {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $out/eco_$corner.spef
-    read_spef -corner $corner $out/eco_$corner.spef
-  }
+  return [list $cells $nets]
 }
 
 proc summary {label} {
@@ -56,6 +78,7 @@ proc summary {label} {
 }
 
 set record [open $out/eco.rpt w]
+set before [connections $block]
 
 # UNLOADED BUFFERS
 # Moving a capture clock mux to an earlier tap leaves the end of its delay
@@ -80,8 +103,10 @@ puts $record "unloaded buffers removed: $removed"
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # ROUTED PARASITICS
+  write_db $out/round_$round.odb
   read_sdc constraints/func.sdc
-  extract $out
+  extract $out/round_$round.odb $out
+  file delete $out/round_$round.odb
   puts $record [summary "before$round"]
 
   set masters {}
@@ -122,6 +147,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     remove_buffers {*}$chained
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
   }
+  # SHIFT CROSSINGS
+  # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
+  # uncertainty, and the kit's scan flop times D there too, so paths from
+  # the host bridge to the pin flops get a setup repair of their own.
+  read_sdc constraints/shift.sdc
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+
   foreach mode {shift bist func} {
     read_sdc constraints/$mode.sdc
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -145,47 +177,86 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   check_placement -verbose
 
-  # REROUTE
-  # The router cannot take back the wires of a database that has been read
-  # from disk (DRT-1010 on the macro pins), and incremental global routing
-  # stops on such a database (GRT-0703). So every signal net is routed
-  # again, on new guides with the global-route stage's settings.
+  # CHANGED NETS
+  # Nets of new, resized and moved cells and nets whose pins changed lose
+  # their wires. Every other net keeps its wires.
   puts $record "round $round: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
-  foreach net [signal_nets $block] {
+  lassign $before cells pins
+  lassign [connections $block] cells_now pins_now
+  set changed {}
+  dict for {name cell} $cells_now {
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
+      dict set changed $name 1
+    }
+  }
+  set rerouted 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $pins_now $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {!$touched} {
+      incr kept
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    incr rerouted
   }
+  puts $record "round $round: $rerouted nets routed again, $kept kept"
+
+  # INCREMENTAL ROUTE
+  # The global router skips every net that still has wires and treats those
+  # wires as used tracks, so a plain global_route routes exactly the changed
+  # nets. -start_incremental is not used. In a session read from the routed
+  # database it lets the resizer time changed nets by global routes that no
+  # longer reach their pins (GRT-0703 during setup repair).
   set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
   foreach gap [macro_column_gaps $block] {
     set_global_routing_region_adjustment $gap -layer Metal2 -adjustment $::env(GRT_ADJUST_GAP)
   }
-  pin_access
-  global_route -congestion_report_file $out/congestion_$round.rpt
+  global_route -congestion_report_file $out/congestion_$round.rpt -verbose
   detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
   # ANTENNAS
+  # Diode insertion takes the wires off the nets that it changes, and the
+  # router routes only those. The first pass repairs with a margin on the
+  # ratio, as the routing stage does.
   set pass 0
-  while {[check_antennas] && $pass < $::env(ROUTE_ANTENNA_ITERATIONS)} {
-    repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-    incr pass
+  set margin $::env(ROUTE_ANTENNA_MARGIN)
+  while {$pass == 0 || ([check_antennas] && $pass < $::env(ROUTE_ANTENNA_ITERATIONS))} {
+    repair_antennas sg13g2_antennanp -ratio_margin [expr {$pass == 0 ? $margin : 0}]
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+        incr unrouted
+      }
+    }
+    puts $record "round $round: antenna pass [incr pass], $unrouted nets routed again"
+    if {$unrouted} {
+      detailed_route -output_drc $out/drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    }
   }
+  set before [connections $block]
 }
 check_antennas -report_file $out/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-# The database is written before extraction, which drops the router's
-# patches.
 write_db $out/riom_tpu.odb
 
 # REPORTS
 read_sdc constraints/func.sdc
-extract $out
+extract $out/riom_tpu.odb $out
 puts $record [summary "after"]
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
 report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
