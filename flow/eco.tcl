@@ -116,9 +116,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # PORT BUFFERS
   # Sign-off wants a buffer at every port that switches, and the registers
-  # at the output ports and the logic at the inputs had none.
+  # at the output ports and the logic at the inputs had none. buffer_ports
+  # skips inputs under case analysis, so the scan inputs, which func holds
+  # at 0, are buffered with the case lifted; the SDC is read again below.
   if {$round == 1} {
+    unset_case_analysis [get_ports {scan_in[*]}]
     buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+    read_sdc constraints/func.sdc
   }
 
   # REPAIR
