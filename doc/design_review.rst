@@ -1,8 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a
-second time after the specification was written. Each row gives the failing
+The plan was reviewed against the requirements before design work, a
+second time after the specification was written, and a third time for the
+changes made during timing closure (the registered capture-level request,
+the clock-tree plan, the scan chain order and the core size). Each row gives the failing
 case that was shown, its severity, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -176,6 +178,65 @@ Second review
        ``irq`` checked against the model. A zero-delay simulation clears the
        pointers together, so the hazard itself is covered only by the
        structure (two-flop clear ahead of a three-stage pointer path).
+
+Closure review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A clk_timer insertion of up to 6.0 ns leaves a pin output register
+       that counts from the clock port 3.34 ns less its insertion for the
+       3.6 ns output delay, so ``pin_out`` misses by up to 3.7 ns.
+     - serious as stated
+     - None. Port budgets count from the mean register clock arrival, not
+       from the clock port (the interface and the integration notes say
+       so), so the insertion moves the budget with it. The timing models
+       carry the latency for the chip.
+     - sign-off slack of ``pin_out``, ``pin_oe``, ``irq`` and ``dma_req`` and
+       its check of port registers near the mean arrival, run E7
+   * - C2
+     - The next-address loop (A_CLK, A_DOUT, fetch register, compare, select,
+       A_ADDR) spans two periods, so the macro clock only moves slack
+       between its halves. E6 had 0.21 ns on the read half and -0.357 ns on
+       the address half, about 0.15 ns short whatever the clock.
+     - serious
+     - Open. The logic fix (selecting BRANCH or NEXT before the match, or
+       duplicated D and E fetch bits for the compare) is an RTL change not
+       made in this closure.
+     - sign-off setup of the ``A_ADDR`` endpoints and the fetch registers,
+       run E7, and ``signoff/pending``
+   * - C3
+     - The core sized for 1.32 times the scan netlist's cell area gives a
+       die of about 2,205 by 1,386 um, while the RTL freeze table keeps the
+       2,259.36 by 1,413.72 um outline, and 1.32 leaves no margin.
+     - serious
+     - The freeze table gives the re-derived outline. The locked die area
+       is a ceiling, which the smaller die meets. The routed block must
+       land within one point of 56% either way.
+     - ``make check-layout`` and sign-off's outline goal, run E7
+   * - C4
+     - The 150 ps limit covers clock pins only, not the outputs of the
+       clock gates, the delay chains or the port B clock mux.
+     - minor
+     - None. The SDC sets no slew limit on clock paths. Sign-off bounds the
+       clock-pin slew at the typical corner, and the flow builds clock pins
+       to 150 ps at the slow corner.
+     - sign-off clocks check, run E7
+   * - C5
+     - No ``clk_host`` flop sits near the south edge, so chain 9 starts and
+       ends far from its ports (931 um to ``scan_out[9]``).
+     - minor
+     - None. The place stage prints each chain's end distance, and the last
+       flop has a functional reset.
+     - place log, ``scripts/scan_shift.sh`` on the final netlist
 
 Found in implementation
 -----------------------

@@ -608,9 +608,15 @@ trees") takes about 0.041 mm2 off at the clock-tree stage, so the core holds
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5ec767a, the last change to ``rtl/``. From then
-on an RTL change needs a reason from a report, a review finding or a failing
-test. The frozen design gives this outline at 56% utilization and 1.6:1:
+The RTL was frozen at commit 5ec767a. From then on an RTL change needs a
+reason from a report, a review finding or a failing test. It changed once
+since, at commit 28b175b: the E6 sign-off missed setup by 0.831 ns from
+capture buffer 1's write pointer to ``dma_req[2]``, where the fill-level
+compare and two macro rows of wire did not fit in one clock, so the
+capture-level request is now registered beside each capture buffer. At
+56% utilization and 1.6:1 the design gives this outline. The frozen outline
+(2,259.36 um by 1,413.72 um, 3.194 mm2, for 1.46 times the scan netlist's
+cell area) is the ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -618,11 +624,11 @@ test. The frozen design gives this outline at 56% utilization and 1.6:1:
    * - figure
      - value
    * - die
-     - 2,259.36 um by 1,413.72 um, 3.194 mm2
+     - 2,211.36 um by 1,383.48 um, 3.059 mm2
    * - core
-     - 2,235.36 um by 1,391.04 um, 3.109 mm2
+     - 2,187.36 um by 1,360.80 um, 2.977 mm2
    * - standard cells, scan netlist
-     - 0.532 mm2, 1.46 times that after routing
+     - 0.532 mm2, 1.32 times that after routing
    * - macros
      - 0.963 mm2
 
