@@ -260,3 +260,53 @@ that stopped before global or detailed routing.
      - 0 router markers; kit DRC and LVS clean; 1 antenna net at 201.7
      - 39,616 cells, 100,380 fill
      - R6: empty, wider column gaps
+   * - E6i
+     - 8c453f8 (ECO stage), on R6
+     - incremental ECO round on R6, fill
+     - -0.588 (sign-off)
+     - -8.3
+     - -0.005 fast; shift -0.175 (sign-off)
+     - 0
+     - 0 router markers; 1 antenna net at 380.2
+     - 39,235 cells
+     - ECO stage made incremental
+   * - T1 to T7
+     - 8f09486, on E6's placement
+     - clock tree and repair
+     - +0.054 to -0.109 at the tree
+     -
+     - +0.050 to +0.070
+     -
+     -
+     - 37,727 to 38,692 cells
+     - T1 to T7: the clock tree rebuilt for power
+   * - E7a
+     - c0a5ff0
+     - placement, stopped by the tool (RSZ-2008)
+     -
+     -
+     -
+     -
+     -
+     -
+     - E7: closure run
+   * - E7b
+     - f458ea4
+     - detailed route, stopped: the shift SDC broke the locked 7.0 ns bound
+     - +0.096 placed, -0.196 at the tree, -0.229 at global route
+     - -13.2
+     - +0.063 slow, +0.037 fast
+     - 0
+     -
+     - 38,685 cells
+     - E7: closure run
+   * - T8
+     - on E7b's placement, not committed
+     - clock tree with scan hold branches
+     - -0.331 at the tree
+     - -3.8
+     - +0.065 slow, +0.044 fast
+     -
+     -
+     - 38,287 cells
+     - T1 to T7: the clock tree rebuilt for power

@@ -1,5 +1,5 @@
-C7: the clock tree rebuilt for power
-====================================
+T1 to T7: the clock tree rebuilt for power
+==========================================
 
 E6's clock trees took 19.7 of the 40.2 mW of full load in sign-off, and the
 idle workload read 19.2% of full load against 15%. Every run below builds
@@ -47,59 +47,59 @@ Runs
      - hold cells
      - area (um2)
      - func setup after the tree (ns)
-   * - D
+   * - T1
      - E6 settings
      - 809 and 564 ``buf_16``
      - 18.9
      - 1,489
      - 731,499
      - +0.046
-   * - B
+   * - T2
      - ``-no_insertion_delay``
      - 739 ``buf_16``, none
      -
      -
      -
      - shift hold repair stuck at -1.58
-   * - C
+   * - T3
      - ``-no_insertion_delay``, ``buf_4`` root
      - 739 ``buf_4``, none
      - 8.4
      - 2,199
      - 694,868
      - +0.024
-   * - I
-     - as C, every tree buffer ``buf_4``
+   * - T4
+     - as T3, every tree buffer ``buf_4``
      - 2,597 ``buf_4`` in all
      -
      -
      -
      - -0.048
-   * - G
+   * - T5
      - ``buf_4`` root
      - 809 and 425 ``buf_4``
      - 9.6
      - 1,149
      - 681,037
      - +0.054
-   * - K
-     - as G, leaf buffers moved to their sinks
+   * - T6
+     - as T5, leaf buffers moved to their sinks
      - 809 and 425 ``buf_4``
      - 9.8
      - 1,388
      - 685,032
      - -0.021
-   * - L
-     - as K, clock-pin slew sizing (committed)
+   * - T7
+     - as T6, clock-pin slew sizing (committed)
      - 809 and 425 ``buf_4``
      - 9.8
      - 1,698
      - 690,996
      - -0.109
 
-Clock pins over 150 ps at the slow corner: 155 in G, 66 in K and 12 in L
-(worst 186 ps). Leaf buffers over 100 um from their sinks' centre: 320 in
-G, 1 in K.
+Clock pins over 150 ps at the slow corner: 155 in T5, 66 in T6 and 12 in
+T7 (worst 186 ps). Leaf buffers over 100 um from their sinks' centre: 320
+in T5, 1 in T6.
 
 Fix
 ---
@@ -109,19 +109,19 @@ Fix
   9.8 mW.
 - Each leaf buffer moves to the centre of its sinks before legalization.
 - A tree buffer driving a clock pin over 150 ps at the slow corner is sized
-  up, at most twice (25 buffers in L).
+  up, at most twice (25 buffers in T7).
 - The specification ("Clock trees") sets insertion and spread targets per
   clock, and the finish stage's clock-tree report judges them.
 
-L loses 0.16 ns of setup against G after the tree. Moving the leaf
+T7 loses 0.16 ns of setup against T5 after the tree. Moving the leaf
 buffers changed the branch delays that the balancing had matched, and the
 hold repair added about 550 delay cells.
 
 Hold and the macro clocks
 -------------------------
 
-G and L have 122 and 184 hold delay cells driving a macro pin, against
-127 in D. The macros stay clocked with their registers. E6's read paths
+T5 and T7 have 122 and 184 hold delay cells driving a macro pin, against
+127 in T1. The macros stay clocked with their registers. E6's read paths
 from the program macros had at least 0.21 ns of slack, and the next-address
 path into ``A_ADDR`` missed by 0.357 ns, so an earlier macro clock would
 move slack the wrong way.
