@@ -111,7 +111,9 @@ export ROUTE_ANTENNA_MARGIN = 5
 # ECO
 # Repair on the routed database with extracted parasitics, then incremental
 # routing of the nets whose cells changed.
-export ECO_ROUNDS        = 1
+# A second round on E6's incremental ECO result took setup from -0.588 to
+# -0.292 ns (TNS -8.3 to -3.8 ns) in 20 minutes.
+export ECO_ROUNDS        = 2
 export ECO_SLEW_MARGIN   = 10
 export ECO_CAP_MARGIN    = 10
 export ECO_SETUP_MARGIN  = 0.05
