@@ -270,6 +270,16 @@ that stopped before global or detailed routing.
      - 0 router markers; 1 antenna net at 380.2
      - 39,235 cells
      - ECO stage made incremental
+   * - E6j
+     - 8c453f8 (ECO stage), on E6i
+     - second incremental ECO round, not finished
+     - -0.292 (ECO stage, maximum RC)
+     - -3.8
+     - +0.148 slow, +0.050 fast
+     - 0
+     - 0 router markers, 0 antenna nets (flow check)
+     -
+     - ECO stage made incremental
    * - T1 to T7
      - 8f09486, on E6's placement
      - clock tree and repair
