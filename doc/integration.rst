@@ -1,19 +1,19 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,259.36 um by
-1,413.72 um, with signals on Metal1 to Metal5 and its power grid on Metal5
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.36 um by
+1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E6 (commit d8d565d) unless a line says otherwise.
+run E8 (commit 1d1815f) unless a line says otherwise.
 
-The block is not signed off, because the full sign-off of run E6 ended in
+The block is not signed off, because the full sign-off of run E8 ended in
 SIGNOFF FAIL (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E6 by
+The table is printed from the routed DEF of run E8 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -38,80 +38,80 @@ The ports of each group are listed in their order along the edge.
      - west
      - Metal3
      - 1 x 0.3
-     - 1,398.60 to 15.12
-     - 7.14 to 7.56
+     - 1,368.78 to 14.70
+     - 6.72 to 7.14
      - north to south: pin_in[k], pin_out[k], pin_oe[k] for k = 0 to 63
    * - interrupts, DMA
      - 8
      - north
      - Metal2
      - 0.3 x 1
-     - 349.92 to 377.76
-     - 3.84 to 4.32
+     - 326.88 to 352.80
+     - 3.36 to 3.84
      - west to east: irq[0:3], dma_req[0:3]
    * - clocks, resets
      - 4
      - north
      - Metal2
      - 0.3 x 1
-     - 382.08 to 393.60
-     - 3.84
+     - 356.64 to 367.68
+     - 3.36 to 3.84
      - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
    * - host port
      - 79
      - north
      - Metal2
      - 0.3 x 1
-     - 397.92 to 709.92
-     - 3.84 to 4.32
+     - 371.52 to 661.92
+     - 3.36 to 3.84
      - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
    * - JTAG
      - 5
      - south
      - Metal2
      - 0.3 x 1
-     - 354.72 to 408.48
-     - 13.44
+     - 331.20 to 381.12
+     - 12.48
      - west to east: tck, trst_n, tms, tdi, tdo
    * - scan
      - 22
      - south
      - Metal2
      - 0.3 x 1
-     - 421.92 to 705.12
-     - 13.44 to 13.92
+     - 394.08 to 657.60
+     - 12.48 to 12.96
      - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
    * - VDD
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 225.94 to 2,033.38
-     - 451.86
+     - 221.13 to 1,990.17
+     - 442.26
      - west to east: VDD (5)
    * - VDD
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 225.94 to 2,033.38
-     - 451.86
+     - 221.13 to 1,990.17
+     - 442.26
      - west to east: VDD (5)
    * - VSS
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 263.59 to 2,071.03
-     - 451.86
+     - 257.99 to 2,027.03
+     - 442.26
      - west to east: VSS (5)
    * - VSS
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 263.59 to 2,071.03
-     - 451.86
+     - 257.99 to 2,027.03
+     - 442.26
      - west to east: VSS (5)
 
 Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
@@ -133,25 +133,26 @@ Clocks
      - 7.142 (140 MHz)
      - 40.0
      - 0.2
-     - 4.10 to 5.40
+     - 3.48 to 5.68
      - engines, write side of the capture buffers, timer side of the host
        bridge, BIST
    * - ``clk_host``
      - 10.0 (100 MHz)
      - 40.0
      - 0.3
-     - 1.40 to 1.86
+     - 1.36 to 2.08
      - host interface, read side of the capture buffers
    * - ``tck``
      - 40.0 (25 MHz)
      - 40.0
      - 0.8
-     - 0.77 to 0.86
+     - 0.57 to 1.00
      - TAP
 
 In ``shift`` the setup uncertainty is 0.8 ns on all three clocks. The hold
 uncertainty is 0.05 ns on each clock in all modes. The insertion delays are
-the clock-tree arcs of the slow timing model. The three clocks are
+the earliest and latest clock arrivals at the register and macro clock pins
+at the slow corner, from the final clock-tree report. The three clocks are
 asynchronous to each other. Each crossing inside the block passes a
 two-flop synchronizer, a Gray pointer or data held under a synchronized
 request, and its paths are bounded by a maximum delay of 7.0 ns without a
@@ -324,7 +325,7 @@ Power
 -----
 
 The block grid is Metal5 (horizontal) and TopMetal1 (vertical), with
-TopMetal1 straps 4 um wide at a pitch of 75.31 um. The macros' array supply
+TopMetal1 straps 4 um wide at a pitch of 73.71 um. The macros' array supply
 is joined to ``VDD`` inside the block. Each rail has five TopMetal1 pins on
 the north edge and five on the south edge, 4 um by 4 um at the ends of its
 straps. ``VDD`` pins lie at x = (2k+1)W/10 for k = 0 to 4, where W is the die
@@ -338,9 +339,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E6 (commit d8d565d) measured 0.68%
-(7.4 mV), which is 0.86% at 1.25 times full load and leaves the chip 1.14%
-from its supply to the taps.
+pins of each rail as the sources. Run E8 measured 0.49% (5.3 mV, ``VSS``)
+in sign-off. The project's own solve per workload (``scripts/ir.sh``, the
+same ten pins a rail) reads 0.74% on ``VSS`` at full load and 0.93% at 1.25
+times full load (0.49% on ``VDD``), which leaves the chip at least 1.07%
+from its supply to the taps. Partial load reads 0.51% and idle 0.42%.
 
 Hand-off views
 --------------
@@ -381,9 +384,9 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E6 were made by an earlier version of this stage, which
-wrote only the abstract, the timing models and the ``func`` SDC. The E6
-netlist without fill and its SPEF files are in ``build/riom_tpu/final``.
+The views of run E8 were read back by ``scripts/views_check.sh`` (OpenROAD
+for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
+no error.
 
 The timing models describe the ports of the routed block and leave out:
 
@@ -410,4 +413,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E6, whose misses they contain.
+E8, whose misses they contain.

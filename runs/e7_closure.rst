@@ -96,3 +96,122 @@ stricter check (one point either way) fails. The buf_4 tree took
 0.0405 mm2 off at the tree stage (T1 against T7), so the core is sized for
 1.32 times: 2,187.36 um by 1,360.80 um, and a die of 2,211.36 um by
 1,383.48 um (3.059 mm2, under the locked 3.194 mm2).
+
+Results
+-------
+
+E7 ran ``make signoff`` in one piece from a clean checkout of 8c453f8 in
+87 minutes (5,229 s), with one ECO round. E8 took E7's routed database into
+commit 1d1815f (two ECO rounds, the scan inputs buffered) and ran
+``make signoff`` again, which redid the ECO stage onward (3,926 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E6
+     - E7
+     - E8
+   * - func setup, slow (ns)
+     - -0.831, 77 endpoints
+     - -1.144, 383 endpoints
+     - -1.409, 369 endpoints
+   * - func TNS (ns)
+     - -12.3
+     - -107.6
+     - -150.6
+   * - shift setup (ns)
+     - -0.164
+     - -0.071
+     - +0.107
+   * - hold: func slow, fast; shift at the scan inputs (ns)
+     - +0.110, -0.034; -0.238
+     - -0.019, +0.007; -0.763
+     - +0.012, +0.005; -0.709
+   * - slew, capacitance pins over (slow)
+     - 15, 19
+     - 9, 6
+     - 7, 5
+   * - port buffers
+     - 10 scan inputs without a buffer
+     - the same
+     - pass
+   * - clock-pin slew at typical
+     - 258 ps, 56 pins
+     - 187 ps, 2 pins
+     - 187 ps, 2 pins
+   * - port registers near the mean arrival (clk_timer)
+     - 0.385 ns
+     - 0.542 ns, 14 over
+     - 0.542 ns, 14 over
+   * - antenna
+     - 1 net, 201.7
+     - pass
+     - 1 net, 631.6
+   * - power, sign-off (mW); clock trees
+     - 40.2; 19.7
+     - 32.0; 11.6
+     - 32.1; 11.6
+   * - idle and partial, standard cells
+     - 19.2%, 53.7%
+     - 17.2%, 52.7%
+     - 17.2%, 52.7%
+   * - IR, sign-off
+     - 0.68%
+     - 0.49%
+     - 0.49%
+   * - utilization without fill
+     - 54.94%
+     - 55.88%
+     - 55.92%
+   * - four-state check, final netlist
+     - fails at scan_out
+     - pass
+     - pass
+
+The second ECO round made setup worse. Its shift hold repair put a delay
+cell of 1.48 ns on ``g_engine[1].u_engine.u_sequencer.b_addr[1]``, whose
+net also feeds a chained flop's scan input, ahead of the host-write compare
+into the fetch registers:
+
+.. code-block:: text
+
+   2  0.15  0.93  0.98   6.22 ^ g_engine[1].u_engine.u_sequencer.b_addr[1]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+   2  0.13  0.80  1.48   7.70 ^ hold18711/X (sg13g2_dlygate4sd3_1)
+                        -1.41   slack (VIOLATED)
+
+E8's setup misses by class (func, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst (ns)
+   * - port B address and write enable to the fetch registers and port A
+     - 132
+     - -1.409
+   * - program macro read data into the BIST compare registers
+     - 157
+     - -0.758
+   * - capture macro read data into the BIST compare registers
+     - 39
+     - -0.195
+   * - fetch control and time base to write-back data and ``A_ADDR``
+     - 27
+     - -0.851
+   * - others (fetch read data, BIST fail, match DMA flag)
+     - 14
+     - -0.230
+
+In E7, which had no second round, the worst path ran from the fetch control
+through the stamp multiplexer, where a ``nand3_1`` drives a detoured net of
+210 fF (2.83 ns of slew), and 206 endpoints were BIST compare registers
+reading the macros (up to -0.75 ns). The compare registers were placed
+with their macros in the channel regions, but the regions end before the
+repair, and their read paths and output nets (365 fF) now carry most of the
+misses.
+
+Not run or not checked: the kit's density rules, and the DRC of the second
+round's rerouted nets beyond sign-off's deck. ``record`` failed in both runs
+because ``runs/signoff.csv`` still held E6; it was recorded again from E8.

@@ -320,3 +320,23 @@ that stopped before global or detailed routing.
      -
      - 38,287 cells
      - T1 to T7: the clock tree rebuilt for power
+   * - E7
+     - 8c453f8
+     - ``make signoff`` from a clean checkout: flow, one ECO round, full sign-off
+     - +0.096 placed, -0.196 at the tree, -0.229 at global route, -2.047 routed, -1.144 (sign-off)
+     - -107.6
+     - -0.019 slow, +0.007 fast; shift -0.763 at the scan inputs (sign-off)
+     - 0
+     - 0 router markers; kit DRC and LVS clean; antenna clean
+     - 39,257 cells, 93,997 fill
+     - E7: closure run
+   * - E8
+     - 1d1815f, on E7's routed database
+     - two ECO rounds, scan inputs buffered, full sign-off
+     - -1.409 (sign-off)
+     - -150.6
+     - +0.012 slow, +0.005 fast; shift -0.709 at the scan inputs (sign-off)
+     - 0
+     - 0 router markers; kit DRC and LVS clean; 1 antenna net at 631.6
+     - 39,345 cells, 93,972 fill
+     - E7: closure run
