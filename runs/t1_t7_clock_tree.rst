@@ -121,7 +121,7 @@ Hold and the macro clocks
 -------------------------
 
 T5 and T7 have 122 and 184 hold delay cells driving a macro pin, against
-127 in T1. The macros stay clocked with their registers. E6's read paths
+127 in T1, and the routed E8 has 193 of its 2,014. The macros stay clocked with their registers. E6's read paths
 from the program macros had at least 0.21 ns of slack, and the next-address
 path into ``A_ADDR`` missed by 0.357 ns, so an earlier macro clock would
 move slack the wrong way.
