@@ -212,6 +212,27 @@ with their macros in the channel regions, but the regions end before the
 repair, and their read paths and output nets (365 fF) now carry most of the
 misses.
 
+Global routing of E7 ended without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          190515         80274           42.14%             0 /  0 /  0
+   Metal3          324179        156393           48.24%             0 /  0 /  0
+   Metal4          466670         90582           19.41%             0 /  0 /  0
+   Metal5          526165        144129           27.39%             0 /  0 /  0
+
+Static IR of E8 by workload (``scripts/ir.sh``, ten TopMetal1 pins a rail):
+
+.. code-block:: text
+
+   run            rail  power_mw   drop_mv drop_pct  worst pin
+   workload       VSS      32.00      8.03    0.744  clkbuf_leaf_6_g_engine\[1\].u_engine.clk_pins/VSS
+   partial        VSS      12.20      5.48    0.507  FILLER_276_1347/VSS
+   idle           VSS       3.68      4.55    0.421  FILLER_160_2884/VSS
+   workload x1.25 VSS      40.00     10.04    0.930  clkbuf_leaf_6_g_engine\[1\].u_engine.clk_pins/VSS
+   workload x1.25 VDD      40.00      5.26    0.487  FILLER_323_24/VDD
+
 Not run or not checked: the kit's density rules, and the DRC of the second
 round's rerouted nets beyond sign-off's deck. ``record`` failed in both runs
 because ``runs/signoff.csv`` still held E6; it was recorded again from E8.
