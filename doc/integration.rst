@@ -5,15 +5,15 @@ Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.36 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E8 (commit 1d1815f) unless a line says otherwise.
+run E9 (commit ba3789b) unless a line says otherwise.
 
-The block is not signed off, because the full sign-off of run E8 ended in
+The block is not signed off, because the full sign-off of run E9 ended in
 SIGNOFF FAIL (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E8 by
+The table is printed from the routed DEF of run E9 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -133,7 +133,7 @@ Clocks
      - 7.142 (140 MHz)
      - 40.0
      - 0.2
-     - 3.48 to 5.68
+     - 3.46 to 5.65
      - engines, write side of the capture buffers, timer side of the host
        bridge, BIST
    * - ``clk_host``
@@ -146,7 +146,7 @@ Clocks
      - 40.0 (25 MHz)
      - 40.0
      - 0.8
-     - 0.57 to 1.00
+     - 0.58 to 1.01
      - TAP
 
 In ``shift`` the setup uncertainty is 0.8 ns on all three clocks. The hold
@@ -339,7 +339,7 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E8 measured 0.49% (5.3 mV, ``VSS``)
+pins of each rail as the sources. Run E9 measured 0.49% (5.3 mV, ``VSS``)
 in sign-off. The project's own solve per workload (``scripts/ir.sh``, the
 same ten pins a rail) reads 0.74% on ``VSS`` at full load and 0.93% at 1.25
 times full load (0.49% on ``VDD``), which leaves the chip at least 1.07%
@@ -384,7 +384,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E8 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E9 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -413,4 +413,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E8, whose misses they contain.
+E9, whose misses they contain.

@@ -103,7 +103,9 @@ Results
 E7 ran ``make signoff`` in one piece from a clean checkout of 8c453f8 in
 87 minutes (5,229 s), with one ECO round. E8 took E7's routed database into
 commit 1d1815f (two ECO rounds, the scan inputs buffered) and ran
-``make signoff`` again, which redid the ECO stage onward (3,926 s).
+``make signoff`` again, which redid the ECO stage onward (3,926 s). E9 did
+the same at ba3789b, where the ECO also keeps shift hold padding off
+functional loads (3,959 s). E9 is the release database.
 
 .. list-table::
    :header-rows: 1
@@ -112,60 +114,75 @@ commit 1d1815f (two ECO rounds, the scan inputs buffered) and ran
      - E6
      - E7
      - E8
+     - E9
    * - func setup, slow (ns)
      - -0.831, 77 endpoints
      - -1.144, 383 endpoints
      - -1.409, 369 endpoints
+     - -0.817, 282 endpoints
    * - func TNS (ns)
      - -12.3
      - -107.6
      - -150.6
+     - -82.3
    * - shift setup (ns)
      - -0.164
      - -0.071
      - +0.107
+     - +0.092
    * - hold: func slow, fast; shift at the scan inputs (ns)
      - +0.110, -0.034; -0.238
      - -0.019, +0.007; -0.763
      - +0.012, +0.005; -0.709
+     - -0.052, +0.000; -0.717
    * - slew, capacitance pins over (slow)
      - 15, 19
      - 9, 6
      - 7, 5
+     - 6, 6
    * - port buffers
      - 10 scan inputs without a buffer
      - the same
+     - pass
      - pass
    * - clock-pin slew at typical
      - 258 ps, 56 pins
      - 187 ps, 2 pins
      - 187 ps, 2 pins
+     - 186 ps, 2 pins
    * - port registers near the mean arrival (clk_timer)
      - 0.385 ns
      - 0.542 ns, 14 over
      - 0.542 ns, 14 over
+     - 0.536 ns, 14 over
    * - antenna
      - 1 net, 201.7
      - pass
      - 1 net, 631.6
+     - pass
    * - power, sign-off (mW); clock trees
      - 40.2; 19.7
      - 32.0; 11.6
+     - 32.1; 11.6
      - 32.1; 11.6
    * - idle and partial, standard cells
      - 19.2%, 53.7%
      - 17.2%, 52.7%
      - 17.2%, 52.7%
+     - 17.2%, 52.6%
    * - IR, sign-off
      - 0.68%
+     - 0.49%
      - 0.49%
      - 0.49%
    * - utilization without fill
      - 54.94%
      - 55.88%
      - 55.92%
+     - 55.92%
    * - four-state check, final netlist
      - fails at scan_out
+     - pass
      - pass
      - pass
 
@@ -233,6 +250,18 @@ Static IR of E8 by workload (``scripts/ir.sh``, ten TopMetal1 pins a rail):
    workload x1.25 VSS      40.00     10.04    0.930  clkbuf_leaf_6_g_engine\[1\].u_engine.clk_pins/VSS
    workload x1.25 VDD      40.00      5.26    0.487  FILLER_323_24/VDD
 
+E9 moved 27 functional loads ahead of the first round's shift hold padding
+and 8 in the second, and removed 30 delay cells left without loads. The
+port B address compare left the worst paths, and the second round gained
+0.36 ns instead of losing 0.31 ns. E9's worst path is a program macro's
+read data into a BIST compare register, and its hold misses are the scan
+input ports, which the ECO's hold repair leaves (-0.717 ns), and the BIST
+enable into two macros' ``B_BIST_MEN`` (-0.052 ns).
+
 Not run or not checked: the kit's density rules, and the DRC of the second
 round's rerouted nets beyond sign-off's deck. ``record`` failed in both runs
-because ``runs/signoff.csv`` still held E6; it was recorded again from E8.
+because ``runs/signoff.csv`` still held E6; it was recorded again from E9.
+The scan shift simulation runs without delays, so on the final netlist data
+races through flops whose clocks come later in the tree (477 to 578 cycles
+measured for chains of 582 to 587 flops): it shows that every chain
+shifts, not its length.

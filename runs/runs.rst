@@ -340,3 +340,13 @@ that stopped before global or detailed routing.
      - 0 router markers; kit DRC and LVS clean; 1 antenna net at 631.6
      - 39,345 cells, 93,972 fill
      - E7: closure run
+   * - E9
+     - ba3789b, on E7's routed database
+     - two ECO rounds with shift hold padding kept off functional loads, full sign-off (release 1.0)
+     - -0.817 (sign-off)
+     - -82.3
+     - -0.052 slow, +0.000 fast; shift -0.717 at the scan inputs (sign-off)
+     - 0
+     - 0 router markers; kit DRC and LVS clean; antenna clean
+     - 39,352 cells, 93,986 fill
+     - E7: closure run
