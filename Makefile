@@ -7,6 +7,7 @@ include flow/config.mk
 
 RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/interfaces.sdc
+RC := flow/layer_rc.tcl flow/layer_rc_fit.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 export SYNTH_NETLIST = $(BUILD)/synth/riom_tpu.v
@@ -58,13 +59,13 @@ pdn: floorplan
 	$(call stage,pdn,$(FLOORPLAN_DB) flow/pdn.tcl,PDN,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
+	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC) $(RC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
 
 cts: place
-	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl $(SDC),CTS,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl $(SDC) $(RC),CTS,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,$(CTS_DB) flow/grt.tcl $(SDC),GRT,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,$(CTS_DB) flow/grt.tcl $(SDC) $(RC),GRT,$(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,route,$(GRT_DB) flow/route.tcl $(SDC),ROUTE,$(OPENROAD) flow/route.tcl)
@@ -72,7 +73,7 @@ route: grt
 # Repair on the routed database, as a stage of its own so that a change to
 # it leaves the routed database in place.
 eco: route
-	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl $(SDC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
 
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.

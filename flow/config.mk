@@ -7,7 +7,11 @@ export TECH_LEF   = $(PLATFORM)/lef/sg13g2_tech.lef
 export CELL_LEF   = $(PLATFORM)/lef/sg13g2_stdcell.lef
 export MACRO_LEF  = $(SRAM)/lef/$(MACRO).lef
 export SLOW_LIBS  = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/$(MACRO)_slow_1p08V_125C.lib
-export RC_SCRIPT  = $(PLATFORM)/setRC.tcl
+export RC_SCRIPT  = flow/layer_rc.tcl
+# Maximum and minimum RC scale the nominal rules' capacitance, in the
+# extraction and in the flow's estimates.
+export RC_SLOW_CAP = 1.12
+export RC_FAST_CAP = 0.88
 export THREADS    = 4
 
 # SYNTH
@@ -126,9 +130,6 @@ export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 export CELL_GDS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS         = $(SRAM)/gds/$(MACRO).gds
 export RCX_RULES         = $(PLATFORM)/rcx_patterns.rules
-# Maximum and minimum RC scale the nominal rules' capacitance.
-export RC_SLOW_CAP       = 1.12
-export RC_FAST_CAP       = 0.88
 
 # VIEWS
 export TYP_LIBS          = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(MACRO)_typ_1p20V_25C.lib
