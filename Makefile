@@ -62,10 +62,10 @@ place: pdn
 	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC) $(RC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
 
 cts: place
-	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl $(SDC) $(RC),CTS,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl flow/scan_hold.tcl $(SDC) $(RC),CTS,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,$(CTS_DB) flow/grt.tcl $(SDC) $(RC),GRT,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,$(CTS_DB) flow/grt.tcl flow/scan_hold.tcl $(SDC) $(RC),GRT,$(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,route,$(GRT_DB) flow/route.tcl $(SDC),ROUTE,$(OPENROAD) flow/route.tcl)
@@ -73,7 +73,7 @@ route: grt
 # Repair on the routed database, as a stage of its own so that a change to
 # it leaves the routed database in place.
 eco: route
-	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
 
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.

@@ -184,7 +184,13 @@ puts "macro input nets split from their logic loads: $split"
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
+source flow/scan_hold.tcl
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+puts [scan_hold_branches $block $existing]
 
 read_sdc constraints/bist.sdc
 estimate_parasitics -placement

@@ -101,88 +101,158 @@ while {$found} {
 }
 puts $record "unloaded buffers removed: $removed"
 
-# SCAN HOLD BRANCHES
-# Shift sees every functional path with 40 ns to spare, so it pads a scan
-# input's hold at the driver that the scan input shares with functional
-# loads. On E8 such a delay cell put 1.48 ns onto the port B address
-# compare (setup -1.41 ns). Functional cell pins behind each new delay chain
-# move back ahead of it, chains left without loads are removed, and the
-# bist and func hold repair that follows pads only the paths that need it.
-proc scan_inputs {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend pins $iterm
-    } elseif {[string match *buf* [[$load getMaster] getName]] && ![[$load getMaster] isBlock]} {
-      lappend pins {*}[scan_inputs [[$load findITerm X] getNet]]
-    }
+source flow/scan_hold.tcl
+
+# USEFUL SKEW
+# The tree balances each macro branch with chains of delay buffers, so a
+# program macro is clocked up to 1.6 ns after the BIST compare registers
+# that sample its data outputs, and those registers carried most of the
+# failing endpoints of E9 (202 of 282, worst -0.817 ns) with 0.6 ns or more
+# to spare on the paths that they launch. A register whose D pin misses
+# setup gets delay cells at its clock pin, as far as the paths from its Q
+# pin and the hold check at its D pin leave room in func and bist. Port
+# registers keep their clock, since sign-off bounds their skew from the
+# mean.
+proc pin_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property $pin slack_max] [get_property $pin slack_min]
   }
-  return $pins
+  return $slacks
 }
 
-proc scan_hold_branches {block existing} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]] || ![string match hold* [$inst getName]]} continue
-    set head_net [[$inst findITerm A] getNet]
-    set driver NULL
-    foreach iterm [$head_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+proc worst {a b} {
+  if {$a eq "INF"} { return $b }
+  if {$b eq "INF"} { return $a }
+  return [expr {min($a, $b)}]
+}
+
+proc register_slacks {registers} {
+  # Worst over func and bist of D setup, D hold and the setup of paths
+  # from Q, for each register.
+  set result [dict create]
+  foreach mode {bist func} {
+    read_sdc constraints/$mode.sdc
+    foreach name $registers {
+      lassign [pin_slacks [get_pins $name/D]] d_setup d_hold
+      set q_setup [get_property [get_pins $name/Q] slack_max]
+      if {[dict exists $result $name]} {
+        lassign [dict get $result $name] s h q
+        set d_setup [worst $d_setup $s]
+        set d_hold [worst $d_hold $h]
+        set q_setup [worst $q_setup $q]
+      }
+      dict set result $name [list $d_setup $d_hold $q_setup]
+    }
+  }
+  return $result
+}
+
+proc useful_skew {block record round} {
+  set margin $::env(ECO_SKEW_MARGIN)
+  # Delay cells by their delay at the slow corner with one flop as load
+  set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25}
+  read_sdc constraints/func.sdc
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^sg13g2_(s?dfrbpq|dfrbp)_} $master]} continue
+    set name [get_full_name $cell]
+    if {[regexp {meta|sync} $name]} continue
+    set port 0
+    foreach object [concat [get_fanin -to [get_pins $name/D] -startpoints_only -flat] [get_fanout -from [get_pins $name/Q] -endpoints_only -flat]] {
+      if {[get_property $object is_port]} {
+        set port 1
+        break
       }
     }
-    if {$driver ne "NULL" && ![dict exists $existing [$driver getName]] && [string match hold* [$driver getName]]} continue
-    set chain [list $inst]
-    while {[llength $chain]} {
-      set chain [lassign $chain cell]
-      set padded [[$cell findITerm X] getNet]
-      foreach iterm [$padded getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {![dict exists $existing [$load getName]] && [string match hold* [$load getName]]} {
-          lappend chain $load
-        } elseif {[[$iterm getMTerm] getName] ne "SCD" && ![[$load getMaster] isBlock]} {
-          # A buffer moves ahead with its functional loads, and the scan
-          # inputs behind it come onto the padded net.
-          if {[string match *buf* [[$load getMaster] getName]]} {
-            set out [[$load findITerm X] getNet]
-            set functional 0
-            foreach pin [$out getITerms] {
-              if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD"} {
-                incr functional
-              }
-            }
-            if {$functional == 0} continue
-            foreach scan [scan_inputs $out] {
-              $scan disconnect
-              $scan connect $padded
-            }
-          }
-          $iterm disconnect
-          $iterm connect $head_net
-          incr moved
+    if {$port} continue
+    lappend candidates $name
+  }
+  set candidates [lsort -unique $candidates]
+  set inserted 0
+  set delayed {}
+  for {set pass 1} {$pass <= 3 && [llength $candidates]} {incr pass} {
+    set slacks [register_slacks $candidates]
+    set next {}
+    foreach name $candidates {
+      lassign [dict get $slacks $name] d_setup d_hold q_setup
+      if {$d_setup eq "INF" || $d_setup >= $margin} continue
+      set need [expr {$margin - $d_setup}]
+      set room [expr {min($q_setup eq "INF" ? 10.0 : $q_setup, $d_hold eq "INF" ? 10.0 : $d_hold) - $margin}]
+      set choice ""
+      foreach {cell delay} $cells {
+        if {$delay <= $room && $delay <= $need + 0.1} {
+          set choice $cell
+          break
         }
       }
+      if {$choice eq "" && [lindex $cells end] <= $room && $need > 0.0} {
+        set choice [lindex $cells end-1]
+      }
+      if {$choice eq ""} continue
+      set clock_pin [get_pins $name/CLK]
+      insert_buffer -buffer_cell $choice -load_pins $clock_pin \
+        -buffer_name skew_${round}_$inserted -net_name skew_${round}_$inserted
+      incr inserted
+      lappend delayed $name
+      lappend next $name
     }
+    set candidates $next
   }
-  set unloaded 0
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $existing [$inst getName]] || ![string match hold* [$inst getName]]} continue
-      set net [[$inst findITerm X] getNet]
-      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
+  read_sdc constraints/func.sdc
+  return "useful skew: $inserted delay cells at the clock pins of [llength [lsort -unique $delayed]] registers"
+}
+
+# HOLD LEFTOVERS
+# repair_timing -hold leaves some endpoints in every round (RSZ-0064), on
+# E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
+# at a program macro (-0.052 ns). Each endpoint still short of the margin
+# gets a delay cell of its own at its pin, where its setup leaves room.
+proc hold_leftovers {block record round mode} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.12}
+  set inserted 0
+  set left 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+      set endpoint [get_property $path endpoint]
+      if {![get_property $endpoint is_port]} {
+        lappend pins [get_full_name $endpoint]
       }
     }
-    incr unloaded $removed
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} break
+    set left 0
+    foreach name $pins {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "input"} { incr left; continue }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF"} { set setup 10.0 }
+      set need [expr {$margin - $hold}]
+      set room [expr {$setup - $::env(ECO_SETUP_MARGIN)}]
+      set choice ""
+      foreach {cell delay} $cells {
+        if {$delay <= $room && $delay <= $need + 0.2} {
+          set choice $cell
+          break
+        }
+      }
+      if {$choice eq "" && [lindex $cells end] <= $room} {
+        set choice [lindex $cells end-1]
+      }
+      if {$choice eq ""} { incr left; continue }
+      insert_buffer -buffer_cell $choice -load_pins $pin \
+        -buffer_name holdfix_${round}_$inserted -net_name holdfix_${round}_$inserted
+      incr inserted
+    }
   }
-  return "$moved functional loads moved ahead of scan hold padding, $unloaded delay cells removed"
+  return "$mode hold leftovers: $inserted delay cells, $left endpoints without room"
 }
 
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -211,6 +281,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # REPAIR
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  puts $record "round $round: [useful_skew $block $record $round]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
   # Setup repair strung up to 25 buffers in series on one side path of the
@@ -252,6 +323,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$mode eq "shift"} {
       puts $record "round $round: [scan_hold_branches $block $existing]"
     }
+    puts $record "round $round: [hold_leftovers $block $record $round $mode]"
   }
   read_sdc constraints/func.sdc
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose

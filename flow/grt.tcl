@@ -59,10 +59,18 @@ global_route -end_incremental -congestion_report_file $out/congestion_setup.rpt
 # Global-route parasitics moved hold from gated registers to the ungated
 # ones at the root by up to 0.4 ns, so hold is repaired again in every mode,
 # func last.
+source flow/scan_hold.tcl
 foreach mode {shift bist func} {
   read_sdc constraints/$mode.sdc
   estimate_parasitics -global_routing
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+  if {$mode eq "shift"} {
+    puts [scan_hold_branches $block $existing]
+  }
 }
 
 # Setup repair's clones and the hold buffers left fanouts of up to 16 on the
