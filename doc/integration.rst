@@ -397,7 +397,12 @@ The timing models describe the ports of the routed block and leave out:
   analysis (``scan_out`` has arcs, although ``func`` does not time it),
 * removal and hold on the resets, which carry only a setup arc of their
   rising edge,
-* power.
+* power,
+* the block's assumed input drivers: the views are written from the mode
+  SDCs without their ``set_driving_cell`` commands, since the timing model
+  would otherwise count the assumed clock driver into every arc and show
+  hold at the chip better than it is. The SDC files in the views carry no
+  driving cells either; the chip's own drivers time the ports.
 
 The area in the models is not the die area. The outline comes from the LEF.
 For ``shift`` and ``bist``, the netlist, the SPEF and the mode's SDC must be

@@ -11,7 +11,15 @@ foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 set ::clock_tree_built 1
+# The views carry no driving cells. write_timing_model counts a port's
+# driving cell into every arc, the clock port's 0.1 ns too, which made the
+# model's hold at the top look better than the block's; at the top the
+# real drivers time the ports.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/$mode.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 # The finish stage writes the nominal SPEF and one scaled to each corner's RC.
 set spef $::env(FINAL_SPEF)
