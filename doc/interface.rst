@@ -240,7 +240,7 @@ read 0.
      - CAPTURE_LEVEL
      - RO
      - 0
-     - [8:0] fill level seen by the write side
+     - [8:0] fill level seen by the write side, 0 while BIST holds the buffer
 
 The outputs follow the flags through one more register:
 

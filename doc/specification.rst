@@ -499,6 +499,13 @@ falling REQUEST the controller holds the enables low for one edge, lowers
 releases the engine and the host side. DONE and FAIL hold until the next
 request. The macros' contents after BIST are undefined.
 
+From the stop request of step 3 until the release at exit, the write side of
+the capture buffer reads as empty. CAPTURE_LEVEL reads 0 and ``dma_req[2e]``
+stays low, whatever THRESHOLD and DMA_ENABLE hold. Entries that were not
+popped before the host side stopped are lost, because the exit empties both
+sides. The write pointer itself keeps its value until the exit clears it, and
+no register, request or read shows it while the stop request is high.
+
 With the engine idle, entry takes a fixed number of edges. The stop request
 of step 3 rises on the fifth ``clk_timer`` edge after the ``tck`` edge that
 sets REQUEST. Two of these edges are the synchronizer, and the others are the

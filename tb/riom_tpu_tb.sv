@@ -1521,6 +1521,8 @@ module riom_tpu_tb;
       end
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].bist_window = 1;
+        hypotheses[e][i].capture_stop_ns = capture_hold_from_ns;
+        hypotheses[e][i].dma_level_free_ns = capture_hold_from_ns + 4 * timer_period_ns;
         hypotheses[e][i].forget_memory();
       end
     end
@@ -1532,6 +1534,7 @@ module riom_tpu_tb;
     for (int e = 0; e < 2; e++)
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].empty_capture_buffer(0, 0.0001);
+        hypotheses[e][i].capture_stop_ns = -1;
         hypotheses[e][i].dma_level_free_ns = $realtime + 2000.0;
         hypotheses[e][i].forget_memory();
       end
@@ -2726,6 +2729,13 @@ module riom_tpu_tb;
         read_register(0, OFFSET_STATUS, value);
         if (!value[2])
           fail($sformatf("engine 0 STATUS %02h during BIST", value));
+        for (int e = 0; e < 2; e++) begin
+          read_register(e, OFFSET_CAPTURE_LEVEL, value);
+          if (value !== 32'h0)
+            fail($sformatf("engine %0d CAPTURE_LEVEL %0d during BIST", e, value));
+          if (dma_req[2 * e] !== 1'b0)
+            fail($sformatf("dma_req[%0d] high during BIST", 2 * e));
+        end
       end
     end
     if (!(status[0] && status[2]))
@@ -2747,6 +2757,44 @@ module riom_tpu_tb;
     timer_cycles(200);
     bist_settled({1'b0, status[3:0]});
     host_check(ADDRESS_BIST_STATUS);
+  endtask
+
+  // CAPTURE STATUS DURING BIST
+  // Both buffers hold entries over THRESHOLD with the level request enabled,
+  // so the write side must read as empty only because BIST holds it.
+  task automatic bist_capture_status();
+    logic [4:0] status;
+    logic [31:0] value;
+    for (int e = 0; e < 2; e++) begin
+      load_pusher(e);
+      write_register(e, OFFSET_THRESHOLD, 32'd8);
+      write_register(e, OFFSET_DMA_ENABLE, 32'h1);
+      start_engine(e, 0, 0, 199);
+    end
+    for (int e = 0; e < 2; e++) begin
+      while (tracking[e] && model(e).level_nominal < 24)
+        timer_cycles(50);
+      halt_engine(e);
+    end
+    for (int e = 0; e < 2; e++) begin
+      wait_idle(e);
+      timer_cycles(20);
+      check_register(e, OFFSET_CAPTURE_LEVEL);
+      if (dma_req[2 * e] !== 1'b1)
+        fail($sformatf("dma_req[%0d] low with buffer %0d over THRESHOLD before BIST", 2 * e, e));
+    end
+
+    run_bist(1, -1, 0, status);
+
+    for (int e = 0; e < 2; e++) begin
+      check_register(e, OFFSET_CAPTURE_LEVEL);
+      host_check(12'(ADDRESS_CAPTURE_STATUS + e * 'h80));
+      pop(e, value);
+      if (dma_req[2 * e] !== 1'b0)
+        fail($sformatf("dma_req[%0d] high after BIST", 2 * e));
+      write_register(e, OFFSET_DMA_ENABLE, 32'h0);
+      write_register(e, OFFSET_THRESHOLD, 32'h0);
+    end
   endtask
 
   task automatic test_bist();
@@ -2778,6 +2826,7 @@ module riom_tpu_tb;
     check_register(0, OFFSET_STATUS);
     check_register(1, OFFSET_STATUS);
     run_bist(0, 1, 1, status);
+    bist_capture_status();
 
     for (int e = 0; e < 2; e++)
       load_traffic(e);

@@ -211,6 +211,7 @@ package tpu_model_pkg;
 
     // RESET AND BIST
     bit          bist_window;
+    realtime     capture_stop_ns;   // write side held by BIST from here, -1 for none
     bit          in_reset;
     int          release_edges;
 
@@ -328,6 +329,7 @@ package tpu_model_pkg;
       for (int i = 0; i < 4; i++) dont_care_until[i] = 0;
       dma_level_free_ns = 0;
       bist_window = 0;
+      capture_stop_ns = -1;
       in_reset = 0;
       release_edges = 0;
     endfunction
@@ -437,6 +439,11 @@ package tpu_model_pkg;
         low = 0;
     endfunction
 
+    // The write side reads as empty from the BIST stop request until exit.
+    function bit capture_stopped(realtime now_ns);
+      return bist_window && capture_stop_ns >= 0 && now_ns >= capture_stop_ns;
+    endfunction
+
     function void prune_pops(realtime now_ns);
       while (pop_seen_by_ns.size() > 0 && pop_seen_by_ns[0] <= now_ns)
         void'(pop_seen_by_ns.pop_front());
@@ -473,12 +480,17 @@ package tpu_model_pkg;
         OFFSET_PIN_IN:         c.low = input_now;
         OFFSET_LOOP_COUNT:     c.low = {16'h0, loop_count};
         OFFSET_CAPTURE_LEVEL: begin
+          if (capture_stopped(now_ns)) begin
+            c.low = '0;
+            c.high = '0;
+            return c;
+          end
           level_range(now_ns, low, high);
           foreach (fifo[i])
             if (fifo[i].flush_ns == 0 && !fifo[i].optional
                 && fifo[i].pushed_ns > now_ns - (2 + PUSH_SLACK_EDGES) * timer_period_ns)
               low = low - 1;
-          if (low < 0)
+          if (low < 0 || bist_window)
             low = 0;
           c.low = 32'(low);
           c.high = 32'(high);
@@ -984,7 +996,8 @@ package tpu_model_pkg;
       irq_match_next = flags_before[FLAG_MATCH] && irq_enable_before[0];
       irq_status_next = |(flags_before[3:1] & irq_enable_before[3:1]);
       dma_match_next = flags_before[FLAG_MATCH_DMA] && dma_enable_before[1];
-      level_request_next = threshold_before != 0 && level_nominal >= int'(threshold_before);
+      level_request_next = threshold_before != 0 && level_nominal >= int'(threshold_before)
+                           && !capture_stopped(edge_ns);
       dma_level_next = dma_enable_before[0] && level_request;
       irq_match = irq_match_next;
       irq_status = irq_status_next;
@@ -1159,6 +1172,7 @@ package tpu_model_pkg;
         if (fifo[i].value != other.fifo[i].value || fifo[i].optional != other.fifo[i].optional) return 0;
       if (in_reset != other.in_reset || release_edges != other.release_edges) return 0;
       if (write_landed != other.write_landed || bist_window != other.bist_window) return 0;
+      if (capture_stop_ns != other.capture_stop_ns) return 0;
       if (lost_reason != other.lost_reason) return 0;
       return 1;
     endfunction
