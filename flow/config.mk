@@ -123,6 +123,7 @@ export ECO_CAP_MARGIN    = 10
 export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_SKEW_MARGIN   = 0.10
+export ECO_PORT_WINDOW   = 0.40
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ECO_PORT_BUFFER   = sg13g2_buf_4
 

@@ -207,6 +207,169 @@ proc useful_skew {block record round} {
   return "useful skew: $inserted delay cells at the clock pins of [llength [lsort -unique $delayed]] registers"
 }
 
+# PORT REGISTERS
+# Sign-off holds every port register within 0.5 ns of its clock's mean
+# register arrival, the SDC's reference pin. The pin registers sit below the
+# engine and pin gates, and the request and interrupt registers at the end
+# of the ungated tree's 29-buffer delay chain, up to 1.2 ns after the mean
+# on E11. A late port register moves to an earlier net of its own clock
+# path, below its last clock gate, through a clock buffer of its own, as far
+# as its setup from its own clock allows; an early one gets a delay cell at
+# its clock pin.
+proc port_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set inst [net_driver $net]
+      while {$inst ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+      }
+      if {$inst ne "NULL" && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      }
+      continue
+    }
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets next]
+      foreach iterm [$next getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc same_clock_setup {pin clock} {
+  set worst 10.0
+  foreach path [find_timing_paths -to $pin -from [get_clocks $clock] -path_delay max -scenes slow] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc port_skew {block round out} {
+  set window $::env(ECO_PORT_WINDOW)
+  set buffer_delay 0.17
+  read_sdc constraints/func.sdc
+  set moved 0
+  set delayed 0
+  set buffers 0
+  set left {}
+  set late [dict create]
+  foreach clock {clk_timer clk_host} {
+    lassign [at_mean_arrival $clock] - - - reference
+    set mean [get_property $reference arrival_max_rise]
+    foreach inst [port_registers $block] {
+      set name [string map {\\ ""} [$inst getName]]
+      set clock_pin [get_pins $name/CLK]
+      if {[get_full_name [lindex [get_property $clock_pin clocks] 0]] ne $clock} continue
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival < $mean - $window} {
+        set room [expr {min([get_property [get_pins $name/D] slack_min], [get_property [get_pins $name/Q] slack_max]) - $::env(ECO_SETUP_MARGIN)}]
+        if {$room >= 0.25} {
+          insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin \
+            -buffer_name port_${round}_$delayed -net_name port_${round}_$delayed
+          incr delayed
+        }
+        continue
+      }
+      if {$arrival <= $mean + $window} continue
+
+      # Nets up the clock path, as far as the last clock gate
+      set room [expr {[same_clock_setup [get_pins $name/D] $clock] - $::env(ECO_SETUP_MARGIN)}]
+      set best ""
+      set best_off 0
+      set net [[$inst findITerm CLK] getNet]
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        set source [net_driver $net]
+        if {$source eq "NULL"} break
+        set output [expr {[$source findITerm X] ne "NULL" ? "X" : "GCLK"}]
+        set time [get_property [get_pins "[string map {\\ {}} [$source getName]]/$output"] arrival_max_rise]
+        set new [expr {$time + $buffer_delay}]
+        if {$arrival - $new > $room} break
+        if {$best eq "" || abs($new - $mean) < $best_off} {
+          set best $net
+          set best_off [expr {abs($new - $mean)}]
+        }
+        if {$new < $mean} break
+      }
+      if {$best eq ""} continue
+      dict lappend late [$best getName] $inst
+    }
+  }
+  # Each tap drives its moved registers through buffers of eight
+  dict for {tap members} $late {
+    set tap_net [$block findNet $tap]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+      set buffer port_tap_${round}_$buffers
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer]
+      set net [odb::dbNet_create $block $buffer]
+      [$cell findITerm A] connect $tap_net
+      [$cell findITerm X] connect $net
+      set x 0
+      set y 0
+      set group [lrange $members $first [expr {$first + 7}]]
+      foreach inst $group {
+        set iterm [$inst findITerm CLK]
+        lappend left [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+        incr moved
+      }
+      $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $cell setPlacementStatus PLACED
+      incr buffers
+    }
+  }
+
+  # Leaf buffers left without loads
+  foreach net [lsort -unique $left] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [net_driver $net]
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # The estimator stops on nets changed behind its back (EST-0104), so the
+  # parasitics are read again: estimates for the new nets, the extraction
+  # for the rest.
+  if {$moved} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/eco_$corner.spef
+    }
+  }
+  return "port registers: $moved moved to earlier clock nets through $buffers buffers, $delayed delayed"
+}
+
 # HOLD LEFTOVERS
 # repair_timing -hold leaves some endpoints in every round (RSZ-0064), on
 # E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
@@ -214,7 +377,7 @@ proc useful_skew {block record round} {
 # gets a delay cell of its own at its pin, where its setup leaves room.
 proc hold_leftovers {block record round mode} {
   set margin $::env(ECO_HOLD_MARGIN)
-  set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_1 0.12}
+  set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.13}
   set inserted 0
   set left 0
   for {set pass 1} {$pass <= 4} {incr pass} {
@@ -281,6 +444,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # REPAIR
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  puts $record "round $round: [port_skew $block $round $out]"
   puts $record "round $round: [useful_skew $block $record $round]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
