@@ -370,6 +370,49 @@ proc port_skew {block round out} {
   return "port registers: $moved moved to earlier clock nets through $buffers buffers, $delayed delayed"
 }
 
+# ELECTRICAL LEFTOVERS
+# repair_design leaves a few long nets over their limits on the extracted
+# layout (E11: BIST compare register outputs at 333 fF against 300 fF, a
+# BIST address pin at 0.64 ns against 0.595 ns). A driver still over its
+# limit gets a buffer ahead of all its loads, and a macro input over its
+# slew limit a buffer of its own.
+proc electrical_leftovers {round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  set macro_pins {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_clock]} continue
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $name
+    } elseif {[regexp {^RM_IHP} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macro_pins $name
+    } else {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name $driver]
+      }
+    }
+  }
+  set inserted 0
+  foreach name [lsort -unique $drivers] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads] || [llength $loads] > 8 || [llength [get_ports -quiet -of_objects $net]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      -buffer_name electrical_${round}_$inserted -net_name electrical_${round}_$inserted
+    incr inserted
+  }
+  foreach name [lsort -unique $macro_pins] {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
+      -buffer_name electrical_${round}_$inserted -net_name electrical_${round}_$inserted
+    incr inserted
+  }
+  return "electrical leftovers: $inserted buffers"
+}
+
 # HOLD LEFTOVERS
 # repair_timing -hold leaves some endpoints in every round (RSZ-0064), on
 # E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
@@ -491,6 +534,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   read_sdc constraints/func.sdc
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  puts $record "round $round: [electrical_leftovers $round]"
 
   # LEGALIZE
   # Unchanged cells are locked, so only new and resized cells move.
