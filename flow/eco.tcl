@@ -215,7 +215,9 @@ proc useful_skew {block record round} {
 # on E11. A late port register moves to an earlier net of its own clock
 # path, below its last clock gate, through a clock buffer of its own, as far
 # as its setup from its own clock allows; an early one gets a delay cell at
-# its clock pin.
+# its clock pin. The new buffer sits at the tap's driver, because a branch
+# from a delay chain to registers across the die slowed every register
+# behind that chain (E12b, setup -0.98 ns after the first round).
 proc port_registers {block} {
   set registers {}
   foreach bterm [$block getBTerms] {
@@ -271,7 +273,7 @@ proc same_clock_setup {pin clock} {
 
 proc port_skew {block round out} {
   set window $::env(ECO_PORT_WINDOW)
-  set buffer_delay 0.17
+  set buffer_delay 0.30
   read_sdc constraints/func.sdc
   set moved 0
   set delayed 0
@@ -322,29 +324,34 @@ proc port_skew {block round out} {
       dict lappend late [$best getName] $inst
     }
   }
-  # Each tap drives its moved registers through buffers of eight
+  # Each tap drives its moved registers through buffers of eight, neighbours
+  # together
   dict for {tap members} $late {
     set tap_net [$block findNet $tap]
+    lassign [[net_driver $tap_net] getLocation] tap_x tap_y
+    set ordered {}
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      lappend ordered [list [expr {atan2($inst_y - $tap_y, $inst_x - $tap_x)}] $inst]
+    }
+    set members {}
+    foreach item [lsort -real -index 0 $ordered] {
+      lappend members [lindex $item 1]
+    }
     for {set first 0} {$first < [llength $members]} {incr first 8} {
       set buffer port_tap_${round}_$buffers
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer]
       set net [odb::dbNet_create $block $buffer]
       [$cell findITerm A] connect $tap_net
       [$cell findITerm X] connect $net
-      set x 0
-      set y 0
-      set group [lrange $members $first [expr {$first + 7}]]
-      foreach inst $group {
+      foreach inst [lrange $members $first [expr {$first + 7}]] {
         set iterm [$inst findITerm CLK]
         lappend left [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
         incr moved
       }
-      $cell setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $cell setLocation $tap_x $tap_y
       $cell setPlacementStatus PLACED
       incr buffers
     }
