@@ -1,13 +1,13 @@
 # CLOCK TREE REPORT
 # Per clock at one corner: tree cells by master, buffer levels from
 # the clock port, insertion delay and spread over the register and macro
-# clock pins against their targets, and the tree's power at full clock
-# activity. Reads an STA session with the clocks propagated and parasitics
+# clock pins against their targets, the ECO's delay cells at clock pins, and
+# the tree's power at full clock activity. Reads an STA session with the clocks propagated and parasitics
 # in place.
 proc clock_tree_report {file scene} {
   set block [ord::get_db_block]
   set out [open $file w]
-  puts $out [format "%-10s %6s %6s %8s %8s %8s %9s %7s  %s" clock sinks levels "min ns" "max ns" "spread" "power mW" verdict "cells by master"]
+  puts $out [format "%-10s %6s %6s %8s %8s %8s %9s %7s %8s %8s  %s" clock sinks levels "min ns" "max ns" "spread" "power mW" verdict "offsets" "max ns" "cells by master"]
   foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
     set port [$block findBTerm $clock]
     if {$port eq "NULL"} continue
@@ -66,6 +66,19 @@ proc clock_tree_report {file scene} {
     }
     set sinks [llength [all_registers -clock $clock -clock_pins]]
 
+    # deliberate offsets
+    # Delay cells that the ECO puts at a register's clock pin for useful
+    # skew or port timing are counted apart, with the largest offset.
+    set offsets 0
+    set offset_max 0.0
+    foreach cell [get_cells -quiet -regexp {(skew|port)_[0-9]+_[0-9]+}] {
+      set output [get_pins -quiet [get_full_name $cell]/X]
+      if {$output eq "" || [lsearch -exact [lmap object [get_property $output clocks] {get_full_name $object}] $clock] < 0} continue
+      set input [get_pins [get_full_name $cell]/A]
+      incr offsets
+      set offset_max [expr {max($offset_max, [get_property $output arrival_max_rise] - [get_property $input arrival_max_rise])}]
+    }
+
     # tree power at full clock activity
     set power 0.0
     if {[llength $cells]} {
@@ -80,7 +93,7 @@ proc clock_tree_report {file scene} {
     if {$high > [dict get $::env(CTS_INSERTION_TARGET) $clock] || $high - $low > [dict get $::env(CTS_SPREAD_TARGET) $clock]} {
       set verdict FAIL
     }
-    puts $out [format "%-10s %6d %6d %8.3f %8.3f %8.3f %9.3f %7s  %s" $clock $sinks $levels $low $high [expr {$high - $low}] [expr {$power * 1e3}] $verdict [join $summary ", "]]
+    puts $out [format "%-10s %6d %6d %8.3f %8.3f %8.3f %9.3f %7s %8d %8.3f  %s" $clock $sinks $levels $low $high [expr {$high - $low}] [expr {$power * 1e3}] $verdict $offsets $offset_max [join $summary ", "]]
   }
   close $out
 }

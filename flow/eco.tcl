@@ -425,29 +425,35 @@ proc electrical_leftovers {round} {
 # E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
 # at a program macro (-0.052 ns). Each endpoint still short of the margin
 # gets a delay cell of its own at its pin, where its setup leaves room.
+# Sign-off times one corner at a time, and there the SDC's mean-arrival
+# reference for the port delays came out earlier than in this two-corner
+# session (E12: scan_in[6] hold +0.090 ns here, -0.238 ns at sign-off), so
+# paths from input ports are padded to a wider margin.
 proc hold_leftovers {block record round mode} {
   set margin $::env(ECO_HOLD_MARGIN)
+  set port_margin [expr {$margin + $::env(ECO_PORT_HOLD_MARGIN)}]
   set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.13}
   set inserted 0
   set left 0
   for {set pass 1} {$pass <= 4} {incr pass} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    set wanted [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $port_margin] {
       set endpoint [get_property $path endpoint]
-      if {![get_property $endpoint is_port]} {
-        lappend pins [get_full_name $endpoint]
+      if {[get_property $endpoint is_port]} continue
+      set target [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $margin}]
+      if {[get_property $path slack] < $target} {
+        dict set wanted [get_full_name $endpoint] $target
       }
     }
-    set pins [lsort -unique $pins]
-    if {![llength $pins]} break
+    if {![dict size $wanted]} break
     set left 0
-    foreach name $pins {
+    dict for {name target} $wanted {
       set pin [get_pins $name]
       if {[get_property $pin direction] ne "input"} { incr left; continue }
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if {$setup eq "INF"} { set setup 10.0 }
-      set need [expr {$margin - $hold}]
+      set need [expr {$target - $hold}]
       set room [expr {$setup - $::env(ECO_SETUP_MARGIN)}]
       set choice ""
       foreach {cell delay} $cells {

@@ -268,8 +268,8 @@ foreach layer $allowed {
 result "signal pins and tracks on Metal1 to Metal5" $problems
 
 # SCAN CHAINS
-# The clock port behind a flop, through buffers, inverters, clock gates and
-# the capture buffers' muxes in their functional setting.
+# The clock port behind a flop, through buffers, delay cells, inverters,
+# clock gates and the capture buffers' muxes in their functional setting.
 proc clock_of {inst} {
   set iterm [$inst findITerm CLK]
   while {1} {
@@ -290,7 +290,7 @@ proc clock_of {inst} {
       return none
     }
     switch -glob [[$driver getMaster] getName] {
-      sg13g2_buf_* - sg13g2_inv_* { set iterm [$driver findITerm A] }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set iterm [$driver findITerm A] }
       sg13g2_*lgcp_* { set iterm [$driver findITerm CLK] }
       sg13g2_mux2_* { set iterm [$driver findITerm A0] }
       default { return [$driver getName] }

@@ -1,6 +1,6 @@
 # Share of flops whose clock passes a clock gate, traced back from each
-# flop's clock pin through buffers, inverters and the capture buffers' clock
-# multiplexers. The requirement is at least 90%.
+# flop's clock pin through buffers, delay cells, inverters and the capture
+# buffers' clock multiplexers. The requirement is at least 90%.
 read_db $::env(GATING_DB)
 
 set block [ord::get_db_block]
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
       set through_gate 1
       break
     }
-    if {![regexp {^sg13g2_(buf|inv|mux2)_} $cell]} break
+    if {![regexp {^sg13g2_(buf|inv|mux2|dlygate4sd[123])_} $cell]} break
     set input [expr {[string match sg13g2_mux2_* $cell] ? "A0" : "A"}]
     set net [[[$driver getInst] findITerm $input] getNet]
   }
