@@ -212,7 +212,8 @@ Closure review
        duplicated D and E fetch bits for the compare) is an RTL change not
        made in this closure.
      - sign-off setup of the ``A_ADDR`` endpoints and the fetch registers,
-       run E7, and ``signoff/pending``
+       runs E7 and E12 (E12: 23 fetch register endpoints, worst -0.184 ns,
+       after every other class was repaired), and ``signoff/pending``
    * - C3
      - The core sized for 1.32 times the scan netlist's cell area gives a
        die of about 2,205 by 1,386 um, while the RTL freeze table keeps the
@@ -269,3 +270,22 @@ These faults in the plan were found by runs, not by a review.
      - Three sums formed side by side and chosen by opcode last, Kogge-Stone
        carries, pushes one clock after the results.
      - placed setup at the slow corner, run P9
+   * - F3
+     - The flow timed its repairs with the platform's wire RC, which gives
+       Metal5 0.086 fF/um and a via 2 ohm. The extraction of this layout
+       gives Metal5 about 0.2 fF/um and a via 20 ohm, so global route saw
+       the long nets at half their delay and every routed run lost 1.3 to
+       1.8 ns of setup after global route.
+     - serious
+     - Wire RC for the flow's estimates fitted to an extracted layout
+       (``scripts/calibrate_rc.py``), scaled to each corner.
+     - global-route and routed setup in the run table, runs E7 and E11
+   * - F4
+     - With the deeper tree of the fitted RC, the ungated tree reaches the
+       request and interrupt registers through a chain of 29 delay buffers,
+       and half of the 200 port registers sit over the 0.5 ns bound from
+       the mean register arrival.
+     - serious
+     - The ECO moves late port registers to earlier nets of their own clock
+       path, where their setup allows.
+     - sign-off clocks check, runs E11, E12 and E14

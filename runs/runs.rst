@@ -350,3 +350,93 @@ that stopped before global or detailed routing.
      - 0 router markers; kit DRC and LVS clean; antenna clean
      - 39,352 cells, 93,986 fill
      - E7: closure run
+   * - E10
+     - a3dee1d
+     - ``make signoff`` from a clean checkout of release 1.0, stopped at detailed route by choice
+     - +0.096 placed, -0.196 at the tree, -0.229 at global route (as E7)
+     - -13.2
+     - +0.063 slow, +0.037 fast
+     - 0
+     -
+     - 38,685 cells
+     - E10 to E14: closure on fitted wire RC
+   * - E11
+     - 24e03ad
+     - ``make signoff`` from a clean checkout: wire RC fitted to the extraction
+     - -0.190 at the tree, -0.944 at global route, -0.645 routed, -0.281 (sign-off)
+     - -14.6
+     - -0.006 fast; shift -0.218 at a scan input (sign-off)
+     - 0
+     - 0 router markers; kit DRC and LVS clean; antenna clean
+     - 39,693 cells
+     - E10 to E14: closure on fitted wire RC
+   * - G9
+     - 48cd3f6, on E11's placement
+     - tree and global route with scan hold branches
+     - -0.195 at the tree, -0.316 at global route
+     - -15.3
+     - +0.081 slow, +0.045 fast at the tree
+     - 0
+     -
+     - 39,468 cells
+     - E10 to E14: closure on fitted wire RC
+   * - X2
+     - 48cd3f6, on E7's routed database
+     - ECO stage alone, by hand: useful skew and hold leftovers
+     - -2.047 routed, -0.482 after two rounds
+     - -1.3
+     - +0.024 slow, +0.028 fast (func)
+     - 0
+     -
+     -
+     - E10 to E14: closure on fitted wire RC
+   * - E12
+     - 48cd3f6
+     - ``make signoff`` from a clean checkout in one piece (119 minutes)
+     - -0.316 at global route, -0.339 routed, -0.184 (sign-off)
+     - -1.5
+     - +0.036 fast; shift -0.238 at a scan input (sign-off)
+     - 0
+     - 0 router markers; kit DRC and LVS clean; antenna clean
+     - 40,256 cells, 93,042 fill
+     - E10 to E14: closure on fitted wire RC
+   * - E12b
+     - dc95192, on E12's routed database
+     - ECO with port registers moved to earlier clock nets
+     - -1.805 after two rounds
+     - -3.6
+     - +0.079 slow, +0.024 fast (func)
+     - 0
+     -
+     -
+     - E10 to E14: closure on fitted wire RC
+   * - X3
+     - d1df4e6, on E12's routed database
+     - ECO stage by hand, port register buffers at the tap; stopped after one round
+     - -1.440 after one round
+     - -659.9
+     - -0.217 slow, -0.135 fast (func)
+     - 0
+     -
+     -
+     - E10 to E14: closure on fitted wire RC
+   * - E13
+     - 0916307
+     - ``make signoff`` from a clean checkout, stopped at global route (its ECO held the first port register step)
+     -
+     -
+     -
+     -
+     -
+     -
+     - E10 to E14: closure on fitted wire RC
+   * - E14
+     - d1df4e6 and d6cd6dc
+     - ``make signoff`` from a clean checkout, stopped at the tree (d1df4e6) and again at global route (d6cd6dc), because its ECO held the port register step
+     -
+     -
+     -
+     -
+     -
+     -
+     - E10 to E14: closure on fitted wire RC

@@ -10,85 +10,85 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 ![Routed layout, run E9 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-This is release 1.0, and the design is **not signed off**. The release
-database E9 (commit ba3789b) ends its full sign-off in SIGNOFF FAIL: setup
-misses by 0.82 ns at the slow corner, mostly into the BIST compare
-registers, hold misses at the scan inputs in shift and on two BIST enable
-pins, a few long nets break the slew and capacitance limits, 14 pin
-registers sit over the port-skew bound and two clock pins are over the slew
-limit at the typical corner. DRC, LVS and antennas are clean, the bench
-passes on the RTL, the synthesized and the final netlist, and IR, power,
-crossings and equivalence pass. Idle power is 17.2% of full load against
-15%. Every miss is listed with its figure, cause and attempts in
-`signoff/pending`, beside those of the project's own checks.
+The design is **not signed off**. The latest run of `make signoff` in one
+piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the flow
+at four threads), ends in SIGNOFF FAIL: setup misses by 0.18 ns at the slow corner
+on the next-address loop, one scan input misses hold in shift by 0.24 ns,
+one BIST compare register output is 9% over its capacitance limit, half of
+the `clk_timer` port registers sit over the port-skew bound and one clock
+pin is over the slew limit at the typical corner. DRC, LVS and antennas are
+clean, the bench passes on the RTL, the synthesized and the final netlist,
+and IR, power, crossings and equivalence pass. Idle power is 17.3% of full
+load against 15%. Every miss is listed with its figure, cause and attempts
+in `signoff/pending`, beside those of the project's own checks.
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E9, own checks from its `make
+signoff/riom_tpu.toml` in `make signoff` on E12, own checks from its `make
 final-checks`. Runs are named as in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | -0.817 ns, 282 of 12,919 endpoints, TNS -82.3 ns (program macro read data into the BIST compare registers) | ba3789b, E9 sign-off |
-| `shift` setup | >= 0 | +0.092 ns | ba3789b, E9 sign-off |
-| hold, every mode and corner | >= 0 | `func` -0.052 ns slow, -0.047 ns typical (BIST enable into 2 and 3 macro pins), +0.000 ns fast; `shift` -0.717 ns at the scan input ports (11 endpoints) | ba3789b, E9 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 6 slew pins (macro BIST address, 0.660 ns against 0.595 ns) and 6 capacitance pins (656 fF against 600 fF, BIST compare registers 350 fF against 300 fF); fanout and port buffers pass | ba3789b, E9 sign-off |
-| clock-pin slew at typical | <= 150 ps | 186 ps, 2 of 5,640 pins (BIST compare registers) | ba3789b, E9 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.536 ns, 14 of 200 pin registers over; `clk_host`, `tck` pass | ba3789b, E9 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.46 to 5.65 ns, `clk_host` 1.36 to 2.08 ns, `tck` 0.58 to 1.01 ns, within target | ba3789b, E9 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | ba3789b, E9 sign-off |
-| antenna | no violation | pass | ba3789b, E9 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | ba3789b, E9 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.49% (5.3 mV, VSS) | ba3789b, E9 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 0.93% VSS, 0.49% VDD at 1.25 times; full load 0.74%, partial 0.51%, idle 0.42% (VSS) | ba3789b, E9 (`scripts/ir.sh`) |
-| full-load power | reported | 32.05 mW, 11.6 mW of it in the clock trees (sign-off); 32.02 mW, 21.37 mW standard cells (`scripts/power.sh`) | ba3789b, E9 |
-| idle standard-cell power | <= 15% of full load | 17.2% (3.67 mW) | ba3789b, E9 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 52.6% (11.25 mW) | ba3789b, E9 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 17.2% | ba3789b, E9 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | ba3789b, E9 (`scripts/power.sh`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,211.36 x 1,383.48 um, 3.059 mm2, 1.598:1; 55.92% without fill | ba3789b, E9 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | ba3789b, E9 (`make check-layout`) |
-| size | about 29,000 logic cells | 24,811 synthesized logic cells by sign-off's count; 39,352 routed without fill against 26,090 synthesized (R13) | ba3789b, E9 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | ba3789b, E9 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | ba3789b, CI and E9 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | ba3789b, CI and E9 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | ba3789b, E9 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | ba3789b, E9 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | ba3789b, E9 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | ba3789b, E9 sign-off bench |
-| bench, gate level | every run | 8 of 8 on the synthesized and the final netlist, MBIST of all ten macros included | ba3789b, E9 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | ba3789b, E9 sign-off |
-| mutants | 85% of all, 70% in control logic | 29 of 30, 20 of 20 in control logic | ba3789b, E9 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | -0.184 ns, 23 of 12,919 endpoints, TNS -1.5 ns (program macro read data into the fetch register, the next-address loop) | 48cd3f6, E12 sign-off |
+| `shift` setup | >= 0 | +0.011 ns | 48cd3f6, E12 sign-off |
+| hold, every mode and corner | >= 0 | `func` and `bist` +0.145 ns slow, +0.084 ns typical, +0.036 ns fast; `shift` -0.238 ns from `scan_in[6]` (1 endpoint) | 48cd3f6, E12 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 1 capacitance pin (BIST compare register, 327 fF against 300 fF); slew, fanout and port buffers pass | 48cd3f6, E12 sign-off |
+| clock-pin slew at typical | <= 150 ps | 172 ps, 1 of 5,640 pins (a far sink of a leaf buffer) | 48cd3f6, E12 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 1.125 ns, 100 of 200 over at slow, 0.680 ns and 8 over at typical; `clk_host`, `tck` pass | 48cd3f6, E12 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.37 to 6.40 ns, over the 6.0 ns and 2.5 ns targets with 345 useful-skew delay cells; `clk_host` 1.36 to 1.97 ns and `tck` 0.58 to 0.97 ns within target | 48cd3f6, E12 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 48cd3f6, E12 sign-off |
+| antenna | no violation | pass | 48cd3f6, E12 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | 48cd3f6, E12 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 48cd3f6, E12 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.23% VSS, 0.84% VDD at 1.25 times; full load 0.98%, partial 0.87%, idle 0.83% (VSS) | 48cd3f6, E12 (`scripts/ir.sh`) |
+| full-load power | reported | 32.62 mW, 12.1 mW of it in the clock trees (sign-off); 32.58 mW, 21.94 mW standard cells (`scripts/power.sh`) | 48cd3f6, E12 |
+| idle standard-cell power | <= 15% of full load | 17.3% (3.80 mW) | 48cd3f6, E12 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 53.5% (11.73 mW) | 48cd3f6, E12 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 17.3% | 48cd3f6, E12 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 48cd3f6, E12 final database, `scripts/check_gating.tcl` of d6cd6dc |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,211.36 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.50% without fill | 48cd3f6, E12 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 48cd3f6, E12 (`make check-layout`; the scan chain item with `scripts/check_floorplan.tcl` of d6cd6dc) |
+| size | about 29,000 logic cells | 24,811 synthesized logic cells by sign-off's count; 40,256 routed without fill against 26,090 synthesized (R13) | 48cd3f6, E12 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 48cd3f6, E12 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 48cd3f6, E12 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 48cd3f6, E12 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 48cd3f6, E12 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | 48cd3f6, E12 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 48cd3f6, E12 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 48cd3f6, E12 sign-off bench |
+| bench, gate level | every run | 8 of 8 on the synthesized and the final netlist, MBIST of all ten macros included | 48cd3f6, E12 sign-off |
+| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 48cd3f6, E12 sign-off |
+| mutants | 85% of all, 70% in control logic | 29 of 30, 20 of 20 in control logic | e47f69b, `signoff run --only bench,coverage,mutants` (the bench with the BIST capture check) |
 
-The run table and the record of each run are in `runs/runs.rst`. The
-main figures of E9 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record`.
+The run table and the record of each run are in `runs/runs.rst`, and the
+closure runs after release 1.0 in `runs/e10_e14_closure.rst`. The main
+figures of E9 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record`; E12 differs from them, so its `record`
+check fails.
 
-## Release 1.0
+## Runs since release 1.0
 
-Release 1.0 is the commit that holds this README. The RTL was frozen at
-5ec767a and changed once since, at 28b175b, to register the capture-level
-request (specification, "RTL freeze"). The figures come from two runs of
-`make signoff`:
+Release 1.0 (commit a3dee1d) went out from E9, which missed setup by
+0.82 ns. Since then:
 
-- E7 ran `make signoff` in one piece from a clean checkout of commit
-  8c453f8: synthesis to GDS, the full sign-off and `make final-checks`, in
-  87 minutes at four threads. It ended in SIGNOFF FAIL (setup -1.144 ns).
-- E9, the release database, took E7's routed database into commit ba3789b
-  (two ECO rounds, scan inputs buffered, shift hold padding kept off
-  functional loads) and ran `make signoff` again, which redid the ECO
-  stage onward in 66 minutes, because only those stages' inputs had
-  changed. It ended in SIGNOFF FAIL with the misses above.
+- The flow's wire RC is fitted to the extracted layout
+  (`scripts/calibrate_rc.py`, `runs/rc_calibration.rst`). Global route now
+  reads 0.3 ns pessimistic instead of 1.8 ns optimistic, and the routed
+  database of E11 came to -0.645 ns where E7's was at -2.047 ns.
+- Shift hold padding is kept off functional loads at the tree and at
+  global route as well as in the ECO.
+- The ECO gives registers that miss setup delay cells at their clock pins
+  where their own paths leave room (useful skew), and gives the hold
+  endpoints that repair leaves a delay cell of their own.
+- The capture buffer's status during BIST is settled in the specification
+  and checked by the bench.
 
-`signoff run signoff/riom_tpu.toml --release` on E9 ended in SIGNOFF FAIL:
-26 checks pass (DRC, LVS, antenna, IR, power, crossings, equivalence,
-gate-level bench and the record of `runs/signoff.csv` among them), and
-slack, clocks and electrical fail with the figures above. E9 is not a
-single run from a clean checkout, and release 1.0 goes out from it as the
-best routed database, with every miss listed.
+E12 is the first run of these in one piece. The runs after it (E13 to E15)
+are in `runs/e10_e14_closure.rst`: two versions of an ECO step for the port
+registers made routed setup worse and were taken out.
 
 ## Using it
 
@@ -112,7 +112,7 @@ steps. It takes about six minutes. Stages of the flow:
 | `make place` | placed database with scan chains ordered from their ports, timing of the three modes, picture |
 | `make cts` | clock trees, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
 | `make grt`, `route` | global routing with repair and antennas, detailed routing |
-| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew, setup in func and shift, hold), routing only the changed nets |
+| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, useful skew, setup in func and shift, hold), routing only the changed nets |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
@@ -139,7 +139,7 @@ input:
 | `scripts/xcheck.sh` | no output unknown after reset, in Icarus |
 | `scripts/bist_fault.sh` | BIST fails the engine of a macro with a planted fault and passes the other |
 | `scripts/check_gating.tcl` | share of flops behind a clock gate |
-| `flow/clock_report.tcl` | per clock: tree cells, levels, insertion, spread against the specification's targets, tree power |
+| `flow/clock_report.tcl` | per clock: tree cells, levels, insertion, spread against the specification's targets, the ECO's clock-pin delay cells, tree power |
 | `scripts/power.sh` | power of the full, partial and idle workloads on the routed netlist with maximum-RC parasitics, their ratios and the shared power |
 | `scripts/ir.sh` | static IR of each rail for each workload and at 1.25 times full load, fed at the ten TopMetal1 pins per rail |
 | `scripts/views_check.sh` | each hand-off view read back by OpenROAD or OpenSTA |
@@ -164,28 +164,38 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of the release run and of the own checks stand in
-`signoff/pending`, each with its figure, its cause and the attempts that
-missed it. In short:
+The misses of E12 and of the own checks stand in `signoff/pending`, each
+with its figure, its cause and the attempts that missed it. In short:
 
-- Setup misses by 0.82 ns and shift hold by 0.72 ns at the scan inputs.
-  The BIST compare registers leave their macros' regions at repair and
-  carry most of the failing endpoints, long nets still detour after
-  routing, and the ECO's hold repair leaves the scan input ports.
-- The next-address loop (macro read, fetch register, compare, `A_ADDR`) is
-  about 0.15 ns short whatever the macro clock (closure review C2). It needs
-  an RTL change to the next-address select, which this release does not
-  make.
-- Idle power is 17.2% of full load against 15%, and the shared power 17.2%
-  against 10%: the delay chains that balance the free-running `clk_timer`
-  branch against the deepest gated branches run in idle.
-- 14 pin registers sit 0.54 ns from the mean clock arrival against 0.5 ns,
-  and two clock pins are over 150 ps at the typical corner.
+- Setup misses by 0.18 ns on the next-address loop (macro read, fetch
+  register, compare, `A_ADDR`; closure review C2). Both halves of the loop
+  are short, so no clock moves it. It needs an RTL change to the
+  next-address select, which is not made.
+- Half of the `clk_timer` port registers sit up to 1.1 ns from the mean
+  clock arrival against 0.5 ns. With the fitted wire RC the tree balances
+  the ungated registers through a chain of 29 delay buffers, and the
+  request and interrupt registers come last. Two ECO steps that moved the
+  late registers to earlier clock nets made routed setup worse and were
+  taken out.
+- `scan_in[6]` misses hold in shift by 0.24 ns: sign-off's reference for the
+  port delays, taken with one corner loaded, sits 0.33 ns earlier than the
+  ECO's. The ECO now pads input-port paths to a wider margin (commit
+  d6cd6dc), not yet in a completed run.
+- One BIST compare register output is 9% over its capacitance limit, and
+  one clock pin 22 ps over 150 ps at the typical corner (a sink 420 um from
+  its leaf buffer).
+- Idle power is 17.3% of full load against 15%, and the shared power 17.3%
+  against 10%. In idle, 2.5 of the 3.8 mW are clock trees: the ungated
+  registers' tree, the delay chains ahead of the clock gates, and the
+  flops that stay clocked.
+- The clock-tree report fails the `clk_timer` spread target of the
+  specification once the ECO's useful-skew delay cells are counted.
 - The scan shift simulation of the final netlist runs without delays, so
   data races through flops whose clocks come later in the tree: it proves
-  that every chain shifts, but measures 477 to 578 cycles for chains of 582
-  to 587 flops instead of their lengths.
-- One mutant survives: an extra capture-buffer clear at BIST entry, which
-  the specification's outcome (both buffers empty after BIST) cannot see.
+  that every chain shifts, but measures 291 to 567 cycles instead of the
+  chain lengths.
+- One mutant survives: an early clear of the capture buffer's write pointer
+  at BIST entry. No port shows the pointer while BIST holds the buffer, and
+  sign-off's bounded proof did not settle it, so it may be equivalent.
 - The LEF abstract's obstructions end 2.3 um short of the east die edge
   (E9), outside the core.
