@@ -418,6 +418,15 @@ macros are clocked with their registers, not ahead of them. An earlier macro
 clock would help the read paths, which had at least 0.21 ns of slack on E6,
 and cost the next-address path into ``A_ADDR``, which missed by 0.357 ns.
 
+After routing, the ECO delays the clock of a register that misses setup by
+delay cells at its clock pin, as far as the paths that the register
+launches and the hold at its D pin allow, in ``func`` and ``bist``. This
+serves mainly the BIST compare registers, which sample macro outputs that
+are clocked up to 1.6 ns after them. Port registers are left out, because
+their clocks are bound to the mean arrival. The offsets count against the
+targets above (run E12: 345 delay cells, ``clk_timer`` to 6.40 ns and a
+spread of 3.04 ns, an open item).
+
 Resets
 ------
 
