@@ -65,9 +65,8 @@ final-checks`. Runs are named as in `runs/runs.rst`.
 
 The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e14_closure.rst`. The main
-figures of E9 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record`; E12 differs from them, so its `record`
-check fails.
+figures of E12 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record` on E12's build folder at commit c6b8c2d.
 
 ## Runs since release 1.0
 
