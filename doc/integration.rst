@@ -5,15 +5,16 @@ Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.36 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E9 (commit ba3789b) unless a line says otherwise.
+run E12 (commit 48cd3f6, one run of ``make signoff`` from a clean checkout)
+unless a line says otherwise.
 
-The block is not signed off, because the full sign-off of run E9 ended in
+The block is not signed off, because the full sign-off of run E12 ended in
 SIGNOFF FAIL (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E9 by
+The table is printed from the routed DEF of run E12 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -339,11 +340,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E9 measured 0.49% (5.3 mV, ``VSS``)
-in sign-off. The project's own solve per workload (``scripts/ir.sh``, the
-same ten pins a rail) reads 0.74% on ``VSS`` at full load and 0.93% at 1.25
-times full load (0.49% on ``VDD``), which leaves the chip at least 1.07%
-from its supply to the taps. Partial load reads 0.51% and idle 0.42%.
+pins of each rail as the sources. Run E12 measured 0.50% (5.4 mV) in
+sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
+ten pins a rail) reads 0.98% on ``VSS`` at full load and 1.23% at 1.25
+times full load (0.84% on ``VDD``), which leaves the chip at least 0.77%
+from its supply to the taps. Partial load reads 0.87% and idle 0.83%.
 
 Hand-off views
 --------------
@@ -384,7 +385,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E9 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E12 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -418,4 +419,7 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E9, whose misses they contain.
+E12, whose misses they contain. They were written with the views stage of
+commit 48cd3f6, which still counted the assumed input drivers into the
+timing models; later commits write them without (see above), and no
+completed run has made those views yet.
