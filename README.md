@@ -8,7 +8,7 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E9 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E12 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
 The design is **not signed off**. The latest run of `make signoff` in one
 piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the flow
