@@ -104,7 +104,15 @@ on E11 and E12.
 E12's remaining setup misses are the next-address loop (design review C2):
 program macro read data into the fetch register, 23 endpoints, worst
 -0.184 ns. The fetch register cannot be clocked later, because its own
-paths to the macro address are the other half of the same loop.
+paths to the macro address are the other half of the same loop. From the
+sign-off report (clock tree lines left out)::
+
+    5.6181 ^ ...g_field[2].u_sram.u_macro/A_CLK
+   11.2427 ^ ...g_field[2].u_sram.u_macro/A_DOUT[30]   (5.6247 ns access)
+   11.5172 ^ ...u_sequencer.fetch_data[30]$_DFF_P_/D
+   11.6225 ^ ...u_sequencer.fetch_data[30]$_DFF_P_/CLK (4.480 ns insertion)
+   11.3329   data required time
+   -0.1843   slack (VIOLATED)
 
 The fitted RC made the tree deeper, and the ungated tree now reaches the
 request and interrupt registers through a chain of 29 delay buffers
