@@ -67,11 +67,6 @@ export PLACE_SETUP_MARGIN = 0.1
 # Downsizing is left out: on the legal placement it traded the slack of the
 # sequencer's adders for area that the core does not need.
 export PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,clone,split
-# Repair leaves out the smallest buffer. On E11, fanout trees of it put
-# 2.7 ns in five stages on the BIST enable's paths to the pin registers.
-export PLACE_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
-                           sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 \
-                           sg13g2_buf_1
 export SCAN_TIMER_CHAINS = 9
 export SCAN_MAX_LENGTH   = 600
 export TIE_SEPARATION    = 5
@@ -79,7 +74,8 @@ export TIE_SEPARATION    = 5
 # CTS
 export FAST_LIBS         = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM)/lib/$(MACRO)_fast_1p32V_m55C.lib
 # Delay cells stay free for hold repair on the macro inputs.
-export CTS_DONT_USE      = $(PLACE_DONT_USE)
+export CTS_DONT_USE      = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+                           sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
 # The builder makes its delay buffers of the root cell, and it roots every
 # gated clock net, so the root cell sets most of the tree's power.

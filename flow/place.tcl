@@ -8,7 +8,6 @@ foreach lib $::env(SLOW_LIBS) {
 read_sdc constraints/func.sdc
 source $::env(RC_SCRIPT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use $::env(PLACE_DONT_USE)
 
 set block [ord::get_db_block]
 
