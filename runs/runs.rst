@@ -359,7 +359,7 @@ that stopped before global or detailed routing.
      - 0
      -
      - 38,685 cells
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - E11
      - 24e03ad
      - ``make signoff`` from a clean checkout: wire RC fitted to the extraction
@@ -369,7 +369,7 @@ that stopped before global or detailed routing.
      - 0
      - 0 router markers; kit DRC and LVS clean; antenna clean
      - 39,693 cells
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - G9
      - 48cd3f6, on E11's placement
      - tree and global route with scan hold branches
@@ -379,7 +379,7 @@ that stopped before global or detailed routing.
      - 0
      -
      - 39,468 cells
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - X2
      - 48cd3f6, on E7's routed database
      - ECO stage alone, by hand: useful skew and hold leftovers
@@ -389,7 +389,7 @@ that stopped before global or detailed routing.
      - 0
      -
      -
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - E12
      - 48cd3f6
      - ``make signoff`` from a clean checkout in one piece (119 minutes)
@@ -399,7 +399,7 @@ that stopped before global or detailed routing.
      - 0
      - 0 router markers; kit DRC and LVS clean; antenna clean
      - 40,256 cells, 93,042 fill
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - E12b
      - dc95192, on E12's routed database
      - ECO with port registers moved to earlier clock nets
@@ -409,7 +409,7 @@ that stopped before global or detailed routing.
      - 0
      -
      -
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - X3
      - d1df4e6, on E12's routed database
      - ECO stage by hand, port register buffers at the tap; stopped after one round
@@ -419,7 +419,7 @@ that stopped before global or detailed routing.
      - 0
      -
      -
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - E13
      - 0916307
      - ``make signoff`` from a clean checkout, stopped at global route (its ECO held the first port register step)
@@ -429,7 +429,7 @@ that stopped before global or detailed routing.
      -
      -
      -
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
    * - E14
      - d1df4e6 and d6cd6dc
      - ``make signoff`` from a clean checkout, stopped at the tree (d1df4e6) and again at global route (d6cd6dc), because its ECO held the port register step
@@ -439,4 +439,14 @@ that stopped before global or detailed routing.
      -
      -
      -
-     - E10 to E14: closure on fitted wire RC
+     - E10 to E15: closure on fitted wire RC
+   * - E15
+     - dfbd602
+     - ``make signoff`` from a clean checkout, repairs without ``sg13g2_buf_1``; stopped at detailed route by choice
+     - -0.342 at the tree, -0.464 at global route
+     - -48.2
+     - +0.125 slow, +0.025 fast at global route
+     - 0
+     -
+     - 39,391 cells
+     - E10 to E15: closure on fitted wire RC

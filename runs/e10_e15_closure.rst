@@ -1,4 +1,4 @@
-E10 to E14: closure on fitted wire RC
+E10 to E15: closure on fitted wire RC
 =====================================
 
 The release database E9 missed setup by 0.817 ns. Its routed database had
@@ -151,13 +151,40 @@ extraction, so the nets that lost or gained pins keep their old
 parasitics and the round's own repairs work on a wrong clock. The step was taken out (commit dfbd602), and
 the port skew stays open.
 
+Smallest buffer left out
+------------------------
+Fanout trees of ``sg13g2_buf_1`` had put 2.7 ns in five stages on the BIST
+enable's paths to the pin registers at global route on E11. E15 (commit
+dfbd602) left that cell out of every repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - E12
+     - E15
+   * - tree
+     - -0.195 (TNS -8.5)
+     - -0.342 (TNS -33.9)
+   * - global route
+     - -0.316 (TNS -15.3), 19 minutes
+     - -0.464 (TNS -48.2), 57 minutes
+
+Repair then strings larger buffers, and the tree's repair and global route
+both came out worse, so the cell is allowed again (commit 8283f1a) and E15
+was stopped at detailed route.
+
 What failed or was not run
 --------------------------
 - E10, a clean checkout of release 1.0 (a3dee1d), was stopped at detailed
   route. It repeated E7 to global route exactly (-0.229 ns), and its cores
   went to E11.
 - E13 (0916307) was stopped at global route, because its ECO held the
-  first version of the port register step.
+  first version of the port register step, and E14 was stopped twice
+  (d1df4e6 at the tree, d6cd6dc at global route) for the same reason.
+- The ECO steps for electrical leftovers and for input-port hold have not
+  been through a completed ``make signoff``. They were run on E11's and
+  E12's final databases with placement estimates for the new nets.
 - The ``record`` check fails on E11 and E12, because their figures differ
   from those recorded from E9 in ``runs/signoff.csv``.
 - In these clones the lock check reads N/A, because the locked limits are

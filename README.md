@@ -64,7 +64,7 @@ final-checks`. Runs are named as in `runs/runs.rst`.
 | mutants | 85% of all, 70% in control logic | 29 of 30, 20 of 20 in control logic | e47f69b, `signoff run --only bench,coverage,mutants` (the bench with the BIST capture check) |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
-closure runs after release 1.0 in `runs/e10_e14_closure.rst`. The main
+closure runs after release 1.0 in `runs/e10_e15_closure.rst`. The main
 figures of E12 are in `runs/signoff.csv`, written by `signoff run
 signoff/riom_tpu.toml --record` on E12's build folder at commit c6b8c2d.
 
@@ -85,9 +85,14 @@ Release 1.0 (commit a3dee1d) went out from E9, which missed setup by
 - The capture buffer's status during BIST is settled in the specification
   and checked by the bench.
 
-E12 is the first run of these in one piece. The runs after it (E13 to E15)
-are in `runs/e10_e14_closure.rst`: two versions of an ECO step for the port
-registers made routed setup worse and were taken out.
+E12 is the first run of these in one piece. The runs after it are in
+`runs/e10_e15_closure.rst`: two versions of an ECO step for the port
+registers made routed setup worse and were taken out, and leaving
+`sg13g2_buf_1` out of repair made global route worse (E15) and was undone.
+The ECO now also buffers drivers left over their slew or capacitance limit
+and pads hold on input-port paths to a wider margin, and the views are
+written without the assumed input drivers. These three changes came after
+E12 and have not been through a completed `make signoff`.
 
 ## Using it
 
