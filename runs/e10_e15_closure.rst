@@ -183,8 +183,14 @@ What failed or was not run
   first version of the port register step, and E14 was stopped twice
   (d1df4e6 at the tree, d6cd6dc at global route) for the same reason.
 - The ECO steps for electrical leftovers and for input-port hold have not
-  been through a completed ``make signoff``. They were run on E11's and
-  E12's final databases with placement estimates for the new nets.
+  been through a completed ``make signoff``. Run X4 ran the ECO stage of
+  commit 8283f1a by hand on E12's routed database, and a timing session
+  with one corner loaded, as sign-off loads them, read setup -0.185 ns,
+  no slew or capacitance pin over at slow, func hold +0.133 ns slow and
+  +0.035 ns fast, and shift hold -0.148 ns slow and -0.107 ns fast at the
+  same ``scan_in[6]`` endpoint (E12 at sign-off: -0.238 ns). The 0.45 ns
+  margin is not enough there: the two references differ by about 0.6 ns
+  on that path. This check is not sign-off's.
 - The ``record`` check fails on E11 and E12, because their figures differ
   from those recorded from E9 in ``runs/signoff.csv``.
 - In these clones the lock check reads N/A, because the locked limits are

@@ -450,3 +450,13 @@ that stopped before global or detailed routing.
      -
      - 39,391 cells
      - E10 to E15: closure on fitted wire RC
+   * - X4
+     - 8283f1a, on E12's routed database
+     - ECO stage by hand with electrical leftovers and the wider input-port hold margin, checked with one corner loaded
+     - -0.339 routed, -0.185 after two rounds
+     - -1.5
+     - func +0.133 slow, +0.035 fast; shift -0.148 slow, -0.107 fast at ``scan_in[6]``
+     - 0
+     -
+     - 0 slew and 0 capacitance pins over at slow
+     - E10 to E15: closure on fitted wire RC

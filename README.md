@@ -182,12 +182,14 @@ with its figure, its cause and the attempts that missed it. In short:
   late registers to earlier clock nets made routed setup worse and were
   taken out.
 - `scan_in[6]` misses hold in shift by 0.24 ns: sign-off's reference for the
-  port delays, taken with one corner loaded, sits 0.33 ns earlier than the
-  ECO's. The ECO now pads input-port paths to a wider margin (commit
-  d6cd6dc), not yet in a completed run.
-- One BIST compare register output is 9% over its capacitance limit, and
-  one clock pin 22 ps over 150 ps at the typical corner (a sink 420 um from
-  its leaf buffer).
+  port delays, taken with one corner loaded, sits earlier than the ECO's.
+  The ECO now pads input-port paths to a 0.45 ns margin, and its stage run
+  alone on E12's routed database (X4) still reads -0.148 ns there with one
+  corner loaded.
+- One BIST compare register output is 9% over its capacitance limit (none
+  over in X4, with the ECO's buffering of leftover drivers), and one clock
+  pin 22 ps over 150 ps at the typical corner (a sink 420 um from its leaf
+  buffer).
 - Idle power is 17.3% of full load against 15%, and the shared power 17.3%
   against 10%. In idle, 2.5 of the 3.8 mW are clock trees: the ungated
   registers' tree, the delay chains ahead of the clock gates, and the
