@@ -452,11 +452,11 @@ that stopped before global or detailed routing.
      - E10 to E15: closure on fitted wire RC
    * - X4
      - 8283f1a, on E12's routed database
-     - ECO stage by hand with electrical leftovers and the wider input-port hold margin, checked with one corner loaded
+     - ECO stage by hand with electrical leftovers and the wider input-port hold margin, checked with one corner loaded (no slew or capacitance pin over at slow)
      - -0.339 routed, -0.185 after two rounds
      - -1.5
      - func +0.133 slow, +0.035 fast; shift -0.148 slow, -0.107 fast at ``scan_in[6]``
      - 0
      -
-     - 0 slew and 0 capacitance pins over at slow
+     -
      - E10 to E15: closure on fitted wire RC
