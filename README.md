@@ -11,9 +11,9 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 ![Routed layout, run E12 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
 The design is **not signed off**. The latest run of `make signoff` in one
-piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the flow
-at four threads), ends in SIGNOFF FAIL: setup misses by 0.18 ns at the slow corner
-on the next-address loop, one scan input misses hold in shift by 0.24 ns,
+piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the
+flow at four threads), ends in SIGNOFF FAIL: setup misses by 0.18 ns at
+the slow corner on the next-address loop, one scan input misses hold in shift by 0.24 ns,
 one BIST compare register output is 9% over its capacitance limit, half of
 the `clk_timer` port registers sit over the port-skew bound and one clock
 pin is over the slew limit at the typical corner. DRC, LVS and antennas are
@@ -82,10 +82,9 @@ Release 1.0 (commit a3dee1d) went out from E9, which missed setup by
 - The ECO gives registers that miss setup delay cells at their clock pins
   where their own paths leave room (useful skew), and gives the hold
   endpoints that repair leaves a delay cell of their own.
-- The capture buffer's status during BIST is settled in the specification
-  and checked by the bench.
-
-E12 is the first run of these in one piece. The runs after it are in
+E12 is the first run of these in one piece. The capture buffer's status
+during BIST was settled in the specification and checked by the bench
+after it (the mutants row above). The runs after it are in
 `runs/e10_e15_closure.rst`: two versions of an ECO step for the port
 registers made routed setup worse and were taken out, and leaving
 `sg13g2_buf_1` out of repair made global route worse (E15) and was undone.
