@@ -10,7 +10,7 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 ![Routed layout, run E12 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-The design is **not signed off**. The latest run of `make signoff` in one
+The design is **not signed off**. The latest completed `make signoff` in one
 piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the
 flow at four threads), ends in SIGNOFF FAIL: setup misses by 0.18 ns at
 the slow corner on the next-address loop, one scan input misses hold in shift by 0.24 ns,
