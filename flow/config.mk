@@ -12,7 +12,8 @@ export RC_SCRIPT  = flow/layer_rc.tcl
 # extraction and in the flow's estimates.
 export RC_SLOW_CAP = 1.12
 export RC_FAST_CAP = 0.88
-export THREADS    = 4
+# Runs repeat exactly at a fixed thread count.
+export THREADS    = 8
 
 # SYNTH
 export SYNTH_PERIOD_PS   = 7142
@@ -81,6 +82,9 @@ export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
 # gated clock net, so the root cell sets most of the tree's power.
 export CTS_ROOT_BUFFER   = sg13g2_buf_4
 export CTS_PIN_SLEW      = 0.15
+# Distance from the mean register arrival beyond which a port register
+# moves to an earlier tap (flow/cts.tcl, port registers)
+export CTS_PORT_WINDOW   = 0.25
 # Insertion and spread over register and macro clock pins at the slow corner
 export CTS_INSERTION_TARGET = clk_timer 6.0 clk_host 2.5 tck 1.5
 export CTS_SPREAD_TARGET = clk_timer 2.5 clk_host 1.0 tck 0.5
@@ -122,8 +126,9 @@ export ECO_SLEW_MARGIN   = 10
 export ECO_CAP_MARGIN    = 10
 export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
-export ECO_PORT_HOLD_MARGIN = 0.40
+export ECO_PORT_HOLD_MARGIN = 0.70
 export ECO_SKEW_MARGIN   = 0.10
+export ECO_CLOCK_PIN_SLEW = 0.19
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ECO_PORT_BUFFER   = sg13g2_buf_4
 

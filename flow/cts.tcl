@@ -105,6 +105,191 @@ foreach inst [$block getInsts] {
 }
 puts "capture clock mux inputs moved to an earlier tap: $moved"
 
+# PORT REGISTERS
+# Sign-off holds each port register within 0.5 ns of its clock's mean
+# register arrival at every corner. The builder balances the shallow pin
+# trees against its deepest branches with chains of delay buffers ahead of
+# each engine's pin gate (5 and 8 buffers on E12) and the ungated registers,
+# the request and interrupt registers among them, through a chain of 29
+# (E12 at sign-off: mean 4.62 ns, request and interrupt registers at 5.6 to
+# 5.75 ns, pin registers at 4.55 to 5.22 ns, 100 of 200 over). Delay
+# buffers that clock nothing but one gate are removed from the gate
+# upwards, until the median of that gate's port registers reaches the mean,
+# which moves the whole pin tree, port and other registers together. Port
+# registers still later than the mean allows, the request and interrupt
+# registers behind the ungated chain, move to an earlier net of their own
+# clock path, below their last clock gate, through a clock buffer of their
+# own at the tap.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc port_registers {block} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set inst [net_driver $net]
+      while {$inst ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+      }
+      if {$inst ne "NULL" && [$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        lappend registers $inst
+      }
+      continue
+    }
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets next]
+      foreach iterm [$next getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Mean clock arrival and port registers below each clock gate
+proc port_arrivals {block} {
+  set mean [mean_clock_arrival clk_timer slow]
+  set below [dict create]
+  foreach inst [port_registers $block] {
+    set name [string map {\\ ""} [$inst getName]]
+    set clock_pin [get_pins $name/CLK]
+    if {[get_full_name [lindex [get_property $clock_pin clocks] 0]] ne "clk_timer"} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL"} continue
+    dict lappend below [$driver getName] [get_property $clock_pin arrival_max_rise]
+  }
+  return [list $mean $below]
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+lassign [port_arrivals $block] mean below
+set removed {}
+dict for {gate arrivals} $below {
+  set inst [$block findInst $gate]
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  set arrivals [lsort -real $arrivals]
+  set shift [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $mean}]
+  # Delay buffers that clock nothing but this gate, from the gate upwards
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match delaybuf* [$driver getName]] || [llength [$net getITerms]] != 2} break
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  set done 0.0
+  set count 0
+  foreach buffer $chain {
+    set delay [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+    if {$done + $delay / 2.0 > $shift} break
+    lappend removed $buffer
+    incr count
+    set done [expr {$done + $delay}]
+  }
+  puts [format "port registers below %s: %d, median %.3f ns after the mean, %d of %d delay buffers ahead of the gate removed (%.3f ns)" \
+    $gate [llength $arrivals] $shift $count [llength $chain] $done]
+}
+# remove_buffers strips every buffer when a name matches nothing
+foreach buffer $removed {
+  if {[llength [get_cells -quiet $buffer]] != 1} {
+    error "port registers: no single cell $buffer"
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set window $::env(CTS_PORT_WINDOW)
+set buffer_delay 0.25
+set late [dict create]
+set mean [mean_clock_arrival clk_timer slow]
+set over 0
+foreach inst [port_registers $block] {
+  set name [string map {\\ ""} [$inst getName]]
+  set clock_pin [get_pins $name/CLK]
+  if {[get_full_name [lindex [get_property $clock_pin clocks] 0]] ne "clk_timer"} continue
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival <= $mean + $window} continue
+  incr over
+  set best ""
+  set best_off 0
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set source [net_driver $net]
+    if {$source eq "NULL"} break
+    set output [expr {[$source findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    set new [expr {[get_property [get_pins "[string map {\\ {}} [$source getName]]/$output"] arrival_max_rise] + $buffer_delay}]
+    if {$best eq "" || abs($new - $mean) < $best_off} {
+      set best $net
+      set best_off [expr {abs($new - $mean)}]
+    }
+    if {$new < $mean} break
+  }
+  if {$best ne "" && $best_off < $arrival - $mean} {
+    dict lappend late [$best getName] $inst
+  }
+}
+set moved 0
+set buffers 0
+set left {}
+dict for {tap members} $late {
+  set tap_net [$block findNet $tap]
+  lassign [[net_driver $tap_net] getLocation] tap_x tap_y
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set buffer port_tap_$buffers
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer]
+    set net [odb::dbNet_create $block $buffer]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $tap_net
+    [$cell findITerm X] connect $net
+    foreach inst [lrange $members $first [expr {$first + 7}]] {
+      set iterm [$inst findITerm CLK]
+      lappend left [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+    $cell setLocation $tap_x $tap_y
+    $cell setPlacementStatus PLACED
+    incr buffers
+  }
+}
+foreach net [lsort -unique $left] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [net_driver $net]
+    odb::dbNet_destroy $net
+  }
+}
+puts [format "port registers: mean %.3f ns, %d later than %.2f ns after it, %d moved through %d buffers" $mean $over $window $moved $buffers]
+
 estimate_parasitics -placement
 detailed_placement
 

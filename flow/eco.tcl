@@ -207,6 +207,196 @@ proc useful_skew {block record round} {
   return "useful skew: $inserted delay cells at the clock pins of [llength [lsort -unique $delayed]] registers"
 }
 
+# MACRO CLOCKS
+# The next-address loop runs from a program macro's A_CLK through A_DOUT
+# and the fetch register back to A_ADDR, two periods in all, and the tree
+# builder clocks each macro behind a chain of 7 to 11 delay buffers that
+# balances it against the registers. On E12 the loop had room at every
+# macro (0.39 to 0.62 ns over both halves), but field 2 of each engine was
+# clocked late for it: -0.184 ns on its output paths against +0.642 ns on
+# its input paths (engine 0). Where a macro's output paths miss the margin,
+# delay buffers of its chain that clock nothing but macro clock pins are
+# removed, bottom up, as far as half the difference between its input and
+# output setup, and as far as the input setup and output hold of every
+# macro behind them allow, in func and bist.
+proc macro_slacks {macro} {
+  # Worst output setup, input setup and output hold over func and bist
+  set out INF
+  set in INF
+  set hold INF
+  foreach mode {bist func} {
+    read_sdc constraints/$mode.sdc
+    foreach pin [get_pins -of_objects [get_cells $macro]] {
+      if {[get_property $pin is_clock]} continue
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set out [worst $out [get_property $pin slack_max]]
+        set hold [worst $hold [get_property $pin slack_min]]
+      } elseif {$direction eq "input"} {
+        set in [worst $in [get_property $pin slack_max]]
+      }
+    }
+  }
+  read_sdc constraints/func.sdc
+  foreach name {out in hold} {
+    if {[set $name] eq "INF"} {
+      set $name 10.0
+    }
+  }
+  return [list $out $in $hold]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc db_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# Macros clocked by a buffer, or "" where it clocks anything else
+proc buffer_macros {inst} {
+  set macros {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] && [$iterm isClocked]} {
+      lappend macros [db_name $load]
+    } elseif {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+      set below [buffer_macros $load]
+      if {$below eq ""} {
+        return ""
+      }
+      lappend macros {*}$below
+    } else {
+      return ""
+    }
+  }
+  return [lsort -unique $macros]
+}
+
+proc macro_clocks {block} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set insts [dict create]
+  set need [dict create]
+  set room [dict create]
+  set advance [dict create]
+  set report {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [db_name $inst]
+    dict set insts $name $inst
+    lassign [macro_slacks $name] out in hold
+    set allowed [expr {min($in - $margin, $hold - $hold_margin)}]
+    dict set room $name $allowed
+    dict set advance $name 0.0
+    if {$out < $margin} {
+      dict set need $name [expr {min(($in - $out) / 2.0, $allowed)}]
+      lappend report [format "%s out %.3f in %.3f hold %.3f" $name $out $in $hold]
+    }
+  }
+  set removed {}
+  foreach name [dict keys $need] {
+    set macro [dict get $insts $name]
+    set clock [[$macro findITerm A_CLK] getNet]
+    set inst [net_driver $clock]
+    while {$inst ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set up [net_driver [[$inst findITerm A] getNet]]
+      set buffer [db_name $inst]
+      if {[string match delaybuf* $buffer] && [lsearch -exact $removed $buffer] < 0} {
+        set behind [buffer_macros $inst]
+        if {$behind ne ""} {
+          set delay [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+          set fits [expr {[dict get $advance $name] + $delay <= [dict get $need $name] + 0.05}]
+          foreach other $behind {
+            if {[dict get $advance $other] + $delay > [dict get $room $other]} {
+              set fits 0
+            }
+          }
+          if {$fits} {
+            lappend removed $buffer
+            foreach other $behind {
+              dict set advance $other [expr {[dict get $advance $other] + $delay}]
+            }
+          }
+        }
+      }
+      set inst $up
+    }
+  }
+  # remove_buffers strips every buffer when a name matches nothing
+  foreach buffer $removed {
+    if {[llength [get_cells -quiet $buffer]] != 1} {
+      error "macro clocks: no single cell $buffer"
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  foreach line $report {
+    lassign [split $line] name
+    lappend lines "$line: advanced [format %.3f [dict get $advance $name]] ns"
+  }
+  return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
+}
+
+# CLOCK PIN SLEW
+# Sign-off bounds the slew at register clock pins at the typical corner. A
+# leaf net can keep a far sink that the tree's clustering put with others
+# (E12: g_engine[1].u_mbist.reset_hold[0], 420 um from its leaf buffer,
+# 249 ps at slow and 172 ps at typical against 150 ps). Clock pins over the
+# slow-corner bound get a clock buffer of their own among them, one for
+# each group of such pins within 100 um of each other.
+proc clock_pin_slew {block round} {
+  set limit $::env(ECO_CLOCK_PIN_SLEW)
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![regexp {^sg13g2_buf_} [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_net group_x group_y pins
+      if {$group_net eq [get_full_name $net] && abs($group_x - $x) + abs($group_y - $y) < 100000} {
+        lset groups $i 3 [concat $pins [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [get_full_name $net] $x $y [list $pin]]
+    }
+  }
+  set inserted 0
+  foreach group $groups {
+    lassign $group net - - pins
+    set name clockslew_${round}_$inserted
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] -load_pins $pins \
+      -buffer_name $name -net_name $name
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    incr inserted
+  }
+  return "clock pin slew: $inserted clock buffers for far sinks"
+}
+
 # ELECTRICAL LEFTOVERS
 # repair_design leaves a few long nets over their limits on the extracted
 # layout (E11: BIST compare register outputs at 333 fF against 300 fF, a
@@ -258,7 +448,9 @@ proc electrical_leftovers {round} {
 # Sign-off times one corner at a time, and there the SDC's mean-arrival
 # reference for the port delays came out earlier than in this two-corner
 # session (E12: scan_in[6] hold +0.090 ns here, -0.238 ns at sign-off), so
-# paths from input ports are padded to a wider margin.
+# paths from input ports are padded to a wider margin. A margin 0.40 ns
+# wider still read -0.148 ns there with one corner loaded (X4), so it is
+# 0.70 ns wider.
 proc hold_leftovers {block record round mode} {
   set margin $::env(ECO_HOLD_MARGIN)
   set port_margin [expr {$margin + $::env(ECO_PORT_HOLD_MARGIN)}]
@@ -330,6 +522,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # REPAIR
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  puts $record "round $round: [macro_clocks $block]"
+  puts $record "round $round: [clock_pin_slew $block $round]"
   puts $record "round $round: [useful_skew $block $record $round]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
