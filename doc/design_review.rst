@@ -208,12 +208,15 @@ Closure review
        between its halves. E6 had 0.21 ns on the read half and -0.357 ns on
        the address half, about 0.15 ns short whatever the clock.
      - serious
-     - Open. The logic fix (selecting BRANCH or NEXT before the match, or
-       duplicated D and E fetch bits for the compare) is an RTL change not
-       made in this closure.
+     - On E12's sign-off report the loop had room at every program macro:
+       the worst read-half and address-half slacks of one macro summed to
+       +0.39 to +0.62 ns. Field 2 of each engine was clocked late for it
+       (engine 0: -0.184 ns read, +0.642 ns address). The ECO now clocks
+       such a macro earlier by removing delay buffers of its own tree
+       chain (specification, "Clock trees"). The logic fix (selecting
+       BRANCH or NEXT before the match) was not made.
      - sign-off setup of the ``A_ADDR`` endpoints and the fetch registers,
-       runs E7 and E12 (E12: 23 fetch register endpoints, worst -0.184 ns,
-       after every other class was repaired), and ``signoff/pending``
+       runs E7, E12 and E16, and ``signoff/pending``
    * - C3
      - The core sized for 1.32 times the scan netlist's cell area gives a
        die of about 2,205 by 1,386 um, while the RTL freeze table keeps the
@@ -286,6 +289,10 @@ These faults in the plan were found by runs, not by a review.
        and half of the 200 port registers sit over the 0.5 ns bound from
        the mean register arrival.
      - serious
-     - The ECO moves late port registers to earlier nets of their own clock
-       path, where their setup allows.
-     - sign-off clocks check, runs E11, E12 and E14
+     - Two ECO steps that moved late port registers to earlier nets made
+       routed setup worse and were taken out (E12b, X3). The tree stage
+       now removes the delay buffers ahead of each pin gate until its port
+       registers' median reaches the mean, and moves the request and
+       interrupt registers to an earlier tap (specification, "Clock
+       trees").
+     - sign-off clocks check, runs E11, E12 and E16

@@ -418,6 +418,17 @@ macros are clocked with their registers, not ahead of them. An earlier macro
 clock would help the read paths, which had at least 0.21 ns of slack on E6,
 and cost the next-address path into ``A_ADDR``, which missed by 0.357 ns.
 
+Each port register (the pin, request and interrupt registers) is clocked
+within 0.5 ns of its clock's mean register arrival, as the interface
+requires. After the tree is built, the delay buffers that the builder puts
+ahead of each engine's pin gate, and that clock nothing but that gate, are
+removed from the gate upwards until the median arrival of the gate's port
+registers reaches the mean; the whole pin tree moves, so the pin units'
+own paths keep their skew. Port registers still more than 0.25 ns after the
+mean, the request and interrupt registers at the end of the ungated
+registers' delay chain, move to an earlier net of their own clock path,
+below their last gate, through a clock buffer of their own.
+
 After routing, the ECO delays the clock of a register that misses setup by
 delay cells at its clock pin, as far as the paths that the register
 launches and the hold at its D pin allow, in ``func`` and ``bist``. This
@@ -426,6 +437,16 @@ are clocked up to 1.6 ns after them. Port registers are left out, because
 their clocks are bound to the mean arrival. The offsets count against the
 targets above (run E12: 345 delay cells, ``clk_timer`` to 6.40 ns and a
 spread of 3.04 ns, an open item).
+
+The next-address loop (program macro ``A_CLK`` to ``A_DOUT``, the fetch
+register, the compare and the select back to ``A_ADDR``) spans two periods,
+and where a macro's read paths miss setup while its input paths have room,
+the ECO clocks that macro earlier: delay buffers of its tree chain that
+clock nothing but macro clock pins are removed, as far as half the
+difference between the input and output setup slack, and as far as the
+input setup and the output hold of every macro behind them allow, in
+``func`` and ``bist``. Clock pins that stay over the slew bound after
+routing get a clock buffer of their own among them.
 
 Resets
 ------

@@ -522,7 +522,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # REPAIR
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  puts $record "round $round: [macro_clocks $block]"
   puts $record "round $round: [clock_pin_slew $block $round]"
   puts $record "round $round: [useful_skew $block $record $round]"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
@@ -549,6 +548,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     remove_buffers {*}$chained
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
   }
+  # The address half of the next-address loop is repaired first, so that
+  # the macro clocks move on the slack that repair leaves (X5: before
+  # repair, engine 0's fields 1 and 2 had no input slack to give).
+  puts $record "round $round: [macro_clocks $block]"
+
   # SHIFT CROSSINGS
   # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
   # uncertainty, and the kit's scan flop times D there too, so paths from
