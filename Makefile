@@ -6,7 +6,8 @@ BUILD ?= build/riom_tpu
 include flow/config.mk
 
 RTL = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON))
-SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/interfaces.sdc
+# The mode constraints and the flow's reader of them
+SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/interfaces.sdc flow/modes.tcl
 RC := flow/layer_rc.tcl flow/layer_rc_fit.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 

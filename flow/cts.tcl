@@ -9,7 +9,8 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_sdc constraints/func.sdc
+source flow/modes.tcl
+read_mode func
 source $::env(RC_SCRIPT)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use $::env(CTS_DONT_USE)
@@ -182,7 +183,7 @@ proc port_arrivals {block} {
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 lassign [port_arrivals $block] mean below
 set removed {}
 dict for {gate arrivals} $below {
@@ -223,7 +224,7 @@ if {[llength $removed]} {
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_mode func
 set window $::env(CTS_PORT_WINDOW)
 set buffer_delay 0.25
 set late [dict create]
@@ -367,7 +368,7 @@ puts "macro input nets split from their logic loads: $split"
 # failing endpoints, because paths that fail by over a nanosecond take every
 # pass and gain little.
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_mode shift
 estimate_parasitics -placement
 source flow/scan_hold.tcl
 set existing [dict create]
@@ -377,12 +378,12 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 puts [scan_hold_branches $block $existing]
 
-read_sdc constraints/bist.sdc
+read_mode bist
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_SHARE) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 
-read_sdc constraints/func.sdc
+read_mode func
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_SHARE) -verbose
 
@@ -427,7 +428,7 @@ clock_tree_report $out/clock_tree.rpt slow
 
 set file [open $out/cts.rpt w]
 foreach mode {shift bist func} {
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \

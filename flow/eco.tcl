@@ -10,7 +10,8 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/modes.tcl
+read_mode func
 source $::env(RC_SCRIPT)
 set_dont_use $::env(CTS_DONT_USE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -132,7 +133,7 @@ proc register_slacks {registers} {
   # from Q, for each register.
   set result [dict create]
   foreach mode {bist func} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     foreach name $registers {
       lassign [pin_slacks [get_pins $name/D]] d_setup d_hold
       set q_setup [get_property [get_pins $name/Q] slack_max]
@@ -152,7 +153,7 @@ proc useful_skew {block record round} {
   set margin $::env(ECO_SKEW_MARGIN)
   # Delay cells by their delay at the slow corner with one flop as load
   set cells {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.25}
-  read_sdc constraints/func.sdc
+  read_mode func
   set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0 -scenes slow] {
     set pin [get_property $path endpoint]
@@ -203,7 +204,7 @@ proc useful_skew {block record round} {
     }
     set candidates $next
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   return "useful skew: $inserted delay cells at the clock pins of [llength [lsort -unique $delayed]] registers"
 }
 
@@ -225,7 +226,7 @@ proc macro_slacks {macro} {
   set in INF
   set hold INF
   foreach mode {bist func} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     foreach pin [get_pins -of_objects [get_cells $macro]] {
       if {[get_property $pin is_clock]} continue
       set direction [get_property $pin direction]
@@ -237,7 +238,7 @@ proc macro_slacks {macro} {
       }
     }
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   foreach name {out in hold} {
     if {[set $name] eq "INF"} {
       set $name 10.0
@@ -445,12 +446,11 @@ proc electrical_leftovers {round} {
 # E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
 # at a program macro (-0.052 ns). Each endpoint still short of the margin
 # gets a delay cell of its own at its pin, where its setup leaves room.
-# Sign-off times one corner at a time, and there the SDC's mean-arrival
-# reference for the port delays came out earlier than in this two-corner
-# session (E12: scan_in[6] hold +0.090 ns here, -0.238 ns at sign-off), so
-# paths from input ports are padded to a wider margin. A margin 0.40 ns
-# wider still read -0.148 ns there with one corner loaded (X4), so it is
-# 0.70 ns wider.
+# Paths from input ports get a wider margin: a scan input's path has tens
+# of nanoseconds of setup to give in shift, and until the stages read each
+# mode with the scan inputs' case analysis taken off (flow/modes.tcl), no
+# shift repair saw those paths at all (E12: scan_in[6] -0.238 ns at
+# sign-off).
 proc hold_leftovers {block record round mode} {
   set margin $::env(ECO_HOLD_MARGIN)
   set port_margin [expr {$margin + $::env(ECO_PORT_HOLD_MARGIN)}]
@@ -499,7 +499,7 @@ proc hold_leftovers {block record round mode} {
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # ROUTED PARASITICS
   write_db $out/round_$round.odb
-  read_sdc constraints/func.sdc
+  read_mode func
   extract $out/round_$round.odb $out
   file delete $out/round_$round.odb
   puts $record [summary "before$round"]
@@ -517,7 +517,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$round == 1} {
     unset_case_analysis [get_ports {scan_in[*]}]
     buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
-    read_sdc constraints/func.sdc
+    read_mode func
   }
 
   # REPAIR
@@ -557,11 +557,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
   # uncertainty, and the kit's scan flop times D there too, so paths from
   # the host bridge to the pin flops get a setup repair of their own.
-  read_sdc constraints/shift.sdc
+  read_mode shift
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
   foreach mode {shift bist func} {
-    read_sdc constraints/$mode.sdc
+    read_mode $mode
     set existing [dict create]
     foreach inst [$block getInsts] {
       dict set existing [$inst getName] 1
@@ -572,7 +572,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     puts $record "round $round: [hold_leftovers $block $record $round $mode]"
   }
-  read_sdc constraints/func.sdc
+  read_mode func
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   puts $record "round $round: [electrical_leftovers $round]"
 
@@ -670,7 +670,7 @@ if {![design_is_routed]} {
 write_db $out/riom_tpu.odb
 
 # REPORTS
-read_sdc constraints/func.sdc
+read_mode func
 extract $out/riom_tpu.odb $out
 puts $record [summary "after"]
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt

@@ -10,7 +10,8 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/modes.tcl
+read_mode func
 
 set block [ord::get_db_block]
 
@@ -102,7 +103,7 @@ clock_tree_report $out/clock_tree.rpt slow
 
 set file [open $out/final.rpt w]
 foreach mode {shift bist func} {
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \

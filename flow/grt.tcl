@@ -10,7 +10,8 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+source flow/modes.tcl
+read_mode func
 source $::env(RC_SCRIPT)
 set_dont_use $::env(CTS_DONT_USE)
 
@@ -48,7 +49,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 # Global-route parasitics put the long nets into the pin strip and into the
 # sequencer's compare about 0.8 ns behind the tree's estimate, so setup is
 # repaired again on them, with the moves used at placement.
-read_sdc constraints/func.sdc
+read_mode func
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence $::env(GRT_REPAIR_SEQUENCE)
@@ -61,7 +62,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_setup.rpt
 # func last.
 source flow/scan_hold.tcl
 foreach mode {shift bist func} {
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   estimate_parasitics -global_routing
   set existing [dict create]
   foreach inst [$block getInsts] {
@@ -94,7 +95,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 
 set file [open $out/grt.rpt w]
 foreach mode {shift bist func} {
-  read_sdc constraints/$mode.sdc
+  read_mode $mode
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts $file [format "%-6s %-5s setup wns %8.3f ns  tns %10.3f ns  hold wns %8.3f ns  tns %10.3f ns" $mode $corner \
