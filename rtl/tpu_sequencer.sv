@@ -132,6 +132,7 @@ module tpu_sequencer #(
   logic              time_reached;
   logic              edge_seen;
   logic              match;
+  logic              count_clear;               // a matching COUNT or ANGLE clears P2
   logic              proceed;                   // the loop goes on after this instruction
   logic              take_branch;
   logic [7:0]        address_other;
@@ -337,10 +338,18 @@ module tpu_sequencer #(
 
   assign write_extended = is_capture && match;
 
+  // A matching COUNT or ANGLE writes 0. Their match is data_reached, with
+  // edge_seen for ANGLE, so the clear is written from those two instead of
+  // from match, which keeps the time compare of COMPARE out of the
+  // write-back value (X5 and X7, the ECO on routed E12: time_base through
+  // the compare and the match into writeback_data, the worst setup path
+  // once the next-address loop was balanced).
+  assign count_clear = data_reached && (is_count || (is_angle && edge_seen));
+
   always_comb begin
     if (is_capture) begin
       write_value = stamp;
-    end else if ((is_count || is_angle) && match) begin
+    end else if (count_clear) begin
       write_value = '0;
     end else if (is_count) begin
       write_value = sum_increment;

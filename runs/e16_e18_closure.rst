@@ -1,0 +1,167 @@
+Closure after E12: macro clocks, port registers, scan input hold
+=================================================================
+
+This record covers the changes after run E12 (commit 48cd3f6) and the runs
+that tested them: X5 to X7 (single stages on E12's databases, 6 threads)
+and the one-piece runs E16 to E18 (8 threads). Figures are from the runs
+named; sign-off figures are marked as such.
+
+Next-address loop
+-----------------
+E12 ended with 23 setup misses, all on fetch registers fed by a program
+macro's ``A_DOUT`` (worst -0.184 ns), and the record of E12 put them down
+to a loop too short for the period. The sign-off report of E12
+(``timing/func/slow_1p08V_125C/sta.tsv``) does not bear that out. For each
+program macro, the worst setup slack of the paths from its ``A_DOUT`` pins
+(read half) and into its ``A_ADDR`` pins (address half) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine, field
+     - read half (ns)
+     - address half (ns)
+     - sum (ns)
+   * - 0, 0
+     - +0.152
+     - +0.339
+     - +0.491
+   * - 0, 1
+     - +0.272
+     - +0.121
+     - +0.393
+   * - 0, 2
+     - -0.184
+     - +0.642
+     - +0.458
+   * - 0, 3
+     - +0.173
+     - +0.230
+     - +0.404
+   * - 1, 0
+     - +0.062
+     - +0.500
+     - +0.562
+   * - 1, 1
+     - +0.219
+     - +0.332
+     - +0.551
+   * - 1, 2
+     - -0.031
+     - +0.497
+     - +0.466
+   * - 1, 3
+     - +0.461
+     - +0.158
+     - +0.618
+
+A later macro clock moves slack from the read half to the address half
+and back, so every macro's loop had 0.39 to 0.62 ns to spare; field 2 of
+each engine was clocked too late for it. Its clock came through a chain of
+seven delay buffers that the tree builder had put there to balance the
+macro against the registers. The ECO now removes delay buffers of such a
+chain, from the macro upwards and only where they clock nothing but macro
+clock pins, as far as half the difference between input and output slack
+and as far as every macro's input setup and output hold allow, in func and
+bist (``flow/eco.tcl``, macro clocks).
+
+- X5 (commit 2846005, ECO stage on E12's routed database): in round 1,
+  before setup repair, fields 1 and 2 of engine 0 had no input slack
+  (-0.339 and -0.060 ns), so only field 2 of engine 1 and the two capture
+  macros moved; in round 2 field 2 of engine 0 moved by 0.312 ns. Setup
+  after the ECO (two corners, the ECO's own extraction): -0.087 ns and TNS
+  -0.10 ns, against E12's -0.184 ns and -1.5 ns; the worst path is now
+  ``time_base`` through the compare into ``writeback_data``, not a macro.
+- The step now runs after each round's setup repair (commit 7be05ea).
+
+Port registers
+--------------
+Sign-off holds every port register within 0.5 ns of its clock's mean
+register arrival. On E12 100 of 200 were over at slow (worst 1.125 ns): the
+request and interrupt registers at the end of the ungated registers'
+29-buffer delay chain, and the pin registers behind the pin gates. The tree
+builder had put 5 and 8 delay buffers ahead of the two pin gates, to
+balance the shallow pin trees against its deepest branches.
+
+The tree stage now removes delay buffers ahead of each pin gate, from the
+gate upwards and only those that clock nothing but that gate, until the
+median of the gate's port registers reaches the mean, and moves port
+registers still more than 0.25 ns late (the request and interrupt
+registers) to an earlier net of their own clock path through a buffer of
+their own (``flow/cts.tcl``, port registers). Port register arrivals at
+the end of the tree stage, with placement parasitics, from E12's placed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - step
+     - mean at slow (ns)
+     - worst distance (ns)
+     - over 0.5 ns
+     - setup after the stage (ns)
+   * - E12
+     - none
+     - 5.048
+     - 0.938
+     - 169
+     - -0.195 (TNS -8.46)
+   * - X6
+     - every late port register to an earlier tap, two buffers below each
+       high-resolution gate
+     - 5.148
+     - 0.851
+     - 96
+     - -0.195 (TNS -8.42)
+   * - X6b
+     - delay buffers ahead of the pin gates removed, request and interrupt
+       registers to an earlier tap
+     - 4.994
+     - 0.275
+     - 0
+     - -0.195 (TNS -8.24)
+
+X6's taps hung eight registers each on a buffer at the tap's driver, which
+left engine 0's pin registers 0.71 to 0.85 ns late, because their earliest
+tap below the pin gate was the gate itself. X6b moved whole pin trees and
+was kept. At global route X6b read func setup -0.317 ns (TNS -17.0 ns)
+against E12's -0.316 ns (-15.3 ns), and shift setup -0.288 ns against
++0.056 ns: hold repair had put three delay cells (2.24 ns) on the shared
+part of a host crossing path into ``u_host_bridge.state``, where E12's
+repair had put one before the branch. That path is bounded at 7.0 ns in
+shift, and the ECO repairs shift setup.
+
+Scan input hold
+---------------
+E9 to E12 each missed shift hold at sign-off from ``scan_in[6]`` to its
+first chain flop (E12: -0.238 ns), although the ECO pads input-port paths
+to a wider margin. The cause was found on X5: ``read_sdc`` adds to the
+constraints of the session, and func and bist hold ``scan_in[*]`` at 0 by
+case analysis. Every stage reads func first, so its later shift session
+kept that case, and no shift repair, at the tree, at global route or in
+the ECO, saw a path from a scan input. On X5's result the path read "no
+paths found" in the ECO's kind of session, and -0.24 ns once the case was
+taken off, the same as a session with one corner loaded, as sign-off
+loads them. The earlier explanation, two reference registers about 0.6 ns
+apart, was wrong.
+
+The stages now read each mode through ``read_mode`` (``flow/modes.tcl``),
+which takes the scan inputs' case analysis off first (commit a0527a4), and
+the input-port hold margin is back to 0.20 ns. Func's and bist's false
+path to the scan outputs cannot be taken back in a session, so the stages'
+shift timing still leaves the scan output paths to sign-off.
+
+Clock-pin slew
+--------------
+E12's one clock pin over 150 ps at typical (172 ps) was a far sink of a
+leaf net, ``g_engine[1].u_mbist.reset_hold[0]``, 420 um from its leaf
+buffer and 249 ps at slow. The ECO gives clock pins over 0.19 ns at slow a
+clock buffer among them (``flow/eco.tcl``, clock pin slew); X5 inserted two
+in round 1 and none in round 2.
+
+Runs
+----
+- E16 (commit 2846005) and E17 (commit 7be05ea) were stopped at global
+  route and at the tree stage when the scan input cause was found; E18
+  (commit a0527a4) is the one-piece run of this closure.
