@@ -24,9 +24,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 straps fall on x = (2k+1) W/10 for VDD, where the block pins
 # are, and VSS runs half a pitch to the east. The pitch is W/5 split into
-# whole parts near the nominal pitch.
+# whole parts near the nominal pitch. The pitch is rounded to 0.01 um, so
+# that half a pitch, from which the spacing of each rail pair follows,
+# stays on the 0.005 um grid (a pitch of 73.695 um stopped pdngen with
+# PDN-0118).
 set parts [expr {max(1, round($die_width / 5.0 / $::env(PDN_TM1_PITCH)))}]
-set tm1_pitch [expr {round($die_width / 5.0 / $parts * 200) / 200.0}]
+set tm1_pitch [expr {round($die_width / 5.0 / $parts * 100) / 100.0}]
 set tm1_width $::env(PDN_TM1_WIDTH)
 set vdd_first [expr {$die_width / 10.0}]
 while {$vdd_first - $tm1_pitch - $tm1_width / 2.0 > $core_left} {

@@ -74,6 +74,22 @@ bist (``flow/eco.tcl``, macro clocks).
   ``time_base`` through the compare into ``writeback_data``, not a macro.
 - The step now runs after each round's setup repair (commit 7be05ea).
 
+Write-back clear
+----------------
+X7 (commit a0527a4, ECO stage on E12's routed database) moved field 2 of
+engine 0 in round 1 and ended at -0.150 ns (TNS -0.20 ns, two corners);
+the worst paths ran from ``time_base`` through the compare of COMPARE, the
+match and the write-back value into ``writeback_data``, launched by the
+engine register tree 0.67 ns after the result registers' clock. Only a
+matching COUNT or ANGLE changes the write-back value (it writes 0), and
+their match does not use the time compare, so the clear is now written
+from ``data_reached`` and ``edge_seen`` (commit 289f734). The change keeps
+the behaviour: yosys ``equiv_make``, ``equiv_simple -seq 2`` and
+``equiv_induct`` proved the old and new sequencer equal (5,172
+equivalence cells), and the same script left 32 cells unproven when the
+clear was written without ``edge_seen``. This check was run by hand and is
+not part of the repository.
+
 Port registers
 --------------
 Sign-off holds every port register within 0.5 ns of its clock's mean
@@ -163,5 +179,6 @@ in round 1 and none in round 2.
 Runs
 ----
 - E16 (commit 2846005) and E17 (commit 7be05ea) were stopped at global
-  route and at the tree stage when the scan input cause was found; E18
-  (commit a0527a4) is the one-piece run of this closure.
+  route and at the tree stage when the scan input cause was found.
+- E18 (commit a0527a4) holds every flow change above; E19 (commit
+  289f734) adds the write-back clear.
