@@ -265,9 +265,11 @@ dict for {tap members} $late {
   set tap_net [$block findNet $tap]
   lassign [[net_driver $tap_net] getLocation] tap_x tap_y
   for {set first 0} {$first < [llength $members]} {incr first 8} {
+    # The net's name differs from the buffer's: a SPEF node of a net named
+    # like an instance reads as that instance's pin (STA-1652, run E18).
     set buffer port_tap_$buffers
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer]
-    set net [odb::dbNet_create $block $buffer]
+    set net [odb::dbNet_create $block port_clock_$buffers]
     $net setSigType CLOCK
     [$cell findITerm A] connect $tap_net
     [$cell findITerm X] connect $net
