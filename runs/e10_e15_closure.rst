@@ -63,7 +63,7 @@ ECO steps
   -0.238 ns at sign-off). Paths from input ports are padded to a 0.45 ns
   margin (commit d6cd6dc). This diagnosis was wrong: the stages' shift
   sessions kept func's case analysis on the scan inputs and saw no scan
-  input path at all (record of runs E16 to E18, "Scan input hold").
+  input path at all (record of runs E16 to E20, "Scan input hold").
 
 The ECO of commit 48cd3f6, run by hand on E7's routed database (run X2),
 took setup from -2.047 to -0.482 ns (TNS -239.4 to -1.3 ns), with 526
@@ -193,7 +193,7 @@ What failed or was not run
   same ``scan_in[6]`` endpoint (E12 at sign-off: -0.238 ns). The 0.45 ns
   margin is not enough there. The reason given then, two references about
   0.6 ns apart, was wrong; the ECO's shift session did not time that path
-  (record of runs E16 to E18, "Scan input hold"). This check is not
+  (record of runs E16 to E20, "Scan input hold"). This check is not
   sign-off's.
 - The ``record`` check fails on E11 and E12, because their figures differ
   from those recorded from E9 in ``runs/signoff.csv``.

@@ -460,3 +460,83 @@ that stopped before global or detailed routing.
      -
      -
      - E10 to E15: closure on fitted wire RC
+   * - X5
+     - 2846005, on E12's routed database
+     - ECO stage by hand with macro clocks, clock-pin slew buffers and a 0.70 ns input-port hold margin
+     - -0.339 routed, -0.087 after two rounds (two corners)
+     - -0.10
+     - func +0.062 slow, +0.027 fast; shift -0.241 slow, -0.193 fast at ``scan_in[6]`` (one corner)
+     - 0
+     -
+     -
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - X6
+     - 2846005 (first version), on E12's placed database
+     - tree stage: late port registers to earlier taps, buffers below the high-resolution gates
+     - -0.195
+     - -8.4
+     - +0.061
+     -
+     -
+     - 39,089 cells
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - X6b
+     - 2846005, on E12's placed database
+     - tree stage and global route with the pin-gate chains shortened and the request and interrupt registers on an earlier tap
+     - -0.195 at the tree, -0.317 at global route
+     - -17.0
+     - +0.061
+     - 0
+     -
+     - 39,750 cells
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - E16
+     - 2846005
+     - ``make signoff`` from a clean checkout, stopped at global route when the scan input cause was found
+     -
+     -
+     -
+     -
+     -
+     -
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - E17
+     - 7be05ea
+     - ``make signoff`` from a clean checkout, stopped at the tree for the same reason
+     -
+     -
+     -
+     -
+     -
+     -
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - X7
+     - a0527a4, on E12's routed database
+     - ECO stage by hand with macro clocks after setup repair and each mode read with the scan inputs free
+     - -0.339 routed, -0.150 after two rounds (two corners)
+     - -0.20
+     - func +0.059 slow, +0.036 fast; shift +0.059 slow, +0.036 fast (one corner)
+     - 0
+     -
+     -
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - E18
+     - a0527a4
+     - ``make signoff`` from a clean checkout; the ECO stage ended on STA-1652 (a tap net named like its buffer), after its database was written
+     - -0.195 at the tree, -0.316 at global route, -0.531 routed, -0.117 after the ECO (two corners)
+     - -0.83
+     - +0.133 slow, +0.034 fast after the ECO
+     - 0
+     -
+     - 39,176 cells at global route
+     - E16 to E20: macro clocks, port registers, scan input hold
+   * - E19
+     - 289f734 and 83c78e4
+     - ``make signoff`` from a clean checkout with the write-back clear; stopped at the power grid (PDN-0118, 289f734), then at global route for E18's naming fault (83c78e4)
+     - -0.717 at the tree (capture macro read into the BIST compare registers)
+     - -42.4
+     - +0.125
+     -
+     -
+     - 38,479 cells at the tree
+     - E16 to E20: macro clocks, port registers, scan input hold

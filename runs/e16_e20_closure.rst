@@ -3,7 +3,7 @@ Closure after E12: macro clocks, port registers, scan input hold
 
 This record covers the changes after run E12 (commit 48cd3f6) and the runs
 that tested them: X5 to X7 (single stages on E12's databases, 6 threads)
-and the one-piece runs E16 to E18 (8 threads). Figures are from the runs
+and the one-piece runs E16 to E20 (8 threads). Figures are from the runs
 named; sign-off figures are marked as such.
 
 Next-address loop
@@ -180,5 +180,23 @@ Runs
 ----
 - E16 (commit 2846005) and E17 (commit 7be05ea) were stopped at global
   route and at the tree stage when the scan input cause was found.
-- E18 (commit a0527a4) holds every flow change above; E19 (commit
-  289f734) adds the write-back clear.
+- E18 (commit a0527a4) holds every flow change above except the
+  write-back clear. Its tree stage equalled X6b (-0.195 ns, the same delay
+  buffers removed and the same eight registers tapped), global route read -0.316 ns (TNS -17.3 ns) and
+  shift -0.214 ns, and the ECO ended at -0.117 ns (TNS -0.83 ns, two
+  corners) with hold +0.133 ns slow and +0.034 ns fast. Its worst paths
+  were again the time compare into ``writeback_data``, from
+  ``fetch_data[8]``, the compare's other operand. The stage then failed on
+  its own check of the log: the tap net of the tree stage carried the
+  buffer's name, ``port_tap_0``, and its SPEF nodes read as pins of that
+  instance (STA-1652). The net is now named ``port_clock_N`` (commit
+  96c8779).
+- E19 (commit 289f734, the write-back clear) stopped at the power grid:
+  the smaller netlist gave a die 2,210.88 um wide and a TopMetal1 pitch of
+  73.695 um, whose rail spacing left the 0.005 um grid (PDN-0118). The
+  pitch is now rounded to 0.01 um (commit 83c78e4). Run again, its tree
+  stage read -0.717 ns (TNS -42.4 ns) on the capture macro's read data into
+  the BIST compare registers, 1.8 ns apart in clock, a class that the
+  ECO's useful skew and macro clocks serve; it was stopped at global route
+  for E18's naming fault.
+- E20 (commit 96c8779) is the one-piece run of this closure.
