@@ -82,16 +82,36 @@ Release 1.0 (commit a3dee1d) went out from E9, which missed setup by
 - The ECO gives registers that miss setup delay cells at their clock pins
   where their own paths leave room (useful skew), and gives the hold
   endpoints that repair leaves a delay cell of their own.
-E12 is the first run of these in one piece. The capture buffer's status
-during BIST was settled in the specification and checked by the bench
-after it (the mutants row above). The runs after it are in
-`runs/e10_e15_closure.rst`: two versions of an ECO step for the port
-registers made routed setup worse and were taken out, and leaving
-`sg13g2_buf_1` out of repair made global route worse (E15) and was undone.
-The ECO now also buffers drivers left over their slew or capacitance limit
-and pads hold on input-port paths to a wider margin, and the views are
-written without the assumed input drivers. These three changes came after
-E12 and have not been through a completed `make signoff`.
+
+E12 was the first run of these in one piece. Right after it, two versions
+of an ECO step that moved the port registers made routed setup worse and
+were taken out, and leaving `sg13g2_buf_1` out of repair made global route
+worse (E15) and was undone (`runs/e10_e15_closure.rst`). Since then
+(`runs/e16_e20_closure.rst`):
+
+- The ECO clocks a program or capture macro earlier where its read paths
+  miss setup and its input paths have room, by removing delay buffers of
+  its own tree chain. On E12 every program macro's next-address loop had
+  0.39 to 0.62 ns to spare over both halves; field 2 of each engine was
+  clocked late for it.
+- The tree stage removes the delay buffers ahead of each pin gate until
+  the median of its port registers reaches the mean register arrival, and
+  moves the request and interrupt registers to an earlier tap.
+- The stages read each mode with the scan inputs' case analysis taken off
+  (`flow/modes.tcl`). `read_sdc` adds to a session, so func's case
+  analysis had hidden every scan input path from the shift repairs: the
+  cause of the `scan_in[6]` hold miss of E9 to E12, which the earlier
+  record put down to the port delays' reference register.
+- The ECO gives clock pins left over the slew bound a clock buffer of
+  their own, and buffers drivers left over their slew or capacitance
+  limit; the views are written without the assumed input drivers.
+- The sequencer's write-back clear of a matching COUNT or ANGLE no longer
+  passes through the time compare (the same behaviour, proven equivalent
+  by hand with yosys), which took `time_base` out of `writeback_data`'s
+  cone.
+
+E20 is the run of these in one piece. E16 to E19 were stopped on the way
+(`runs/runs.rst`).
 
 ## Using it
 
