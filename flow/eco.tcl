@@ -466,7 +466,8 @@ proc hold_leftovers {block record round mode} {
         # drives the port (E20's ECO: pin_out and pin_oe of engine 1 at
         # -0.14 ns, which repair_timing left).
         if {[get_property $path slack] >= $margin} continue
-        set net [get_nets -quiet -of_objects [get_ports [get_full_name $endpoint]]]
+        # The port's net carries the port's name.
+        set net [get_nets -quiet [get_full_name $endpoint]]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} continue
         set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
