@@ -213,10 +213,13 @@ Closure review
        +0.39 to +0.62 ns. Field 2 of each engine was clocked late for it
        (engine 0: -0.184 ns read, +0.642 ns address). The ECO now clocks
        such a macro earlier by removing delay buffers of its own tree
-       chain (specification, "Clock trees"). The logic fix (selecting
-       BRANCH or NEXT before the match) was not made.
+       chain (specification, "Clock trees"). On E20 the loop of engine 0's
+       field 2 was 0.196 ns short over both halves after that ECO (read
+       -0.260 ns, address +0.064 ns), so the margin of the loop is not
+       enough for every placement. The logic fix (selecting BRANCH or NEXT
+       before the match) was not made.
      - sign-off setup of the ``A_ADDR`` endpoints and the fetch registers,
-       runs E7, E12 and E16, and ``signoff/pending``
+       runs E7, E12 and E20, and ``signoff/pending``
    * - C3
      - The core sized for 1.32 times the scan netlist's cell area gives a
        die of about 2,205 by 1,386 um, while the RTL freeze table keeps the
@@ -295,4 +298,5 @@ These faults in the plan were found by runs, not by a review.
        registers' median reaches the mean, and moves the request and
        interrupt registers to an earlier tap (specification, "Clock
        trees").
-     - sign-off clocks check, runs E11, E12 and E16
+     - sign-off clocks check, runs E11, E12 and E20 (E20: 0.405 ns at
+       slow, none of 200 over)

@@ -199,4 +199,80 @@ Runs
   the BIST compare registers, 1.8 ns apart in clock, a class that the
   ECO's useful skew and macro clocks serve; it was stopped at global route
   for E18's naming fault.
-- E20 (commit 96c8779) is the one-piece run of this closure.
+- E20 (commit 96c8779) ran in one piece; its figures are in the next
+  section.
+- E20's ECO left output-port hold at -0.143 ns at slow (two corners) on
+  engine 1's ``pin_out`` and ``pin_oe``: the tree stage had aimed the pin
+  registers' median at the mean register arrival, and an output port's
+  minimum delay of 0 from the mean wants its register no earlier than
+  the mean less its clock-to-output; ``repair_timing -hold`` left them,
+  and the hold leftovers skipped port endpoints. The tree stage now aims
+  0.15 ns after the mean, and the hold leftovers pad an output port at its
+  driving buffer's input (commits c62611c and 57ced1c). On E20's ECO
+  database, with two corners loaded, that step put 200 delay cells in and
+  took hold from -0.143 to +0.056 ns at slow, with no path under -0.26 ns
+  of setup. E21 (commit 57ced1c) runs these in one piece.
+
+E20 at sign-off
+---------------
+``make signoff`` from a clean checkout of commit 96c8779 took 107 minutes
+at eight threads (global route 20, detailed route 13, ECO 35). Sign-off
+ended in SIGNOFF FAIL. Its ``clocks`` and ``electrical`` checks failed only
+on the pending rows, which E20 had cleared, and ``record`` on the figures
+recorded from E12; both were renewed from E20 afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - E12
+     - E20
+   * - setup, func and bist, slow
+     - -0.184 ns, 23 endpoints
+     - -0.260 ns, 14 endpoints, TNS -1.1 ns
+   * - shift setup
+     - +0.011 ns
+     - +0.152 ns
+   * - hold
+     - shift -0.238 ns at ``scan_in[6]``
+     - -0.003 ns at fast, one macro ``B_DIN`` (every mode); slow +0.101 ns
+   * - output-port hold
+     - met
+     - +0.178 ns slow, +0.094 ns fast
+   * - slew, capacitance
+     - 1 capacitance pin
+     - none
+   * - port skew, ``clk_timer``
+     - 1.125 ns, 100 of 200 over
+     - 0.405 ns slow, 0.243 ns typical, 0.200 ns fast, none over
+   * - clock-pin slew, typical
+     - 172 ps, 1 pin
+     - 125 ps
+   * - idle power share
+     - 17.3%
+     - 17.5%
+   * - ``clk_timer`` tree
+     - 3.37 to 6.40 ns
+     - 3.40 to 6.13 ns
+
+The setup misses are the next-address loop of engine 0's field 2. Per
+program macro, from E20's sign-off report (worst read half, worst address
+half, sum): engine 0 fields 0 to 3 at +0.824, +0.398, -0.196 and +0.539 ns,
+engine 1 at +0.288, +0.411, +0.200 and +0.513 ns. The ECO had read field 2
+at -0.263 ns out and +0.153 ns in after its first setup repair and moved no
+buffer, since the half difference left no input slack above the margin;
+the loop of that macro is short with E20's placement, by 0.196 ns. From
+the sign-off report (clock lines left out)::
+
+     5.3187 ^ ...g_field[2].u_sram.u_macro/A_CLK
+    10.9569 ^ ...g_field[2].u_sram.u_macro/A_DOUT[2]   (5.638 ns access)
+    11.2557 ^ ...u_sequencer.fetch_data[2]$_DFF_P_/D
+    11.3129 ^ ...u_sequencer.fetch_data[2]$_DFF_P_/CLK (4.171 ns insertion)
+    10.9955   data required time
+    -0.2601   slack (VIOLATED)
+
+The output-port hold that E20's ECO read at -0.143 ns, two corners
+loaded, is +0.094 ns or more at sign-off, one corner at a time, so the
+changes made for it after E20 (c62611c, 57ced1c) were not needed for that
+figure. E21 runs them; it had not completed when this record was written.
+

@@ -540,3 +540,13 @@ that stopped before global or detailed routing.
      -
      - 38,479 cells at the tree
      - E16 to E20: macro clocks, port registers, scan input hold
+   * - E20
+     - 96c8779
+     - ``make signoff`` from a clean checkout, 107 minutes at eight threads; SIGNOFF FAIL (setup, 3 ps of hold at fast)
+     - -0.717 at the tree, -0.779 at global route, -0.886 routed, -0.260 at sign-off
+     - -1.1
+     - -0.003 fast, +0.101 slow at sign-off
+     - 0
+     - 0
+     - 39,733 cells without fill, 709,262
+     - E16 to E20: macro clocks, port registers, scan input hold

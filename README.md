@@ -8,65 +8,71 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E12 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E20 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
 The design is **not signed off**. The latest completed `make signoff` in one
-piece from a clean checkout, E12 (commit 48cd3f6, 119 minutes with the
-flow at four threads), ends in SIGNOFF FAIL: setup misses by 0.18 ns at
-the slow corner on the next-address loop, one scan input misses hold in shift by 0.24 ns,
-one BIST compare register output is 9% over its capacitance limit, half of
-the `clk_timer` port registers sit over the port-skew bound and one clock
-pin is over the slew limit at the typical corner. DRC, LVS and antennas are
-clean, the bench passes on the RTL, the synthesized and the final netlist,
-and IR, power, crossings and equivalence pass. Idle power is 17.3% of full
-load against 15%. Every miss is listed with its figure, cause and attempts
-in `signoff/pending`, beside those of the project's own checks.
+piece from a clean checkout, E20 (commit 96c8779, 107 minutes with the flow
+at eight threads), ends in SIGNOFF FAIL: setup misses by 0.26 ns at the
+slow corner on the next-address loop of one program macro (14 endpoints),
+and hold misses by 3 ps at the fast corner on one macro data input. Port
+skew, clock-pin slew, slew, capacitance, DRC, LVS and antennas are clean,
+the bench passes on the RTL, the synthesized and the final netlist, and IR,
+power, crossings and equivalence pass. The failed `clocks` and
+`electrical` checks and `record` in that run are the pending rows that
+E20 had cleared and the figures recorded from E12; both were renewed after
+it. Idle power is 17.5% of full load against 15%. Every miss is listed with
+its figure, cause and attempts in `signoff/pending`, beside those of the
+project's own checks. Commits after E20 (c62611c, 57ced1c) aim the port
+registers 0.15 ns after the mean and pad output-port hold in the ECO; they
+have not been through a completed run (see "Runs since release 1.0").
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E12, own checks from its `make
+signoff/riom_tpu.toml` in `make signoff` on E20, own checks from its `make
 final-checks`. Runs are named as in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | -0.184 ns, 23 of 12,919 endpoints, TNS -1.5 ns (program macro read data into the fetch register, the next-address loop) | 48cd3f6, E12 sign-off |
-| `shift` setup | >= 0 | +0.011 ns | 48cd3f6, E12 sign-off |
-| hold, every mode and corner | >= 0 | `func` and `bist` +0.145 ns slow, +0.084 ns typical, +0.036 ns fast; `shift` -0.238 ns from `scan_in[6]` (1 endpoint) | 48cd3f6, E12 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | 1 capacitance pin (BIST compare register, 327 fF against 300 fF); slew, fanout and port buffers pass | 48cd3f6, E12 sign-off |
-| clock-pin slew at typical | <= 150 ps | 172 ps, 1 of 5,640 pins (a far sink of a leaf buffer) | 48cd3f6, E12 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 1.125 ns, 100 of 200 over at slow, 0.680 ns and 8 over at typical; `clk_host`, `tck` pass | 48cd3f6, E12 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.37 to 6.40 ns, over the 6.0 ns and 2.5 ns targets with 345 useful-skew delay cells; `clk_host` 1.36 to 1.97 ns and `tck` 0.58 to 0.97 ns within target | 48cd3f6, E12 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 48cd3f6, E12 sign-off |
-| antenna | no violation | pass | 48cd3f6, E12 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | 48cd3f6, E12 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 48cd3f6, E12 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.23% VSS, 0.84% VDD at 1.25 times; full load 0.98%, partial 0.87%, idle 0.83% (VSS) | 48cd3f6, E12 (`scripts/ir.sh`) |
-| full-load power | reported | 32.62 mW, 12.1 mW of it in the clock trees (sign-off); 32.58 mW, 21.94 mW standard cells (`scripts/power.sh`) | 48cd3f6, E12 |
-| idle standard-cell power | <= 15% of full load | 17.3% (3.80 mW) | 48cd3f6, E12 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 53.5% (11.73 mW) | 48cd3f6, E12 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 17.3% | 48cd3f6, E12 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 48cd3f6, E12 final database, `scripts/check_gating.tcl` of d6cd6dc |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,211.36 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.50% without fill | 48cd3f6, E12 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 48cd3f6, E12 (`make check-layout`; the scan chain item with `scripts/check_floorplan.tcl` of d6cd6dc) |
-| size | about 29,000 logic cells | 24,811 synthesized logic cells by sign-off's count; 40,256 routed without fill against 26,090 synthesized (R13) | 48cd3f6, E12 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 48cd3f6, E12 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 48cd3f6, E12 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 48cd3f6, E12 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 48cd3f6, E12 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | 48cd3f6, E12 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 48cd3f6, E12 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 48cd3f6, E12 sign-off bench |
-| bench, gate level | every run | 8 of 8 on the synthesized and the final netlist, MBIST of all ten macros included | 48cd3f6, E12 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 48cd3f6, E12 sign-off |
-| mutants | 85% of all, 70% in control logic | 29 of 30, 20 of 20 in control logic | e47f69b, `signoff run --only bench,coverage,mutants` (the bench with the BIST capture check) |
+| `func` and `bist` setup | >= 0 at 7.142 ns | -0.260 ns, 14 of 12,919 endpoints, TNS -1.1 ns (engine 0's field 2 program macro read data into the fetch register, the next-address loop) | 96c8779, E20 sign-off |
+| `shift` setup | >= 0 | +0.152 ns | 96c8779, E20 sign-off |
+| hold, every mode and corner | >= 0 | +0.101 ns slow, +0.066 ns typical; -0.003 ns fast at one macro port B data input (`b_din[2]` to field 1 `B_DIN[2]`, engine 1), in every mode; output ports +0.094 ns or more | 96c8779, E20 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 299.7 fF against 300 fF) | 96c8779, E20 sign-off |
+| clock-pin slew at typical | <= 150 ps | 125 ps | 96c8779, E20 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.405 ns at slow, 0.243 ns typical, 0.200 ns fast, 0 of 200 over; `clk_host`, `tck` pass | 96c8779, E20 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.40 to 6.13 ns, over the 6.0 ns and 2.5 ns targets with 251 useful-skew delay cells; `clk_host` 1.31 to 1.97 ns and `tck` 0.56 to 0.98 ns within target | 96c8779, E20 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 96c8779, E20 sign-off |
+| antenna | no violation | pass | 96c8779, E20 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | 96c8779, E20 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 96c8779, E20 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.05% VSS, 0.99% VDD at 1.25 times; full load 0.84%, partial 0.71%, idle 0.68% (VSS) | 96c8779, E20 (`scripts/ir.sh`) |
+| full-load power | reported | 32.11 mW, 11.6 mW of it in the clock trees (sign-off); 32.08 mW, 21.43 mW standard cells (`scripts/power.sh`) | 96c8779, E20 |
+| idle standard-cell power | <= 15% of full load | 17.5% (3.75 mW) | 96c8779, E20 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 52.3% (11.21 mW) | 96c8779, E20 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 17.5% | 96c8779, E20 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 96c8779, E20 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.18% without fill | 96c8779, E20 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 96c8779, E20 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,733 routed without fill against 26,061 synthesized (R13) | 96c8779, E20 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 96c8779, E20 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 96c8779, E20 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 96c8779, E20 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 96c8779, E20 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | 96c8779, E20 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 96c8779, E20 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 96c8779, E20 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 96c8779, E20 sign-off |
+| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 96c8779, E20 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 96c8779, E20 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
-closure runs after release 1.0 in `runs/e10_e15_closure.rst`. The main
-figures of E12 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record` on E12's build folder at commit c6b8c2d.
+closure runs after release 1.0 in `runs/e10_e15_closure.rst` and
+`runs/e16_e20_closure.rst`. The main figures of E20 are in
+`runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml --record
+-D build=...` on E20's build folder from the checkout at the commit that
+records them.
 
 ## Runs since release 1.0
 
@@ -187,38 +193,33 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E12 and of the own checks stand in `signoff/pending`, each
+The misses of E20 and of the own checks stand in `signoff/pending`, each
 with its figure, its cause and the attempts that missed it. In short:
 
-- Setup misses by 0.18 ns on the next-address loop (macro read, fetch
-  register, compare, `A_ADDR`; closure review C2). Both halves of the loop
-  are short, so no clock moves it. It needs an RTL change to the
-  next-address select, which is not made.
-- Half of the `clk_timer` port registers sit up to 1.1 ns from the mean
-  clock arrival against 0.5 ns. With the fitted wire RC the tree balances
-  the ungated registers through a chain of 29 delay buffers, and the
-  request and interrupt registers come last. Two ECO steps that moved the
-  late registers to earlier clock nets made routed setup worse and were
-  taken out.
-- `scan_in[6]` misses hold in shift by 0.24 ns: sign-off's reference for the
-  port delays, taken with one corner loaded, sits earlier than the ECO's.
-  The ECO now pads input-port paths to a 0.45 ns margin, and its stage run
-  alone on E12's routed database (X4) still reads -0.148 ns there with one
-  corner loaded.
-- One BIST compare register output is 9% over its capacitance limit (none
-  over in X4, with the ECO's buffering of leftover drivers), and one clock
-  pin 22 ps over 150 ps at the typical corner (a sink 420 um from its leaf
-  buffer).
-- Idle power is 17.3% of full load against 15%, and the shared power 17.3%
+- Setup misses by 0.26 ns on the next-address loop of engine 0's field 2
+  program macro (macro read, fetch register, compare, `A_ADDR`; closure
+  review C2). On E12 every macro's loop had 0.39 to 0.62 ns to spare and
+  the ECO now balances the macro clock; on E20 this macro's loop was
+  0.196 ns short over both halves after the ECO, so no clock moves it. The
+  next-address select was not restructured.
+- Hold misses by 3 ps at the fast corner on one program macro's port B
+  data input, which the ECO, with two corners loaded, read as met.
+- Idle power is 17.5% of full load against 15%, and the shared power 17.5%
   against 10%. In idle, 2.5 of the 3.8 mW are clock trees: the ungated
-  registers' tree, the delay chains ahead of the clock gates, and the
-  flops that stay clocked.
-- The clock-tree report fails the `clk_timer` spread target of the
-  specification once the ECO's useful-skew delay cells are counted.
+  registers' trees (47 buffers for about 100 flops across the die on
+  `clk_timer`), delay buffers that toggle in idle, and the flops that stay
+  clocked. Two attempts were made, not three.
+- The clock-tree report fails the `clk_timer` insertion and spread targets
+  of the specification once the ECO's useful-skew delay cells are counted.
+- The ECO's view of output-port hold, with two corners loaded, read
+  -0.143 ns on E20 where sign-off, one corner at a time, read +0.094 ns or
+  more. The commits after E20 pad those ports anyway and aim the port
+  registers later; they cost delay cells that sign-off's figures show are
+  not needed, and have not completed a run.
 - The scan shift simulation of the final netlist runs without delays, so
-  data races through flops whose clocks come later in the tree: it proves
-  that every chain shifts, but measures 291 to 567 cycles instead of the
-  chain lengths.
+  data can race through flops whose clocks come later in the tree: it
+  proves that every chain shifts, and the cycle counts that it prints (291
+  to 576 on E20) were not compared with the chain lengths.
 - One mutant survives: an early clear of the capture buffer's write pointer
   at BIST entry. No port shows the pointer while BIST holds the buffer, and
   sign-off's bounded proof did not settle it, so it may be equivalent.
