@@ -260,8 +260,9 @@ program macro, from E20's sign-off report (worst read half, worst address
 half, sum): engine 0 fields 0 to 3 at +0.824, +0.398, -0.196 and +0.539 ns,
 engine 1 at +0.288, +0.411, +0.200 and +0.513 ns. The ECO had read field 2
 at -0.263 ns out and +0.153 ns in after its first setup repair and moved no
-buffer, since the half difference left no input slack above the margin;
-the loop of that macro is short with E20's placement, by 0.196 ns. From
+buffer, since the input slack above the 0.05 ns margin, 0.10 ns, was less
+than one delay buffer; the loop of that macro is short with E20's
+placement, by 0.196 ns. From
 the sign-off report (clock lines left out)::
 
      5.3187 ^ ...g_field[2].u_sram.u_macro/A_CLK
