@@ -1,20 +1,20 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.36 um by
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,210.88 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E12 (commit 48cd3f6, one run of ``make signoff`` from a clean checkout)
+run E20 (commit 96c8779, one run of ``make signoff`` from a clean checkout)
 unless a line says otherwise.
 
-The block is not signed off, because the full sign-off of run E12 ended in
+The block is not signed off, because the full sign-off of run E20 ended in
 SIGNOFF FAIL (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E12 by
+The table is printed from the routed DEF of run E20 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -47,7 +47,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 326.88 to 352.80
+     - 326.40 to 352.32
      - 3.36 to 3.84
      - west to east: irq[0:3], dma_req[0:3]
    * - clocks, resets
@@ -55,7 +55,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 356.64 to 367.68
+     - 356.16 to 367.20
      - 3.36 to 3.84
      - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
    * - host port
@@ -63,7 +63,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 371.52 to 661.92
+     - 371.04 to 661.44
      - 3.36 to 3.84
      - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
    * - JTAG
@@ -71,15 +71,15 @@ The ports of each group are listed in their order along the edge.
      - south
      - Metal2
      - 0.3 x 1
-     - 331.20 to 381.12
-     - 12.48
+     - 330.72 to 381.12
+     - 12.48 to 12.96
      - west to east: tck, trst_n, tms, tdi, tdo
    * - scan
      - 22
      - south
      - Metal2
      - 0.3 x 1
-     - 394.08 to 657.60
+     - 393.60 to 657.12
      - 12.48 to 12.96
      - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
    * - VDD
@@ -87,32 +87,32 @@ The ports of each group are listed in their order along the edge.
      - north
      - TopMetal1
      - 4 x 4
-     - 221.13 to 1,990.17
-     - 442.26
+     - 221.09 to 1,989.89
+     - 442.20
      - west to east: VDD (5)
    * - VDD
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 221.13 to 1,990.17
-     - 442.26
+     - 221.09 to 1,989.89
+     - 442.20
      - west to east: VDD (5)
    * - VSS
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 257.99 to 2,027.03
-     - 442.26
+     - 257.94 to 2,026.74
+     - 442.20
      - west to east: VSS (5)
    * - VSS
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 257.99 to 2,027.03
-     - 442.26
+     - 257.94 to 2,026.74
+     - 442.20
      - west to east: VSS (5)
 
 Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
@@ -340,11 +340,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E12 measured 0.50% (5.4 mV) in
+pins of each rail as the sources. Run E20 measured 0.50% (5.4 mV) in
 sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
-ten pins a rail) reads 0.98% on ``VSS`` at full load and 1.23% at 1.25
-times full load (0.84% on ``VDD``), which leaves the chip at least 0.77%
-from its supply to the taps. Partial load reads 0.87% and idle 0.83%.
+ten pins a rail) reads 0.84% on ``VSS`` at full load and 1.05% at 1.25
+times full load (0.99% on ``VDD``), which leaves the chip at least 0.95%
+from its supply to the taps. Partial load reads 0.71% and idle 0.68%.
 
 Hand-off views
 --------------
@@ -385,7 +385,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E12 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E20 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -419,7 +419,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E12, whose misses they contain. They were written with the views stage of
-commit 48cd3f6, which still counted the assumed input drivers into the
-timing models; later commits write them without (see above), and no
-completed run has made those views yet.
+E20, whose misses they contain, without the assumed input drivers.

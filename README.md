@@ -139,9 +139,9 @@ steps. It takes about six minutes. Stages of the flow:
 | `make floorplan` | outline, macro rows, empty column gaps, pins, scan flops |
 | `make pdn` | Metal5 and TopMetal1 grid, ten TopMetal1 pins per rail |
 | `make place` | placed database with scan chains ordered from their ports, timing of the three modes, picture |
-| `make cts` | clock trees, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
+| `make cts` | clock trees, port registers brought to the mean arrival, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
 | `make grt`, `route` | global routing with repair and antennas, detailed routing |
-| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, useful skew, setup in func and shift, hold), routing only the changed nets |
+| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func and shift, macro clocks, hold), routing only the changed nets |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
