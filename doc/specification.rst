@@ -423,11 +423,12 @@ within 0.5 ns of its clock's mean register arrival, as the interface
 requires. After the tree is built, the delay buffers that the builder puts
 ahead of each engine's pin gate, and that clock nothing but that gate, are
 removed from the gate upwards until the median arrival of the gate's port
-registers comes to 0.15 ns after the mean; the whole pin tree moves, so
-the pin units' own paths keep their skew. Port registers still more than
-0.25 ns after that, the request and interrupt registers at the end of the
-ungated registers' delay chain, move to an earlier net of their own clock
-path, below their last gate, through a clock buffer of their own.
+registers reaches the mean; the whole pin tree moves, so the pin units'
+own paths keep their skew. Port registers still more than 0.25 ns after the
+mean, the request and interrupt registers at the end of the ungated
+registers' delay chain, move to an earlier net of their own clock path,
+below their last gate, through a clock buffer of their own. Output ports
+then hold by their clock-to-output (run E20: +0.094 ns or more at sign-off).
 
 After routing, the ECO delays the clock of a register that misses setup by
 delay cells at its clock pin, as far as the paths that the register

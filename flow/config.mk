@@ -82,10 +82,8 @@ export CTS_BUFFERS       = sg13g2_buf_4 sg13g2_buf_8
 # gated clock net, so the root cell sets most of the tree's power.
 export CTS_ROOT_BUFFER   = sg13g2_buf_4
 export CTS_PIN_SLEW      = 0.15
-# Port registers are aimed CTS_PORT_OFFSET after the mean register
-# arrival, and one later than that by CTS_PORT_WINDOW moves to an earlier
-# tap (flow/cts.tcl, port registers)
-export CTS_PORT_OFFSET   = 0.15
+# Distance from the mean register arrival beyond which a port register
+# moves to an earlier tap (flow/cts.tcl, port registers)
 export CTS_PORT_WINDOW   = 0.25
 # Insertion and spread over register and macro clock pins at the slow corner
 export CTS_INSERTION_TARGET = clk_timer 6.0 clk_host 2.5 tck 1.5

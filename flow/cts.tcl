@@ -115,12 +115,8 @@ puts "capture clock mux inputs moved to an earlier tap: $moved"
 # (E12 at sign-off: mean 4.62 ns, request and interrupt registers at 5.6 to
 # 5.75 ns, pin registers at 4.55 to 5.22 ns, 100 of 200 over). Delay
 # buffers that clock nothing but one gate are removed from the gate
-# upwards, until the median of that gate's port registers comes within
-# CTS_PORT_OFFSET after the mean (an output port's hold, with its minimum
-# delay of 0 from the mean, wants its register no earlier than the mean
-# less clock-to-output; aimed at the mean itself, engine 1's pin registers
-# read -0.14 ns of output hold after E20's ECO), which moves the whole pin
-# tree, port and other registers together. Port
+# upwards, until the median of that gate's port registers reaches the mean,
+# which moves the whole pin tree, port and other registers together. Port
 # registers still later than the mean allows, the request and interrupt
 # registers behind the ungated chain, move to an earlier net of their own
 # clock path, below their last clock gate, through a clock buffer of their
@@ -194,7 +190,7 @@ dict for {gate arrivals} $below {
   set inst [$block findInst $gate]
   if {[$inst findITerm GCLK] eq "NULL"} continue
   set arrivals [lsort -real $arrivals]
-  set shift [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $mean - $::env(CTS_PORT_OFFSET)}]
+  set shift [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $mean}]
   # Delay buffers that clock nothing but this gate, from the gate upwards
   set chain {}
   set net [[$inst findITerm CLK] getNet]
@@ -230,7 +226,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
 set window $::env(CTS_PORT_WINDOW)
-set offset $::env(CTS_PORT_OFFSET)
 set buffer_delay 0.25
 set late [dict create]
 set mean [mean_clock_arrival clk_timer slow]
@@ -240,7 +235,7 @@ foreach inst [port_registers $block] {
   set clock_pin [get_pins $name/CLK]
   if {[get_full_name [lindex [get_property $clock_pin clocks] 0]] ne "clk_timer"} continue
   set arrival [get_property $clock_pin arrival_max_rise]
-  if {$arrival <= $mean + $offset + $window} continue
+  if {$arrival <= $mean + $window} continue
   incr over
   set best ""
   set best_off 0
@@ -253,13 +248,13 @@ foreach inst [port_registers $block] {
     if {$source eq "NULL"} break
     set output [expr {[$source findITerm X] ne "NULL" ? "X" : "GCLK"}]
     set new [expr {[get_property [get_pins "[string map {\\ {}} [$source getName]]/$output"] arrival_max_rise] + $buffer_delay}]
-    if {$best eq "" || abs($new - $mean - $offset) < $best_off} {
+    if {$best eq "" || abs($new - $mean) < $best_off} {
       set best $net
-      set best_off [expr {abs($new - $mean - $offset)}]
+      set best_off [expr {abs($new - $mean)}]
     }
-    if {$new < $mean + $offset} break
+    if {$new < $mean} break
   }
-  if {$best ne "" && $best_off < $arrival - $mean - $offset} {
+  if {$best ne "" && $best_off < $arrival - $mean} {
     dict lappend late [$best getName] $inst
   }
 }

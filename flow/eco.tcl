@@ -461,21 +461,7 @@ proc hold_leftovers {block record round mode} {
     set wanted [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $port_margin] {
       set endpoint [get_property $path endpoint]
-      if {[get_property $endpoint is_port]} {
-        # An output port's hold is padded at the input of the buffer that
-        # drives the port (E20's ECO: pin_out and pin_oe of engine 1 at
-        # -0.14 ns, which repair_timing left).
-        if {[get_property $path slack] >= $margin} continue
-        # The port's net carries the port's name.
-        set net [get_nets -quiet [get_full_name $endpoint]]
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} continue
-        set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-        if {[llength $input] == 1} {
-          dict set wanted [get_full_name $input] $margin
-        }
-        continue
-      }
+      if {[get_property $endpoint is_port]} continue
       set target [expr {[get_property [get_property $path startpoint] is_port] ? $port_margin : $margin}]
       if {[get_property $path slack] < $target} {
         dict set wanted [get_full_name $endpoint] $target

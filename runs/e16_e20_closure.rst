@@ -275,5 +275,7 @@ the sign-off report (clock lines left out)::
 The output-port hold that E20's ECO read at -0.143 ns, two corners
 loaded, is +0.094 ns or more at sign-off, one corner at a time, so the
 changes made for it after E20 (c62611c, 57ced1c) were not needed for that
-figure. E21 runs them; it had not completed when this record was written.
+figure. They would add about 200 delay cells, and they were taken back, so
+that the flow at the head of main is E20's. E21 ran those two commits as
+an experiment (run table).
 

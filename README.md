@@ -22,9 +22,10 @@ power, crossings and equivalence pass. The failed `clocks` and
 E20 had cleared and the figures recorded from E12; both were renewed after
 it. Idle power is 17.5% of full load against 15%. Every miss is listed with
 its figure, cause and attempts in `signoff/pending`, beside those of the
-project's own checks. Commits after E20 (c62611c, 57ced1c) aim the port
-registers 0.15 ns after the mean and pad output-port hold in the ECO; they
-have not been through a completed run (see "Runs since release 1.0").
+project's own checks. The flow, RTL and constraints at the head of main
+are those of E20's commit; two flow changes made after E20 for output-port
+hold were taken back once E20's sign-off showed that hold met (see "Open
+items").
 
 ## Targets and measured results
 
@@ -213,9 +214,12 @@ with its figure, its cause and the attempts that missed it. In short:
   of the specification once the ECO's useful-skew delay cells are counted.
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.143 ns on E20 where sign-off, one corner at a time, read +0.094 ns or
-  more. The commits after E20 pad those ports anyway and aim the port
-  registers later; they cost delay cells that sign-off's figures show are
-  not needed, and have not completed a run.
+  more. Two changes made for it (port registers aimed 0.15 ns after the
+  mean, output ports padded in the ECO; c62611c, 57ced1c) were taken back
+  after E20's sign-off, since they cost about 200 delay cells that
+  sign-off's figures show are not needed. Run E21 of those two commits
+  is in the run table. The ECO's two-corner view of port paths is not
+  sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
   proves that every chain shifts, and the cycle counts that it prints (291
