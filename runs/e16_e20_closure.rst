@@ -201,17 +201,15 @@ Runs
   for E18's naming fault.
 - E20 (commit 96c8779) ran in one piece; its figures are in the next
   section.
-- E20's ECO left output-port hold at -0.143 ns at slow (two corners) on
-  engine 1's ``pin_out`` and ``pin_oe``: the tree stage had aimed the pin
-  registers' median at the mean register arrival, and an output port's
-  minimum delay of 0 from the mean wants its register no earlier than
-  the mean less its clock-to-output; ``repair_timing -hold`` left them,
-  and the hold leftovers skipped port endpoints. The tree stage now aims
-  0.15 ns after the mean, and the hold leftovers pad an output port at its
-  driving buffer's input (commits c62611c and 57ced1c). On E20's ECO
-  database, with two corners loaded, that step put 200 delay cells in and
-  took hold from -0.143 to +0.056 ns at slow, with no path under -0.26 ns
-  of setup. E21 (commit 57ced1c) runs these in one piece.
+- E20's ECO read output-port hold at -0.143 ns at slow (two corners) on
+  engine 1's ``pin_out`` and ``pin_oe``. Two changes followed (commits
+  c62611c and 57ced1c): the tree stage aimed the pin registers' median
+  0.15 ns after the mean, and the hold leftovers padded an output port at
+  its driving buffer's input. On E20's ECO database, with two corners
+  loaded, the second put 200 delay cells in and took that hold from -0.143
+  to +0.056 ns. E20's sign-off then read output-port hold at +0.094 ns or
+  more, so both were taken back (commit b8c3d1f); E21 (commit 57ced1c)
+  runs them as an experiment.
 
 E20 at sign-off
 ---------------
