@@ -550,3 +550,13 @@ that stopped before global or detailed routing.
      - 0
      - 39,733 cells without fill, 709,262
      - E16 to E20: macro clocks, port registers, scan input hold
+   * - E21
+     - 57ced1c
+     - ``make signoff`` from a clean checkout, an experiment of the port-register offset and the ECO's output-port hold padding, both taken back after E20 (b8c3d1f); not completed when this row was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - E16 to E20: macro clocks, port registers, scan input hold
