@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, a
 second time after the specification was written, and a third time for the
 changes made during timing closure (the registered capture-level request,
-the clock-tree plan, the scan chain order and the core size). Each row gives the failing
+the clock-tree plan, the scan chain order and the core size), and a fourth
+time for the port-register and macro-clock steps added to the clock-tree
+plan after run E12, by one reviewer given only the requirements and the
+changed section. Each row gives the failing
 case that was shown, its severity, the fix now in the specification, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -244,6 +247,93 @@ Closure review
      - None. The place stage prints each chain's end distance, and the last
        flop has a functional reset.
      - place log, ``scripts/scan_shift.sh`` on the final netlist
+
+Review of the clock-tree change
+-------------------------------
+
+The reviewer read the requirements and the section "Clock trees" of the
+specification with the two steps added after E12 (port registers brought
+to the mean at the tree stage; macro clocks advanced and far clock pins
+buffered in the ECO). The runs named below were made before the review;
+each row says what they show and what was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Removing the delay buffers ahead of a pin gate clocks the gate
+       earlier by the same amount, and the clock-gating setup of its
+       enable, decoded in registers near the mean, loses it. The removal
+       is bounded only by the port registers' median.
+     - serious as stated
+     - None in the step. Sign-off times every clock gate's enable in
+       setup.
+     - sign-off setup in func and bist at every corner, run E20 (the
+       only setup misses are the next-address loop of one macro)
+   * - G2
+     - Paths between the advanced pin tree, or the request and interrupt
+       registers on their earlier tap, and the rest of ``clk_timer`` see
+       the advance as skew: setup into the pin units and hold out of them,
+       and scan segments between them.
+     - serious as stated
+     - None in the step. Repair at the tree, at global route and in the
+       ECO works on the advanced tree.
+     - sign-off setup and hold in func, bist and shift at every corner,
+       run E20 (hold -0.003 ns at fast on one program macro's port B
+       input, outside the pin tree; no other miss). The scan shift
+       simulation of the final netlist runs without delays, so it does not
+       show shift hold: an open item.
+   * - G3
+     - The port window is set once before routing and on the late side:
+       about half of the pin registers end before the mean, nothing bounds
+       how early, and later steps (routing, useful skew, clock-pin buffers)
+       move the offsets and the mean without a check.
+     - serious as stated
+     - None in the flow beyond the tree stage. Output ports hold by
+       clock-to-output.
+     - sign-off port skew at every corner and mode and output-port hold,
+       run E20 (0.405 ns slow, 0.243 ns typical, 0.200 ns fast, none of
+       200 over; output hold +0.094 ns or more)
+   * - G4
+     - Removing chain buffers leaves the buffer upstream driving the
+       removed buffer's wire too, and the slew buffer added at a clock pin
+       afterwards puts delay back after the advance was sized. Slew at
+       gate, buffer and mux pins of the tree has no bound of its own
+       (closure review C4).
+     - serious as stated
+     - None beyond the ECO's second round, which times and repairs the
+       advanced tree again.
+     - sign-off slew at every pin against the Liberty limits and at
+       clock pins against 150 ps, setup and hold after the last buffer,
+       run E20 (125 ps at clock pins; no slew pin over)
+   * - G5
+     - The section said that the macros are clocked with their registers
+       and not ahead of them, while the ECO now clocks some ahead, which
+       widens the ``clk_timer`` spread against its target.
+     - minor
+     - The section now says where the ECO clocks a macro ahead.
+     - ``flow/clock_report.tcl`` on the final database, run E20
+       (``clk_timer`` 3.40 to 6.13 ns, over the 6.0 ns and 2.5 ns
+       targets, in ``signoff/pending``)
+   * - G6
+     - A two-port macro's advance does not name the port or the corner
+       from which it is sized; a buffer's delay sized at slow differs at
+       fast, where output hold is checked, and the two ports' clocks of a
+       macro may be bound to each other.
+     - minor
+     - The step moves every clock pin that the removed buffers drive, and
+       takes the worst input and output setup over both ports and the
+       worst output hold over both corners, in func and bist.
+     - sign-off setup and hold of every macro pin at every corner, and
+       any clock-to-clock check in the SRAM's Liberty, run E20; the bench
+       cases of a host write and an engine read on one program address
+       were not rerun for this change
 
 Found in implementation
 -----------------------

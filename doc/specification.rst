@@ -413,10 +413,11 @@ clock pins, are:
      - at most 1.5 ns
      - at most 0.5 ns
 
-Every clock pin has a slew of at most 150 ps at the slow corner. The
-macros are clocked with their registers, not ahead of them. An earlier macro
-clock would help the read paths, which had at least 0.21 ns of slack on E6,
-and cost the next-address path into ``A_ADDR``, which missed by 0.357 ns.
+Every clock pin has a slew of at most 150 ps at the slow corner. The tree
+clocks the macros with their registers. An earlier macro clock helps the
+read paths and costs the next-address path into ``A_ADDR`` (E6: reads at
++0.21 ns or more, ``A_ADDR`` at -0.357 ns), so only the ECO clocks a macro
+ahead, where its own slacks allow (below).
 
 Each port register (the pin, request and interrupt registers) is clocked
 within 0.5 ns of its clock's mean register arrival, as the interface
