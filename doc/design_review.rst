@@ -331,9 +331,11 @@ each row says what they show and what was not run.
        takes the worst input and output setup over both ports and the
        worst output hold over both corners, in func and bist.
      - sign-off setup and hold of every macro pin at every corner, and
-       any clock-to-clock check in the SRAM's Liberty, run E20; the bench
-       cases of a host write and an engine read on one program address
-       were not rerun for this change
+       any clock-to-clock check in the SRAM's Liberty, run E20; the
+       bench's host accesses to program memory during a running loop
+       (``random_program_access``, ``slide_tests``) ran on E20's RTL and
+       final netlist, without delays, so they do not show the clocks'
+       separation
 
 Found in implementation
 -----------------------
