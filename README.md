@@ -20,7 +20,8 @@ the bench passes on the RTL, the synthesized and the final netlist, and IR,
 power, crossings and equivalence pass. The failed `clocks` and
 `electrical` checks and `record` in that run are the pending rows that
 E20 had cleared and the figures recorded from E12; both were renewed after
-it. Idle power is 17.5% of full load against 15%. Every miss is listed with
+it, and sign-off of E20's build from the checkout then read SIGNOFF OPEN:
+every check passes except `slack`, whose misses are on the pending list. Idle power is 17.5% of full load against 15%. Every miss is listed with
 its figure, cause and attempts in `signoff/pending`, beside those of the
 project's own checks. The flow, RTL and constraints at the head of main
 are those of E20's commit; two flow changes made after E20 for output-port
@@ -72,8 +73,9 @@ The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e15_closure.rst` and
 `runs/e16_e20_closure.rst`. The main figures of E20 are in
 `runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml --record
--D build=...` on E20's build folder from the checkout at the commit that
-records them.
+-D build=...` on E20's build folder from the checkout, with the pending
+list renewed from E20; that run ended in SIGNOFF OPEN (28 checks passed,
+the lock among them; `slack` open, the rest not applicable).
 
 ## Runs since release 1.0
 
