@@ -270,6 +270,25 @@ the sign-off report (clock lines left out)::
     10.9955   data required time
     -0.2601   slack (VIOLATED)
 
+The address half of that loop, read afterwards from E20's final database
+with the slow corner alone (``A_ADDR[7]`` of field 2, +0.064 ns), carries
+1.45 ns of hold delay cells: a ``sg13g2_dlygate4sd3_1`` in the select
+logic (0.69 ns) and one at the macro pin (0.76 ns). The short paths into
+the same pins need them, since the macro's input hold at slow is large,
+and they delay the compare path as well. The path also starts at a
+``fetch_data`` flop of the smallest drive (1.01 ns clock-to-output at
+0.96 ns slew) into a ``sg13g2_buf_1`` fanout (0.76 ns). Padding only the
+short branches, or a stronger start, would give the loop its 0.2 ns; the
+ECO does neither yet::
+
+     5.88 ^ ...u_sequencer.fetch_data[14]$_DFF_P_/Q        (1.01)
+     6.64 ^ fanout12572/X (sg13g2_buf_1)                    (0.76)
+    11.24 ^ hold18428/X (sg13g2_dlygate4sd3_1)              (0.69)
+    12.46 v hold18430/X (sg13g2_dlygate4sd3_1)              (0.76)
+    12.46 v ...g_field[2].u_sram.u_macro/A_ADDR[7]
+    12.53   data required time
+     0.06   slack (MET)
+
 The output-port hold that E20's ECO read at -0.143 ns, two corners
 loaded, is +0.094 ns or more at sign-off, one corner at a time, so the
 changes made for it after E20 (c62611c, 57ced1c) were not needed for that

@@ -203,8 +203,11 @@ with its figure, its cause and the attempts that missed it. In short:
   program macro (macro read, fetch register, compare, `A_ADDR`; closure
   review C2). On E12 every macro's loop had 0.39 to 0.62 ns to spare and
   the ECO now balances the macro clock; on E20 this macro's loop was
-  0.196 ns short over both halves after the ECO, so no clock moves it. The
-  next-address select was not restructured.
+  0.196 ns short over both halves after the ECO, so no clock moves it. Its
+  address half carries 1.45 ns of hold delay cells that the short paths
+  into `A_ADDR` need (one at the macro pin) and starts at a flop of the
+  smallest drive; padding only the short branches is the next step, and
+  the next-address select was not restructured.
 - Hold misses by 3 ps at the fast corner on one program macro's port B
   data input, which the ECO, with two corners loaded, read as met.
 - Idle power is 17.5% of full load against 15%, and the shared power 17.5%
