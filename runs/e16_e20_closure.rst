@@ -277,9 +277,12 @@ logic (0.69 ns) and one at the macro pin (0.76 ns). The short paths into
 the same pins need them, since the macro's input hold at slow is large,
 and they delay the compare path as well. The path also starts at a
 ``fetch_data`` flop of the smallest drive (1.01 ns clock-to-output at
-0.96 ns slew) into a ``sg13g2_buf_1`` fanout (0.76 ns). Padding only the
-short branches, or a stronger start, would give the loop its 0.2 ns; the
-ECO does neither yet::
+0.96 ns slew) into a ``sg13g2_buf_1`` fanout (0.76 ns). In the same
+session, that flop sized to ``sg13g2_sdfrbpq_2`` and the buffer to
+``sg13g2_buf_4`` took the pin from +0.064 to +0.126 ns only (a probe with
+the routed wires unchanged, not a run), so the hold cells are the lever:
+padding only the short branches into ``A_ADDR`` would give the loop its
+0.2 ns. The ECO does not do that yet::
 
      5.88 ^ ...u_sequencer.fetch_data[14]$_DFF_P_/Q        (1.01)
      6.64 ^ fanout12572/X (sg13g2_buf_1)                    (0.76)

@@ -205,9 +205,9 @@ with its figure, its cause and the attempts that missed it. In short:
   the ECO now balances the macro clock; on E20 this macro's loop was
   0.196 ns short over both halves after the ECO, so no clock moves it. Its
   address half carries 1.45 ns of hold delay cells that the short paths
-  into `A_ADDR` need (one at the macro pin) and starts at a flop of the
-  smallest drive; padding only the short branches is the next step, and
-  the next-address select was not restructured.
+  into `A_ADDR` need (one at the macro pin); padding only the short
+  branches is the next step (sizing the path's start up gave 0.06 ns in a
+  probe), and the next-address select was not restructured.
 - Hold misses by 3 ps at the fast corner on one program macro's port B
   data input, which the ECO, with two corners loaded, read as met.
 - Idle power is 17.5% of full load against 15%, and the shared power 17.5%
