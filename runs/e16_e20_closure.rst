@@ -297,5 +297,9 @@ loaded, is +0.094 ns or more at sign-off, one corner at a time, so the
 changes made for it after E20 (c62611c, 57ced1c) were not needed for that
 figure. They would add about 200 delay cells, and they were taken back, so
 that the flow at the head of main is E20's. E21 ran those two commits as
-an experiment (run table).
+an experiment and was stopped at sign-off: its ECO ended at -0.705 ns
+(TNS -22.5 ns, two corners), worse than E20's -0.260 ns at the same point,
+with the worst path from ``fetch_data`` into ``writeback_data`` of engine
+1, and its output-port padding put no delay cell in, since the offset had
+already moved the pin registers later.
 

@@ -552,11 +552,11 @@ that stopped before global or detailed routing.
      - E16 to E20: macro clocks, port registers, scan input hold
    * - E21
      - 57ced1c
-     - ``make signoff`` from a clean checkout, an experiment of the port-register offset and the ECO's output-port hold padding, both taken back after E20 (b8c3d1f); not completed when this row was written
-     -
-     -
-     -
-     -
+     - ``make signoff`` from a clean checkout, an experiment of the port-register offset and the ECO's output-port hold padding, both taken back after E20 (b8c3d1f); stopped at sign-off by choice once the ECO's figures were in
+     - -0.791 routed, -0.705 after the ECO (two corners; worst ``fetch_data`` into ``writeback_data`` of engine 1)
+     - -22.5
+     - +0.059 slow, +0.012 fast after the ECO; the output-port padding put no cell in
+     - 0
      -
      -
      - E16 to E20: macro clocks, port registers, scan input hold

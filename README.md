@@ -223,7 +223,7 @@ with its figure, its cause and the attempts that missed it. In short:
   mean, output ports padded in the ECO; c62611c, 57ced1c) were taken back
   after E20's sign-off, since they cost about 200 delay cells that
   sign-off's figures show are not needed. Run E21 of those two commits
-  is in the run table. The ECO's two-corner view of port paths is not
+  ended its ECO at -0.705 ns of setup, worse than E20, and was stopped. The ECO's two-corner view of port paths is not
   sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
