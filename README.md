@@ -221,10 +221,10 @@ with its figure, its cause and the attempts that missed it. In short:
   -0.143 ns on E20 where sign-off, one corner at a time, read +0.094 ns or
   more. Two changes made for it (port registers aimed 0.15 ns after the
   mean, output ports padded in the ECO; c62611c, 57ced1c) were taken back
-  after E20's sign-off, since they cost about 200 delay cells that
-  sign-off's figures show are not needed. Run E21 of those two commits
-  ended its ECO at -0.705 ns of setup, worse than E20, and was stopped. The ECO's two-corner view of port paths is not
-  sign-off's.
+  after E20's sign-off showed that hold met without them: on E20's ECO
+  database the padding alone put 200 delay cells in, and E21, which ran
+  both, ended its ECO at -0.705 ns of setup, worse than E20, and was
+  stopped. The ECO's two-corner view of port paths is not sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
   proves that every chain shifts, and the cycle counts that it prints (291
