@@ -347,6 +347,153 @@ proc macro_clocks {block} {
   return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
 }
 
+# HOLD CELLS ON LATE PATHS
+# Hold repair before routing puts delay cells where the estimates and the
+# clocks of that stage want them. On E20 the address half of engine 0's
+# field 2 loop carried three sg13g2_dlygate4sd3_1 (1.9 ns at slow) while its
+# macro pins had +1.08 ns of hold at slow and +0.39 ns at fast with them in
+# place, so the macro clock could not move forward for the read half.
+# Each delay cell on a path short of the setup margin in func or bist, or
+# on a path into a macro whose outputs miss the margin by d that is short of
+# the margin plus d, is exchanged for the fastest of buf_2, dlygate4sd1 and
+# dlygate4sd2 whose loss of delay, at each corner, leaves every hold path
+# through it at the hold margin in func, bist and shift. A cell's loss is taken off the room of
+# the other candidates in its fan-in and fan-out.
+proc min_through {name scene} {
+  # Worst hold slack through a cell's output at one corner and the cell's
+  # delay on that path
+  set worst INF
+  set delay 0.0
+  foreach path [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst ne "INF" && $slack >= $worst} continue
+    set worst $slack
+    set input ""
+    foreach point [get_property $path points] {
+      set pin [get_full_name [get_property $point pin]]
+      if {$pin eq "$name/A"} {
+        set input [get_property $point arrival]
+      } elseif {$pin eq "$name/X" && $input ne ""} {
+        set delay [expr {[get_property $point arrival] - $input}]
+      }
+    }
+  }
+  return [list $worst $delay]
+}
+
+# Delay cells on paths, read before the next search, which frees them
+proc delay_cells_on {paths} {
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[regexp {^sg13g2_dlygate4sd[123]_1$} [get_property $cell ref_name]] && ![string match skew_* $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+proc late_hold_cells {block} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set faster {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set names {}
+  foreach mode {func bist} {
+    read_mode $mode
+    lappend names {*}[delay_cells_on [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $setup_margin]]
+    # A macro whose outputs miss the margin by d moves its clock forward
+    # only as far as its input paths give, so those are late below the
+    # margin plus d.
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set out INF
+      set inputs {}
+      foreach pin [get_pins -of_objects [get_cells [db_name $inst]]] {
+        if {[get_property $pin is_clock]} continue
+        if {[get_property $pin direction] eq "output"} {
+          set out [worst $out [get_property $pin slack_max]]
+        } elseif {[get_property $pin direction] eq "input"} {
+          lappend inputs $pin
+        }
+      }
+      if {$out eq "INF" || $out >= $setup_margin} continue
+      set late [expr {2.0 * $setup_margin - $out}]
+      foreach pin $inputs {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "INF" || $slack >= $late} continue
+        lappend names {*}[delay_cells_on [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 4 -slack_max $late]]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  # Room of each cell at each corner over the three modes, and its delay
+  set room [dict create]
+  set delay [dict create]
+  foreach mode {func bist shift} {
+    read_mode $mode
+    foreach name $names {
+      foreach scene {slow fast} {
+        lassign [min_through $name $scene] slack cell_delay
+        if {$slack eq "INF"} continue
+        set left [expr {$slack - $margin}]
+        if {![dict exists $room $name $scene] || $left < [dict get $room $name $scene]} {
+          dict set room $name $scene $left
+        }
+        if {$cell_delay > 0.0 && ![dict exists $delay $name $scene]} {
+          dict set delay $name $scene $cell_delay
+        }
+      }
+    }
+  }
+  read_mode func
+  set changed 0
+  set gained 0.0
+  foreach name $names {
+    set original [get_property [get_cells $name] ref_name]
+    set kept 1
+    foreach master $faster {
+      if {$master eq $original} break
+      replace_cell [get_cells $name] $master
+      set loss [dict create]
+      set fits 1
+      foreach scene {slow fast} {
+        lassign [min_through $name $scene] - now
+        set before [expr {[dict exists $delay $name $scene] ? [dict get $delay $name $scene] : 0.0}]
+        dict set loss $scene [expr {max(0.0, $before - $now)}]
+        if {[dict exists $room $name $scene] && [dict get $loss $scene] > [dict get $room $name $scene]} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        set kept 0
+        break
+      }
+    }
+    if {$kept} {
+      replace_cell [get_cells $name] $original
+      continue
+    }
+    incr changed
+    set gained [expr {$gained + [dict get $loss slow]}]
+    set cone [concat [get_fanin -to [get_pins $name/A] -flat -only_cells] [get_fanout -from [get_pins $name/X] -flat -only_cells]]
+    foreach cell $cone {
+      set other [get_full_name $cell]
+      if {$other eq $name || ![dict exists $room $other]} continue
+      foreach scene {slow fast} {
+        if {[dict exists $room $other $scene]} {
+          dict set room $other $scene [expr {[dict get $room $other $scene] - [dict get $loss $scene]}]
+        }
+      }
+    }
+  }
+  return [format "late hold cells: %d of %d delay cells on late paths made faster, %.2f ns at slow in all" $changed [llength $names] $gained]
+}
+
 # CLOCK PIN SLEW
 # Sign-off bounds the slew at register clock pins at the typical corner. A
 # leaf net can keep a far sink that the tree's clustering put with others
@@ -496,7 +643,14 @@ proc hold_leftovers {block record round mode} {
   return "$mode hold leftovers: $inserted delay cells, $left endpoints without room"
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# HOLD ROUND
+# A round's hold repair times the nets that it changes by placement
+# estimates, and the routed wires differ: on E20 a program macro's B_DIN[2]
+# read -0.003 ns at fast after the last round, though each round's repair
+# had left it at the margin. After the repair rounds, one more round on the
+# routed parasitics gives each hold endpoint still short of the margin a
+# delay cell of its own, and is routed only if it changed anything.
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
   # ROUTED PARASITICS
   write_db $out/round_$round.odb
   read_mode func
@@ -509,72 +663,86 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # PORT BUFFERS
-  # Sign-off wants a buffer at every port that switches, and the registers
-  # at the output ports and the logic at the inputs had none. buffer_ports
-  # skips inputs under case analysis, so the scan inputs, which func holds
-  # at 0, are buffered with the case lifted; the SDC is read again below.
-  if {$round == 1} {
-    unset_case_analysis [get_ports {scan_in[*]}]
-    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+  if {$round > $::env(ECO_ROUNDS)} {
+    foreach mode {shift bist func} {
+      read_mode $mode
+      puts $record "hold round: [hold_leftovers $block $record $round $mode]"
+    }
     read_mode func
-  }
+    if {[llength [$block getInsts]] == [dict size $masters]} {
+      puts $record "hold round: nothing changed, not routed"
+      break
+    }
+  } else {
+    # PORT BUFFERS
+    # Sign-off wants a buffer at every port that switches, and the registers
+    # at the output ports and the logic at the inputs had none. buffer_ports
+    # skips inputs under case analysis, so the scan inputs, which func holds
+    # at 0, are buffered with the case lifted; the SDC is read again below.
+    if {$round == 1} {
+      unset_case_analysis [get_ports {scan_in[*]}]
+      buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+      read_mode func
+    }
 
-  # REPAIR
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  puts $record "round $round: [clock_pin_slew $block $round]"
-  puts $record "round $round: [useful_skew $block $record $round]"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+    # REPAIR
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    puts $record "round $round: [clock_pin_slew $block $round]"
+    puts $record "round $round: [useful_skew $block $record $round]"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
-  # Setup repair strung up to 25 buffers in series on one side path of the
-  # sequencer (1.46 ns lost after routing). Such chains are taken out and
-  # the paths repaired again without new buffers.
-  set chained {}
-  foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    set loads {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
+    # Setup repair strung up to 25 buffers in series on one side path of the
+    # sequencer (1.46 ns lost after routing). Such chains are taken out and
+    # the paths repaired again without new buffers.
+    set chained {}
+    foreach inst [$block getInsts] {
+      if {![string match rebuffer* [$inst getName]]} continue
+      set loads {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        lappend chained [$inst getName] [[lindex $loads 0] getName]
       }
     }
-    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
-      lappend chained [$inst getName] [[lindex $loads 0] getName]
+    set chained [lsort -unique $chained]
+    puts $record "round $round: [llength $chained] chained buffers removed"
+    if {[llength $chained]} {
+      remove_buffers {*}$chained
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
     }
-  }
-  set chained [lsort -unique $chained]
-  puts $record "round $round: [llength $chained] chained buffers removed"
-  if {[llength $chained]} {
-    remove_buffers {*}$chained
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
-  }
-  # The address half of the next-address loop is repaired first, so that
-  # the macro clocks move on the slack that repair leaves (X5: before
-  # repair, engine 0's fields 1 and 2 had no input slack to give).
-  puts $record "round $round: [macro_clocks $block]"
+    # The address half of the next-address loop is repaired and its late
+    # hold cells made faster first, so that the macro clocks move on the
+    # slack that these leave (X5: before repair, engine 0's fields 1 and 2
+    # had no input slack to give).
+    puts $record "round $round: [late_hold_cells $block]"
+    puts $record "round $round: [macro_clocks $block]"
 
-  # SHIFT CROSSINGS
-  # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
-  # uncertainty, and the kit's scan flop times D there too, so paths from
-  # the host bridge to the pin flops get a setup repair of their own.
-  read_mode shift
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+    # SHIFT CROSSINGS
+    # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
+    # uncertainty, and the kit's scan flop times D there too, so paths from
+    # the host bridge to the pin flops get a setup repair of their own.
+    read_mode shift
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
 
-  foreach mode {shift bist func} {
-    read_mode $mode
-    set existing [dict create]
-    foreach inst [$block getInsts] {
-      dict set existing [$inst getName] 1
+    foreach mode {shift bist func} {
+      read_mode $mode
+      set existing [dict create]
+      foreach inst [$block getInsts] {
+        dict set existing [$inst getName] 1
+      }
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+      if {$mode eq "shift"} {
+        puts $record "round $round: [scan_hold_branches $block $existing]"
+      }
+      puts $record "round $round: [hold_leftovers $block $record $round $mode]"
     }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    if {$mode eq "shift"} {
-      puts $record "round $round: [scan_hold_branches $block $existing]"
-    }
-    puts $record "round $round: [hold_leftovers $block $record $round $mode]"
+    read_mode func
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    puts $record "round $round: [electrical_leftovers $round]"
   }
-  read_mode func
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  puts $record "round $round: [electrical_leftovers $round]"
 
   # LEGALIZE
   # Unchanged cells are locked, so only new and resized cells move.
