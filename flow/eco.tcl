@@ -713,6 +713,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
       remove_buffers {*}$chained
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
     }
+    # BIST CROSSINGS
+    # Bist clocks each capture macro's port B from clk_timer, and its paths
+    # from B_DOUT to the host read registers are bounded at 7.0 ns there,
+    # while func times them within clk_host. Without a bist repair of its
+    # own, the ECO of XA left one such path at -0.026 ns at sign-off
+    # (B_DOUT[17] of engine 0's capture macro: an inv_1 into a 62 fF wire).
+    read_mode bist
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_REPAIR_SEQUENCE) -verbose
+    read_mode func
+
     # The address half of the next-address loop is repaired and its late
     # hold cells made faster first, so that the macro clocks move on the
     # slack that these leave (X5: before repair, engine 0's fields 1 and 2
@@ -841,6 +851,9 @@ write_db $out/riom_tpu.odb
 read_mode func
 extract $out/riom_tpu.odb $out
 puts $record [summary "after"]
+read_mode bist
+puts $record [summary "bist"]
+read_mode func
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded -fields {slew cap fanout} > $out/setup_func.rpt
 report_checks -path_delay min -group_path_count 5 -scenes {slow fast} -format full_clock_expanded > $out/hold_func.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_func.rpt
