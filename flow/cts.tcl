@@ -159,7 +159,13 @@ proc port_registers {block} {
       }
     }
   }
-  return [lsort -unique $registers]
+  # Sorted by name: odb handles sort by their address, which differs from
+  # run to run, and the order decides which registers share a tap buffer.
+  set named [dict create]
+  foreach inst $registers {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # Mean clock arrival and port registers below each clock gate
@@ -285,7 +291,12 @@ dict for {tap members} $late {
     incr buffers
   }
 }
-foreach net [lsort -unique $left] {
+set left_nets [dict create]
+foreach net $left {
+  dict set left_nets [$net getName] $net
+}
+foreach name [lsort [dict keys $left_nets]] {
+  set net [dict get $left_nets $name]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [net_driver $net]
     odb::dbNet_destroy $net
