@@ -447,8 +447,14 @@ the ECO clocks that macro earlier: delay buffers of its tree chain that
 clock nothing but macro clock pins are removed, as far as half the
 difference between the input and output setup slack, and as far as the
 input setup and the output hold of every macro behind them allow, in
-``func`` and ``bist``. Clock pins that stay over the slew bound after
-routing get a clock buffer of their own among them.
+``func`` and ``bist``. Before that, hold delay cells on such input paths,
+and on any path short of the setup margin, are exchanged for faster cells
+where every hold path through them keeps its margin at both corners in
+every mode: hold repair before routing had left two
+``sg13g2_dlygate4sd3_1`` at engine 0's field 2 ``A_ADDR`` pins (run E20,
++0.39 ns of hold at fast with them in place), which kept that macro from
+moving. Clock pins that stay over the slew bound after routing get a clock
+buffer of their own among them.
 
 Resets
 ------

@@ -560,3 +560,43 @@ that stopped before global or detailed routing.
      -
      -
      - E16 to E20: macro clocks, port registers, scan input hold
+   * - XA
+     - 21817bd
+     - ECO stage on a copy of E20's stages up to routing (eight threads), then finish, views, sign-off and the own checks; sign-off missed setup in bist by 0.026 ns at one endpoint
+     - -0.886 routed, +0.022 after the ECO (two corners), -0.026 at sign-off (bist only; func met)
+     - 0.0 after the ECO
+     - +0.048 at sign-off
+     - 0
+     - 0
+     - 39,751 cells without fill
+     - closure after E20: hold cells on late paths, hold round
+   * - XA2
+     - 819a51c
+     - ECO stage only, four threads, on the same database as XA: a check that the bist repair runs
+     - -0.886 routed, -0.005 after the ECO (two corners)
+     - -0.005 after the ECO
+     - +0.049 fast after the ECO
+     - 0
+     -
+     -
+     - closure after E20: hold cells on late paths, hold round
+   * - E22
+     - 21817bd
+     - ``make signoff`` from a clean checkout; stopped by choice at global route once XA's sign-off showed the bist miss that the commit leaves
+     - -0.779 at global route
+     - -49.7
+     - +0.092
+     -
+     -
+     -
+     - closure after E20: hold cells on late paths, hold round
+   * - E23
+     - 819a51c
+     - ``make signoff`` from a clean checkout, 116 minutes at eight threads; its own sign-off read SIGNOFF FAIL on the stale pending row for ``slack`` and E20's recorded figures, and the own checks failed idle power, shared power and the clock-tree targets; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS
+     - -0.717 at the tree, -0.779 at global route, -0.866 routed, +0.053 after the ECO (two corners), +0.053 at sign-off
+     - 0.0
+     - +0.051 fast, +0.070 typical, +0.084 slow at sign-off
+     - 0
+     - 0
+     - 39,675 cells without fill, 708,418
+     - closure after E20: hold cells on late paths, hold round

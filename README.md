@@ -8,74 +8,82 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E20 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E23 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-The design is **not signed off**. The latest completed `make signoff` in one
-piece from a clean checkout, E20 (commit 96c8779, 107 minutes with the flow
-at eight threads), ends in SIGNOFF FAIL: setup misses by 0.26 ns at the
-slow corner on the next-address loop of one program macro (14 endpoints),
-and hold misses by 3 ps at the fast corner on one macro data input. Port
-skew, clock-pin slew, slew, capacitance, DRC, LVS and antennas are clean,
-the bench passes on the RTL, the synthesized and the final netlist, and IR,
-power, crossings and equivalence pass. The failed `clocks` and
-`electrical` checks and `record` in that run are the pending rows that
-E20 had cleared and the figures recorded from E12; both were renewed after
-it, and sign-off of E20's build from the checkout then read SIGNOFF OPEN:
-every check passes except `slack`, whose misses are on the pending list. Idle power is 17.5% of full load against 15%. Every miss is listed with
-its figure, cause and attempts in `signoff/pending`, beside those of the
-project's own checks. The flow, RTL and constraints at the head of main
-are those of E20's commit; two flow changes made after E20 for output-port
-hold were taken back once E20's sign-off showed that hold met (see "Open
-items").
+Sign-off passes: `signoff run signoff/riom_tpu.toml --record` on the build
+of E23 (commit 819a51c, `make signoff` in one piece from a clean checkout,
+eight threads) reads **SIGNOFF PASS**, 29 checks passed, the locked limits
+among them. Setup is met by 0.053 ns and hold by 0.051 ns over every mode
+and corner; DRC, LVS, antennas, electrical limits, port skew, clock-pin
+slew, IR, crossings and equivalence pass, and the bench passes on the RTL,
+the synthesized and the final netlist.
+
+The design is **not signed off** against the requirements as a whole:
+three of the project's own checks miss, and `make signoff` ends in an
+error for them. Idle standard-cell power is 17.6% of full load against 15%
+and the shared power C 17.6% against the 10% of design review case R6,
+each after three attempts; the `clk_timer` clock tree is over the
+specification's insertion and spread targets once the ECO's useful-skew
+cells are counted (6.25 ns and 2.85 ns against 6.0 ns and 2.5 ns), and no
+attempt has yet aimed at that. Each stands in `signoff/pending` with its
+figure and cause (see "Open items"). E23's own `make signoff` read
+SIGNOFF FAIL on two items that were renewed after it: `slack` failed only
+because its pending row had nothing left failing under it, and `record`
+compared the new figures with those recorded from E20 in
+`runs/signoff.csv`. With the row removed and the figures recorded, sign-off
+of the same build reads SIGNOFF PASS. The head of main (e21de70) differs
+from E23's commit in the tree stage's ordering of the port registers (see
+"Runs since release 1.0").
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E20, own checks from its `make
+signoff/riom_tpu.toml` in `make signoff` on E23, own checks from its `make
 final-checks`. Runs are named as in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | -0.260 ns, 14 of 12,919 endpoints, TNS -1.1 ns (engine 0's field 2 program macro read data into the fetch register, the next-address loop) | 96c8779, E20 sign-off |
-| `shift` setup | >= 0 | +0.152 ns | 96c8779, E20 sign-off |
-| hold, every mode and corner | >= 0 | +0.101 ns slow, +0.066 ns typical; -0.003 ns fast at one macro port B data input (`b_din[2]` to field 1 `B_DIN[2]`, engine 1), in every mode; output ports +0.094 ns or more | 96c8779, E20 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 299.7 fF against 300 fF) | 96c8779, E20 sign-off |
-| clock-pin slew at typical | <= 150 ps | 125 ps | 96c8779, E20 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.405 ns at slow, 0.243 ns typical, 0.200 ns fast, 0 of 200 over; `clk_host`, `tck` pass | 96c8779, E20 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.40 to 6.13 ns, over the 6.0 ns and 2.5 ns targets with 251 useful-skew delay cells; `clk_host` 1.31 to 1.97 ns and `tck` 0.56 to 0.98 ns within target | 96c8779, E20 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 96c8779, E20 sign-off |
-| antenna | no violation | pass | 96c8779, E20 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | 96c8779, E20 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 96c8779, E20 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.05% VSS, 0.99% VDD at 1.25 times; full load 0.84%, partial 0.71%, idle 0.68% (VSS) | 96c8779, E20 (`scripts/ir.sh`) |
-| full-load power | reported | 32.11 mW, 11.6 mW of it in the clock trees (sign-off); 32.08 mW, 21.43 mW standard cells (`scripts/power.sh`) | 96c8779, E20 |
-| idle standard-cell power | <= 15% of full load | 17.5% (3.75 mW) | 96c8779, E20 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 52.3% (11.21 mW) | 96c8779, E20 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 17.5% | 96c8779, E20 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 96c8779, E20 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.18% without fill | 96c8779, E20 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 96c8779, E20 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,733 routed without fill against 26,061 synthesized (R13) | 96c8779, E20 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 96c8779, E20 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 96c8779, E20 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 96c8779, E20 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 96c8779, E20 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | 96c8779, E20 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 96c8779, E20 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 96c8779, E20 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 96c8779, E20 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 96c8779, E20 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 96c8779, E20 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | +0.053 ns, 0 of 12,919 endpoints over | 819a51c, E23 sign-off |
+| `shift` setup | >= 0 | +0.087 ns | 819a51c, E23 sign-off |
+| hold, every mode and corner | >= 0 | +0.084 ns slow, +0.070 ns typical, +0.051 ns fast | 819a51c, E23 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 295.1 fF against 300 fF) | 819a51c, E23 sign-off |
+| clock-pin slew at typical | <= 150 ps | 125 ps | 819a51c, E23 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.429 ns at slow, 0.261 ns typical, 0.213 ns fast, 0 of 200 over; `clk_host`, `tck` pass | 819a51c, E23 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.40 to 6.25 ns (spread 2.85 ns), over the 6.0 ns and 2.5 ns targets with 213 useful-skew delay cells; `clk_host` 1.33 to 2.02 ns and `tck` 0.56 to 0.98 ns within target | 819a51c, E23 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 819a51c, E23 sign-off |
+| antenna | no violation | pass | 819a51c, E23 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | 819a51c, E23 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 819a51c, E23 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.04% VSS, 0.99% VDD at 1.25 times; full load 0.84%, partial 0.71%, idle 0.68% (VSS) | 819a51c, E23 (`scripts/ir.sh`) |
+| full-load power | reported | 32.03 mW, 11.6 mW of it in the clock trees (sign-off); 32.00 mW, 21.35 mW standard cells (`scripts/power.sh`) | 819a51c, E23 |
+| idle standard-cell power | <= 15% of full load | 17.6% (3.76 mW) | 819a51c, E23 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 52.6% (11.22 mW) | 819a51c, E23 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 17.6% | 819a51c, E23 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 819a51c, E23 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.15% without fill | 819a51c, E23 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 819a51c, E23 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,675 routed without fill against 26,061 synthesized (R13) | 819a51c, E23 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 819a51c, E23 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 819a51c, E23 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 819a51c, E23 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 819a51c, E23 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | 819a51c, E23 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 819a51c, E23 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 819a51c, E23 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 819a51c, E23 sign-off |
+| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 819a51c, E23 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 819a51c, E23 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
-closure runs after release 1.0 in `runs/e10_e15_closure.rst` and
-`runs/e16_e20_closure.rst`. The main figures of E20 are in
-`runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml --record
--D build=...` on E20's build folder from the checkout, with the pending
-list renewed from E20; that run ended in SIGNOFF OPEN (28 checks passed,
-the lock among them; `slack` open, the rest not applicable).
+closure runs after release 1.0 in `runs/e10_e15_closure.rst`,
+`runs/e16_e20_closure.rst` and `runs/e22_closure.rst`. The main figures of
+E23 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record -D build=...` on E23's build folder from the
+checkout, with the pending row for `slack` removed; that run ended in
+SIGNOFF PASS (29 checks passed, the lock among them; `record` not compared
+since it was writing).
 
 ## Runs since release 1.0
 
@@ -120,7 +128,26 @@ worse (E15) and was undone (`runs/e10_e15_closure.rst`). Since then
   cone.
 
 E20 is the run of these in one piece. E16 to E19 were stopped on the way
-(`runs/runs.rst`).
+(`runs/runs.rst`). After E20 (`runs/e22_closure.rst`):
+
+- The ECO makes hold delay cells faster where they sit on a path short of
+  the setup margin, or on the input paths of a macro whose read paths
+  miss, and every hold path through them keeps its margin at both corners
+  in every mode. On E20 two `sg13g2_dlygate4sd3_1` at engine 0's field 2
+  `A_ADDR` pins had +0.39 ns of hold at fast with them in place, and they
+  kept that macro's clock from moving for its read half (-0.260 ns).
+- The ECO repairs setup in bist as well: bist clocks each capture macro's
+  port B from `clk_timer`, and one such crossing into the host read
+  registers was left at -0.026 ns (XA).
+- The ECO ends with a hold round on the routed parasitics, for endpoints
+  that the rounds' placement estimates left short (E20's 3 ps miss).
+- The tree stage orders the port registers by name. It sorted odb
+  handles, whose text is an address, so which registers share a tap
+  buffer changed from run to run, and E23's routed database differed from
+  E20's at the same inputs (e21de70, after E23).
+
+E23 (commit 819a51c) is the run of the first three in one piece. E22 was
+stopped at global route, and E24 runs the head.
 
 ## Using it
 
@@ -144,7 +171,7 @@ steps. It takes about six minutes. Stages of the flow:
 | `make place` | placed database with scan chains ordered from their ports, timing of the three modes, picture |
 | `make cts` | clock trees, port registers brought to the mean arrival, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
 | `make grt`, `route` | global routing with repair and antennas, detailed routing |
-| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func and shift, macro clocks, hold), routing only the changed nets |
+| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func, bist and shift, faster hold cells on late paths, macro clocks, hold) and a hold round, routing only the changed nets |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
@@ -196,39 +223,37 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E20 and of the own checks stand in `signoff/pending`, each
-with its figure, its cause and the attempts that missed it. In short:
+The misses of E23's own checks stand in `signoff/pending`, each with its
+figure, its cause and the attempts that missed it. In short:
 
-- Setup misses by 0.26 ns on the next-address loop of engine 0's field 2
-  program macro (macro read, fetch register, compare, `A_ADDR`; closure
-  review C2). On E12 every macro's loop had 0.39 to 0.62 ns to spare and
-  the ECO now balances the macro clock; on E20 this macro's loop was
-  0.196 ns short over both halves after the ECO, so no clock moves it. Its
-  address half carries 1.45 ns of hold delay cells that the short paths
-  into `A_ADDR` need (one at the macro pin); padding only the short
-  branches is the next step (sizing the path's start up gave 0.06 ns in a
-  probe), and the next-address select was not restructured.
-- Hold misses by 3 ps at the fast corner on one program macro's port B
-  data input, which the ECO, with two corners loaded, read as met.
-- Idle power is 17.5% of full load against 15%, and the shared power 17.5%
-  against 10%. In idle, 2.5 of the 3.8 mW are clock trees: the ungated
-  registers' trees (47 buffers for about 100 flops across the die on
-  `clk_timer`), delay buffers that toggle in idle, and the flops that stay
-  clocked. Two attempts were made, not three.
+- Idle power is 17.6% of full load against 15%, and the shared power C
+  17.6% against 10%. In idle, 2.5 of the 3.76 mW are clock trees and flops
+  that keep running: 270 flops clocked in idle (the capture buffers'
+  pointer synchronizers 0.30 mW of it), the ungated registers' tree of
+  `clk_timer`, delay buffers ahead of the gates and the tree of
+  `clk_host`. The third attempt, every always-running clock buffer made
+  smaller in a session on E20's final database, came to 15.1% as an
+  estimate while breaking clock-pin slew and setup; closing the gap takes
+  fewer ungated flops in the RTL, an architecture change that was not
+  made.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  of the specification once the ECO's useful-skew delay cells are counted.
+  of the specification once the ECO's useful-skew delay cells are counted
+  (6.25 ns and 2.85 ns on E23, 213 cells). No attempt has limited the
+  useful skew to the targets, and setup is met by only 0.053 ns.
+- E23 ran before the tree stage's port registers were ordered by name
+  (e21de70); the head's run is E24 (`runs/runs.rst`). Two tree stages of
+  the head at four threads wrote the same database; no two whole runs of
+  one commit were compared.
 - The ECO's view of output-port hold, with two corners loaded, read
-  -0.143 ns on E20 where sign-off, one corner at a time, read +0.094 ns or
-  more. Two changes made for it (port registers aimed 0.15 ns after the
-  mean, output ports padded in the ECO; c62611c, 57ced1c) were taken back
-  after E20's sign-off showed that hold met without them: on E20's ECO
-  database the padding alone put 200 delay cells in, and E21, which ran
-  both, ended its ECO at -0.705 ns of setup, worse than E20, and was
-  stopped. The ECO's two-corner view of port paths is not sign-off's.
+  -0.146 ns on E23 before its last round where sign-off, one corner at a
+  time, read hold met; the ECO's two-corner view of port paths is not
+  sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
-  proves that every chain shifts, and the cycle counts that it prints (291
-  to 576 on E20) were not compared with the chain lengths.
+  proves that every chain shifts, but the lengths that it measures (291
+  to 576 cycles on E23, 5,210 in all) fall short of the 5,569 flops on
+  the chains, so bits race through about 360 flops in that simulation.
+  The chains' flop counts one by one were not compared.
 - One mutant survives: an early clear of the capture buffer's write pointer
   at BIST entry. No port shows the pointer while BIST holds the buffer, and
   sign-off's bounded proof did not settle it, so it may be equivalent.
