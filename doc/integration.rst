@@ -5,17 +5,17 @@ Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,210.88 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E23 (commit 819a51c, one run of ``make signoff`` from a clean checkout)
+run E24 (commit e21de70, one run of ``make signoff`` from a clean checkout)
 unless a line says otherwise.
 
-Sign-off of run E23's build reads SIGNOFF PASS. The block does not yet meet
+Sign-off of run E24's build reads SIGNOFF PASS. The block does not yet meet
 all its requirements: idle power, the shared power budget and the clock
 tree's targets miss in the project's own checks (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E23 by
+The table is printed from the routed DEF of run E24 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -341,11 +341,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E23 measured 0.50% (5.4 mV) in
+pins of each rail as the sources. Run E24 measured 0.50% (5.4 mV) in
 sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
-ten pins a rail) reads 0.84% on ``VSS`` at full load and 1.04% at 1.25
+ten pins a rail) reads 0.83% on ``VSS`` at full load and 1.04% at 1.25
 times full load (0.99% on ``VDD``), which leaves the chip at least 0.96%
-from its supply to the taps. Partial load reads 0.71% and idle 0.68%.
+from its supply to the taps. Partial load reads 0.71% and idle 0.67%.
 
 Hand-off views
 --------------
@@ -386,7 +386,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E23 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E24 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -420,4 +420,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E23 without the assumed input drivers.
+E24 without the assumed input drivers.

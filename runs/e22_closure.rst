@@ -176,6 +176,29 @@ was not made. The session's script::
     # through sg13g2_buf_* cells; replace_cell buf_8 -> buf_4, and
     # delaybuf* with one load buf_4 -> buf_1
 
+Clock-tree targets: useful skew capped (XB)
+-------------------------------------------
+The clock-tree report of E23 puts ``clk_timer`` at 3.399 to 6.245 ns
+against 6.0 ns and a spread of 2.5 ns. Read one corner at a time on E23's
+final database, the latest clock pins are engine 0's capture macro
+``A_CLK`` (6.245 ns), BIST compare registers behind useful-skew cells
+(``g_engine[0].u_mbist.read_data[139]``, 6.108 ns) and registers of the
+ungated tree and the bridge (``u_capture_buffer.reset_hold``,
+``u_host_bridge.rdata``, 6.03 to 6.07 ns).
+
+XB ran the ECO of commit e21de70 on E23's routed database at six threads,
+with each register's useful skew capped 0.1 ns below min(6.0 ns, the
+clock's earliest latency plus 2.5 ns) at its clock pin (ceiling 5.81 ns
+for ``clk_timer``), then the finish stage by hand for the clock-tree
+report. It put 193 delay cells in (E23: 213), ended at +0.041 ns of setup
+and +0.050 ns of hold in the ECO's view, and read ``clk_timer`` 3.402 to
+6.096 ns, spread 2.694 ns, still over both targets. Its latest pins were
+registers of the ungated tree (engine 0's capture buffer ``reset_hold``,
+6.096 ns; engine 1's MBIST ``reset_hold`` and request synchronizer,
+6.045 ns) and capture-buffer ``a_din`` registers (6.03 ns). The cap was
+not adopted: it misses the targets, XB had no sign-off, and the rest of
+the gap is the tree's own. The change was not committed.
+
 Repeatability
 -------------
 E23 ran E20's flow up to routing at the same inputs and thread count, and
@@ -247,3 +270,41 @@ back, and failed:
 E23 is not a repeat of XA: its tree stage grouped the port registers on
 their tap buffers in another order (see "Repeatability"), and global
 routing, routing and the ECO followed from there.
+
+E24
+---
+``make signoff`` of commit e21de70 from a clean checkout, 118 minutes at
+eight threads, the head's flow. Its tree stage and global route read as
+E23's (-0.717 ns and -0.779 ns), and its routed setup -0.912 ns. The
+ECO's record::
+
+    before1  slow setup  -0.912 tns   -61.231 hold   0.093  fast setup   2.964 tns     0.000 hold   0.010
+    round 1: useful skew: 253 delay cells at the clock pins of 139 registers
+    round 1: late hold cells: 2 of 4 delay cells on late paths made faster, 0.83 ns at slow in all
+    round 1: macro clocks: 8 delay buffers removed
+    before2  slow setup  -0.043 tns    -0.107 hold  -0.151  fast setup   2.873 tns     0.000 hold   0.005
+    round 2: macro clocks: 2 delay buffers removed
+    before3  slow setup   0.038 tns     0.000 hold  -0.150  fast setup   2.873 tns     0.000 hold   0.005
+    hold round: shift hold leftovers: 9 delay cells, 0 endpoints without room
+    after    slow setup   0.038 tns     0.000 hold   0.088  fast setup   2.885 tns     0.000 hold   0.050
+
+Its own sign-off passed every timing item and read SIGNOFF FAIL on the
+stale pending row for ``slack`` and on ``record``, as E23's did. Sign-off
+of its build from the checkout, the row removed, with ``--record``
+(which wrote ``runs/signoff.csv``) read::
+
+    SIGNOFF PASS riom_tpu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: setup +0.038 ns in func and bist at slow,
++0.047 ns in shift; hold +0.088 ns slow, +0.074 ns typical, +0.050 ns
+fast; port skew of ``clk_timer`` 0.413 ns slow, 0.247 ns typical,
+0.202 ns fast; clock-pin slew 125 ps; worst capacitance 296.9 fF; IR drop
+0.50%; power 32.19 mW (11.71 mW in clock trees); standard-cell area
+709,236 um2, 56.18% of the core without fill.
+
+Own checks of E24: layout, scan shift, four-state check, planted-fault
+BIST, gating share, IR per workload and the views passed; idle power
+17.52% and shared power C 17.52% (full load 21.51 mW of standard cells,
+partial 52.91%) and the clock-tree targets (``clk_timer`` 3.411 to
+6.239 ns, spread 2.828 ns, 253 useful-skew cells) failed.
+

@@ -600,3 +600,23 @@ that stopped before global or detailed routing.
      - 0
      - 39,675 cells without fill, 708,418
      - closure after E20: hold cells on late paths, hold round
+   * - XB
+     - e21de70 with a cap on useful skew (not committed)
+     - ECO stage on E23's routed database at six threads, each register's useful skew capped 0.1 ns below the tree's targets, then the finish stage by hand for the clock-tree report; no sign-off
+     - -0.866 routed, +0.041 after the ECO (two corners)
+     - 0.0 after the ECO
+     - +0.050 fast after the ECO
+     - 0
+     -
+     - 39,647 cells without fill
+     - closure after E20: clock-tree targets; ``clk_timer`` 3.402 to 6.096 ns, spread 2.694 ns, 193 useful-skew cells
+   * - E24
+     - e21de70
+     - ``make signoff`` from a clean checkout, 118 minutes at eight threads; its own sign-off read SIGNOFF FAIL on the stale pending row for ``slack`` and E20's recorded figures, and the own checks failed idle power, shared power and the clock-tree targets; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS
+     - -0.717 at the tree, -0.779 at global route, -0.912 routed, +0.038 after the ECO (two corners), +0.038 at sign-off
+     - 0.0
+     - +0.050 fast, +0.074 typical, +0.088 slow at sign-off
+     - 0
+     - 0
+     - 39,731 cells without fill, 709,236
+     - closure after E20: hold cells on late paths, hold round, repeatability

@@ -8,82 +8,79 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E23 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E24 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
 Sign-off passes: `signoff run signoff/riom_tpu.toml --record` on the build
-of E23 (commit 819a51c, `make signoff` in one piece from a clean checkout,
-eight threads) reads **SIGNOFF PASS**, 29 checks passed, the locked limits
-among them. Setup is met by 0.053 ns and hold by 0.051 ns over every mode
-and corner; DRC, LVS, antennas, electrical limits, port skew, clock-pin
-slew, IR, crossings and equivalence pass, and the bench passes on the RTL,
-the synthesized and the final netlist.
+of E24 (commit e21de70, `make signoff` in one piece from a clean checkout,
+118 minutes at eight threads) reads **SIGNOFF PASS**, with the locked
+limits compared. Setup is met by 0.038 ns and hold by 0.050 ns over every
+mode and corner; DRC, LVS, antennas, electrical limits, port skew,
+clock-pin slew, IR, crossings and equivalence pass, and the bench passes on
+the RTL, the synthesized and the final netlist. E23 (commit 819a51c) read
+the same before it (setup +0.053 ns, hold +0.051 ns).
 
 The design is **not signed off** against the requirements as a whole:
 three of the project's own checks miss, and `make signoff` ends in an
-error for them. Idle standard-cell power is 17.6% of full load against 15%
-and the shared power C 17.6% against the 10% of design review case R6,
+error for them. Idle standard-cell power is 17.5% of full load against 15%
+and the shared power C 17.5% against the 10% of design review case R6,
 each after three attempts; the `clk_timer` clock tree is over the
-specification's insertion and spread targets once the ECO's useful-skew
-cells are counted (6.25 ns and 2.85 ns against 6.0 ns and 2.5 ns), and no
-attempt has yet aimed at that. Each stands in `signoff/pending` with its
-figure and cause (see "Open items"). E23's own `make signoff` read
-SIGNOFF FAIL on two items that were renewed after it: `slack` failed only
-because its pending row had nothing left failing under it, and `record`
-compared the new figures with those recorded from E20 in
-`runs/signoff.csv`. With the row removed and the figures recorded, sign-off
-of the same build reads SIGNOFF PASS. The head of main (e21de70) differs
-from E23's commit in the tree stage's ordering of the port registers (see
-"Runs since release 1.0").
+specification's insertion and spread targets (6.24 ns and 2.83 ns against
+6.0 ns and 2.5 ns), after one attempt aimed at them. Each stands in
+`signoff/pending` with its figure and cause (see "Open items"). The own
+`make signoff` of E23 and of E24 read SIGNOFF FAIL on two items that were
+renewed after them: `slack` failed only because its pending row had
+nothing left failing under it, and `record` compared the new figures with
+those recorded from E20 in `runs/signoff.csv`. With the row removed and
+the figures recorded, sign-off of the same builds reads SIGNOFF PASS.
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E23, own checks from its `make
+signoff/riom_tpu.toml` in `make signoff` on E24, own checks from its `make
 final-checks`. Runs are named as in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | +0.053 ns, 0 of 12,919 endpoints over | 819a51c, E23 sign-off |
-| `shift` setup | >= 0 | +0.087 ns | 819a51c, E23 sign-off |
-| hold, every mode and corner | >= 0 | +0.084 ns slow, +0.070 ns typical, +0.051 ns fast | 819a51c, E23 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 295.1 fF against 300 fF) | 819a51c, E23 sign-off |
-| clock-pin slew at typical | <= 150 ps | 125 ps | 819a51c, E23 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.429 ns at slow, 0.261 ns typical, 0.213 ns fast, 0 of 200 over; `clk_host`, `tck` pass | 819a51c, E23 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.40 to 6.25 ns (spread 2.85 ns), over the 6.0 ns and 2.5 ns targets with 213 useful-skew delay cells; `clk_host` 1.33 to 2.02 ns and `tck` 0.56 to 0.98 ns within target | 819a51c, E23 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 819a51c, E23 sign-off |
-| antenna | no violation | pass | 819a51c, E23 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | 819a51c, E23 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | 819a51c, E23 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.04% VSS, 0.99% VDD at 1.25 times; full load 0.84%, partial 0.71%, idle 0.68% (VSS) | 819a51c, E23 (`scripts/ir.sh`) |
-| full-load power | reported | 32.03 mW, 11.6 mW of it in the clock trees (sign-off); 32.00 mW, 21.35 mW standard cells (`scripts/power.sh`) | 819a51c, E23 |
-| idle standard-cell power | <= 15% of full load | 17.6% (3.76 mW) | 819a51c, E23 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 52.6% (11.22 mW) | 819a51c, E23 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 17.6% | 819a51c, E23 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | 819a51c, E23 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.15% without fill | 819a51c, E23 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 819a51c, E23 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,675 routed without fill against 26,061 synthesized (R13) | 819a51c, E23 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 819a51c, E23 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 819a51c, E23 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 819a51c, E23 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 819a51c, E23 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | 819a51c, E23 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | 819a51c, E23 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 819a51c, E23 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 819a51c, E23 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | 819a51c, E23 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 819a51c, E23 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | +0.038 ns, 0 of 12,919 endpoints over | e21de70, E24 sign-off |
+| `shift` setup | >= 0 | +0.047 ns | e21de70, E24 sign-off |
+| hold, every mode and corner | >= 0 | +0.088 ns slow, +0.074 ns typical, +0.050 ns fast | e21de70, E24 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 296.9 fF against 300 fF) | e21de70, E24 sign-off |
+| clock-pin slew at typical | <= 150 ps | 125 ps | e21de70, E24 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.413 ns at slow, 0.247 ns typical, 0.202 ns fast, 0 of 200 over; `clk_host`, `tck` pass | e21de70, E24 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.41 to 6.24 ns (spread 2.83 ns), over the 6.0 ns and 2.5 ns targets, with 253 useful-skew delay cells; `clk_host` 1.32 to 2.02 ns and `tck` 0.55 to 0.97 ns within target | e21de70, E24 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | e21de70, E24 sign-off |
+| antenna | no violation | pass | e21de70, E24 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | e21de70, E24 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | e21de70, E24 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.04% VSS, 0.99% VDD at 1.25 times; full load 0.83%, partial 0.71%, idle 0.67% (VSS) | e21de70, E24 (`scripts/ir.sh`) |
+| full-load power | reported | 32.19 mW, 11.7 mW of it in the clock trees (sign-off); 32.15 mW, 21.51 mW standard cells (`scripts/power.sh`) | e21de70, E24 |
+| idle standard-cell power | <= 15% of full load | 17.5% (3.77 mW) | e21de70, E24 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 52.9% (11.38 mW) | e21de70, E24 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 17.5% | e21de70, E24 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | e21de70, E24 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.18% without fill | e21de70, E24 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | e21de70, E24 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,731 routed without fill against 26,061 synthesized (R13) | e21de70, E24 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | e21de70, E24 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and e21de70, E24 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and e21de70, E24 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | e21de70, E24 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | e21de70, E24 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | e21de70, E24 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | e21de70, E24 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | e21de70, E24 sign-off |
+| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | e21de70, E24 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | e21de70, E24 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e15_closure.rst`,
 `runs/e16_e20_closure.rst` and `runs/e22_closure.rst`. The main figures of
-E23 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record -D build=...` on E23's build folder from the
+E24 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record -D build=...` on E24's build folder from the
 checkout, with the pending row for `slack` removed; that run ended in
-SIGNOFF PASS (29 checks passed, the lock among them; `record` not compared
-since it was writing).
+SIGNOFF PASS (`record` not compared, since it was writing).
 
 ## Runs since release 1.0
 
@@ -143,11 +140,11 @@ E20 is the run of these in one piece. E16 to E19 were stopped on the way
   that the rounds' placement estimates left short (E20's 3 ps miss).
 - The tree stage orders the port registers by name. It sorted odb
   handles, whose text is an address, so which registers share a tap
-  buffer changed from run to run, and E23's routed database differed from
-  E20's at the same inputs (e21de70, after E23).
+  buffer changed from run to run, and E23's tree and routed databases
+  differed from E20's at the same inputs (e21de70, after E23).
 
-E23 (commit 819a51c) is the run of the first three in one piece. E22 was
-stopped at global route, and E24 runs the head.
+E23 (commit 819a51c) ran the first three in one piece and E24 (commit
+e21de70) all four; E22 was stopped at global route.
 
 ## Using it
 
@@ -223,11 +220,11 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E23's own checks stand in `signoff/pending`, each with its
+The misses of E24's own checks stand in `signoff/pending`, each with its
 figure, its cause and the attempts that missed it. In short:
 
-- Idle power is 17.6% of full load against 15%, and the shared power C
-  17.6% against 10%. In idle, 2.5 of the 3.76 mW are clock trees and flops
+- Idle power is 17.5% of full load against 15%, and the shared power C
+  17.5% against 10%. In idle, 2.5 of the 3.8 mW are clock trees and flops
   that keep running: 270 flops clocked in idle (the capture buffers'
   pointer synchronizers 0.30 mW of it), the ungated registers' tree of
   `clk_timer`, delay buffers ahead of the gates and the tree of
@@ -237,21 +234,22 @@ figure, its cause and the attempts that missed it. In short:
   fewer ungated flops in the RTL, an architecture change that was not
   made.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  of the specification once the ECO's useful-skew delay cells are counted
-  (6.25 ns and 2.85 ns on E23, 213 cells). No attempt has limited the
-  useful skew to the targets, and setup is met by only 0.053 ns.
-- E23 ran before the tree stage's port registers were ordered by name
-  (e21de70); the head's run is E24 (`runs/runs.rst`). Two tree stages of
-  the head at four threads wrote the same database; no two whole runs of
-  one commit were compared.
+  of the specification (6.24 ns and 2.83 ns on E24, with 253 useful-skew
+  delay cells). Capping the useful skew below the targets (XB, on E23's
+  routed database, not committed) left 6.10 ns and 2.69 ns: the latest
+  pins are then registers of the ungated tree, so the tree itself reaches
+  past 6.0 ns. Setup is met by only 0.038 ns.
+- Repeatability rests on two tree stages of the head at four threads that
+  wrote the same database; no two whole runs of one commit were compared,
+  and other steps may still depend on the order of odb objects.
 - The ECO's view of output-port hold, with two corners loaded, read
-  -0.146 ns on E23 before its last round where sign-off, one corner at a
+  -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
   sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
   proves that every chain shifts, but the lengths that it measures (291
-  to 576 cycles on E23, 5,210 in all) fall short of the 5,569 flops on
+  to 576 cycles on E24, 5,210 in all) fall short of the 5,569 flops on
   the chains, so bits race through about 360 flops in that simulation.
   The chains' flop counts one by one were not compared.
 - One mutant survives: an early clear of the capture buffer's write pointer
