@@ -340,6 +340,25 @@ two-flop synchronizer before the level, flags or accesses use it. The reset
 indication of the other domain has only the two flops, so it clears and
 blocks those uses before a pointer disturbed by that reset arrives.
 
+The pointer synchronizers stop while the other side is still. Each side
+keeps an activity flag on its free clock: ``write_active`` is high after
+every edge that the write gate passes, and ``read_active`` after every edge
+on which a pop or a clear moves the read pointer. A pointer moves only on an
+edge after which its flag is high, and the flag stays high for at least two
+clocks of its own side (14.3 ns on the write side, 10 ns after a clear on
+the read side), so the receiving clock samples it at least once. The flag
+crosses through a ``tpu_sync`` on the free receiving clock, and the pointer
+synchronizer (with the host side's extra stage) runs on a clock gate of its
+own, opened by the synchronized flag and held open for two more edges after
+it falls: the last pointer then passes both stages and the extra stage. The
+write-pointer gate is also open while the read side is cleared, and the
+read-pointer gate while the host side is in reset, when the read pointer is
+0. The capture buffers' pointer synchronizers were the largest group of
+flops clocked in idle (72 of them, and the 18 flops of the host side's
+extra stage); with the gates, they stop with the engines. A pointer now
+reaches the other side up to two clocks of that side later than through a
+free synchronizer; the ``dma_req[2e]`` bound above holds with it.
+
 Port B of the macro is clocked through ``tpu_clock_mux``: ``clk_host`` in
 functional operation and ``clk_timer`` in BIST, selected by the static CLKSEL
 register of the TAP.
@@ -377,6 +396,8 @@ Gating runs from engine to unit to register:
   while a running engine waits for the next loop. The pin and
   high-resolution gates stay open while the engine runs, so inputs are
   watched and delays run during the wait.
+* Each capture buffer's two pointer synchronizers have gates of their own,
+  opened by the other side's activity flag (see "Capture buffer").
 * Synthesis adds register-level gates on register enables.
 * Every gate passes the clock while ``scan_en`` is high.
 
