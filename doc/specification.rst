@@ -344,16 +344,23 @@ The pointer synchronizers stop while the other side is still. Each side
 keeps an activity flag on its free clock: ``write_active`` is high after
 every edge that the write gate passes, and ``read_active`` after every edge
 on which a pop or a clear moves the read pointer. A pointer moves only on an
-edge after which its flag is high, and the flag stays high for at least two
-clocks of its own side (14.3 ns on the write side, 10 ns after a clear on
-the read side), so the receiving clock samples it at least once. The flag
+edge after which its flag is high. ``write_active`` stays high for at least
+two ``clk_timer`` cycles around a write (14.3 ns, 4.3 ns more than a
+``clk_host`` period), and ``read_active`` for the rest of a pop (20 ns) or
+one ``clk_host`` cycle after a clear (10 ns, 2.9 ns more than a
+``clk_timer`` period), so the receiving clock samples the flag at least
+once even when one sample resolves late. The flag
 crosses through a ``tpu_sync`` on the free receiving clock, and the pointer
 synchronizer (with the host side's extra stage) runs on a clock gate of its
 own, opened by the synchronized flag and held open for two more edges after
 it falls: the last pointer then passes both stages and the extra stage. The
-write-pointer gate is also open while the read side is cleared, and the
-read-pointer gate while the host side is in reset, when the read pointer is
-0. The capture buffers' pointer synchronizers were the largest group of
+write-pointer gate is also open while the host side is in reset or its read
+side is cleared, and the read-pointer gate while the host side is in reset
+or seen in reset on the timer side, when the read pointer is 0. A host
+reset empties the write side too: while the timer side sees it, the write
+gate is open, the write pointer is held at 0 and pushes are dropped, and
+``write_active`` is still high when the host side leaves reset, so the host
+side samples the cleared pointer again. The capture buffers' pointer synchronizers were the largest group of
 flops clocked in idle (72 of them, and the 18 flops of the host side's
 extra stage); with the gates, they stop with the engines. A pointer now
 reaches the other side up to two clocks of that side later than through a
@@ -497,7 +504,8 @@ bypasses the synchronizers. The clocks must run while a reset is asserted.
    * - ``rst_host_n``
      - 40 ns
      - the host interface, the host side of the bridge and the read sides of
-       both capture buffers
+       both capture buffers, and their write sides through the timer side's
+       host-ready synchronizer
    * - ``trst_n``
      - 80 ns
      - the TAP: IDCODE in the instruction register, REQUEST and CLKSEL low

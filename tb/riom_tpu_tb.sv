@@ -2178,6 +2178,94 @@ module riom_tpu_tb;
     host_check(ADDRESS_CAPTURE_STATUS + 12'h80);
     write_register(1, OFFSET_FLAGS, 32'h1F);
     check_register(1, OFFSET_FLAGS);
+
+    capture_burst(0);
+  endtask
+
+  // PUSH BURST
+  // Every word of the loop pushes, so the write side stays active for the
+  // whole burst. The host side must see the level rise while the pushes run,
+  // not only after they stop.
+  localparam int BURST_WORDS = 240;
+  localparam int BURST_READS = 8;
+
+  task automatic load_burst(int e);
+    for (int w = 0; w < BURST_WORDS; w++)
+      load_word(e, w, word_p0(OPCODE_COMPARE, w + 1, w + 1, 0),
+                word_p1(0, ACTION_NONE, 0, 0, 1, w == BURST_WORDS - 1, 0, 1),
+                {PAST + 24'(w * 'h10) + 24'(e * 'h8), 8'h00}, 32'h0000_0100);
+  endtask
+
+  function automatic void judge_burst_level(int e, int level, int previous, realtime sample_ns, realtime ack_ns,
+                                            realtime burst_ns);
+    engine_model survivors [$];
+    int low;
+    int high;
+    int lowest;
+    int highest;
+    if (level <= previous)
+      fail($sformatf("capture buffer %0d level %0d at %0.1f ns into a push burst, not above %0d",
+                     e, level, sample_ns - burst_ns, previous));
+    if (!tracking[e])
+      return;
+    lowest = CAPTURE_DEPTH;
+    highest = 0;
+    foreach (hypotheses[e][i]) begin
+      hypotheses[e][i].host_level_range(sample_ns, ack_ns, low, high);
+      if (low < lowest)
+        lowest = low;
+      if (high > highest)
+        highest = high;
+      if (level >= low && level <= high)
+        survivors.push_back(hypotheses[e][i]);
+    end
+    if (survivors.size() == 0) begin
+      fail($sformatf("capture buffer %0d level %0d at %0.1f ns into a push burst, expected %0d to %0d",
+                     e, level, sample_ns - burst_ns, lowest, highest));
+      return;
+    end
+    hypotheses[e] = survivors;
+  endfunction
+
+  task automatic capture_burst(int e);
+    logic [31:0] value;
+    longint starts;
+    realtime burst_ns;
+    int previous;
+    int popped;
+    string levels;
+
+    drain(e, 300, popped);
+    load_burst(e);
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    previous = value[8:0];
+
+    starts = model(e).loop_starts;
+    start_engine(e, 0, 0, 1999);
+    while (tracking[e] && model(e).loop_starts == starts)
+      @(negedge clk_timer);
+    burst_ns = model(e).loop_start_ns;
+
+    // Status reads during the pushes
+    // Each window is taken from the time of the request, which is no later
+    // than the edge that samples it, so the window can only be wider.
+    levels = "";
+    for (int i = 0; i < BURST_READS; i++) begin
+      realtime sample_ns;
+      timer_cycles(40);
+      sample_ns = $realtime;
+      host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value, NO_CHECK);
+      judge_burst_level(e, value[8:0], previous, sample_ns, last_ack_ns, burst_ns);
+      previous = value[8:0];
+      levels = {levels, i == 0 ? "" : ",", $sformatf(" %0d at %0.0f ns", previous, sample_ns - burst_ns)};
+    end
+    note($sformatf("capture buffer %0d levels during a %0d-push burst:%s", e, BURST_WORDS, levels));
+
+    halt_engine(e);
+    wait_idle(e);
+    drain(e, 300, popped);
+    if (popped != BURST_WORDS)
+      fail($sformatf("capture buffer %0d gave %0d entries after a %0d-push burst", e, popped, BURST_WORDS));
   endtask
 
   // PINS
