@@ -376,10 +376,10 @@ resets), not the RTL.
        side in reset. The reset table and the capture buffer section now
        say so, and that the write-pointer gate is open during the host
        side's own reset.
-     - ``resets``: each reset alone at its minimum length at every cycle
-       offset of a read. A host reset during a drain of a halted engine
-       with a read in the first cycle after it is listed in the run record
-       as a test to add
+     - ``resets``: a host reset alone at eight phases of a drain of a
+       halted engine's buffer, on both engines, then the first status read
+       (empty), ``dma_req[2e]`` low within the bound, a pop of an empty
+       buffer, and 16 new pushes read back in order
    * - P2
      - ``read_active`` was stated to stay high for two ``clk_host`` cycles
        after any move of the read pointer, but after a clear it stays high

@@ -520,6 +520,7 @@ module riom_tpu_tb;
   bit      host_abort = 0;
   realtime timer_reset_assert_ns = -1;
   realtime host_reset_assert_ns = -1;
+  realtime host_reset_release_ns = -1;
   realtime timer_reset_release_ns = -1;
   realtime capture_hold_from_ns = -1;
   realtime capture_hold_until_ns = -1;
@@ -1174,13 +1175,19 @@ module riom_tpu_tb;
     timer_reset_during_host_reset = !rst_timer_n;
     reset_status_known = 0;
     for (int e = 0; e < 2; e++)
-      for (int i = 0; i < hypotheses[e].size(); i++)
+      for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].empty_capture_buffer(1.0e12, 0.0001);
+        // An enabled level request falls only after the timer side has seen
+        // the reset, so it is judged again from the bound that the release sets.
+        if (hypotheses[e][i].dma_enable[0])
+          hypotheses[e][i].dma_level_free_ns = 1.0e12;
+      end
   endtask
 
   task automatic host_reset_release();
     realtime optional_ns;
     rst_host_n = 1'b1;
+    host_reset_release_ns = $realtime;
     optional_ns = $realtime + 4 * timer_period_ns + 4 * host_period_ns;
     for (int e = 0; e < 2; e++)
       for (int i = 0; i < hypotheses[e].size(); i++) begin
@@ -2567,6 +2574,104 @@ module riom_tpu_tb;
     host_check(ADDRESS_RESET_STATUS);
   endtask
 
+  // HOST RESET DURING A DRAIN
+  // The engine is halted before the reset, so only the host side moves the
+  // pointers. One pusher loop gives 16 entries, well over the threshold.
+  localparam int DRAIN_THRESHOLD = 4;
+  localparam int DRAIN_OFFSETS   = 8;
+
+  task automatic push_one_loop(int e);
+    longint starts;
+    starts = model(e).loop_starts;
+    start_engine(e, 0, 0, 999);
+    while (tracking[e] && model(e).loop_starts == starts)
+      @(negedge clk_timer);
+
+    // The fixed wait lets the loop finish even where the model has lost the
+    // engine, so the checks below still hold 16 entries.
+    timer_cycles(60);
+    halt_engine(e);
+    wait_idle(e);
+    timer_cycles(8);
+  endtask
+
+  task automatic check_empty_status(int e, string when);
+    logic [31:0] value;
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    if (value[8:0] !== 9'd0 || value[16] !== 1'b1)
+      fail($sformatf("capture buffer %0d STATUS reads %08h %s, expected level 0 and EMPTY", e, value, when));
+  endtask
+
+  task automatic reset_during_drain(int e, int offset);
+    logic [31:0] value;
+    logic [31:0] pushed [$];
+    realtime drain_ns;
+    string when;
+    when = $sformatf("after a host reset %0d host cycles into a drain", offset);
+
+    // Partly full, over the threshold
+    push_one_loop(e);
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    if (value[8:0] <= DRAIN_THRESHOLD || dma_req[2*e] !== 1'b1)
+      fail($sformatf("capture buffer %0d level %0d with dma_req[%0d] %b before the host reset", e, value[8:0],
+                     2 * e, dma_req[2*e]));
+    for (int i = 0; i < 3; i++)
+      pop(e, value);
+
+    // Reset in the drain
+    // The offset steps by 1.13 host cycles, so the resets fall into every
+    // cycle of the first pop and the start of the next, each at another
+    // phase of the cycle.
+    drain_ns = $realtime;
+    fork
+      for (int i = 0; i < 4 && host_reset_assert_ns < drain_ns; i++)
+        pop(e, value, MAY_BLOCK);
+      begin
+        #(offset * 1.13 * host_period_ns);
+        host_reset_pulse(40.0);
+      end
+    join
+
+    // First status read
+    check_empty_status(e, when);
+
+    // Level request
+    while ($realtime <= model(e).dma_level_free_ns)
+      @(negedge clk_timer);
+    if (dma_req[2*e] !== 1'b0)
+      fail($sformatf("dma_req[%0d] high %0.1f ns after the release of a host reset %0d host cycles into a drain",
+                     2 * e, $realtime - host_reset_release_ns, offset));
+
+    // Pop of the empty buffer
+    pop(e, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d pop returned %08h %s, expected 0", e, value, when));
+    check_empty_status(e, {when, " and a pop"});
+    read_register(e, OFFSET_CAPTURE_LEVEL, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d CAPTURE_LEVEL reads %0d %s and a pop", e, value, when));
+
+    // New entries in push order
+    // Each pusher word pushes the P2 value that it writes back, so the
+    // program memory gives the entries that the loop pushed.
+    push_one_loop(e);
+    for (int w = 0; w < 16; w++) begin
+      host_read(program_address(e, 2, w), value);
+      pushed.push_back(value);
+    end
+    foreach (pushed[i]) begin
+      pop(e, value);
+      if (value !== pushed[i])
+        fail($sformatf("capture buffer %0d pop %0d returned %08h %s, expected %08h", e, i, value, when,
+                       pushed[i]));
+    end
+    pop(e, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d returned %08h past the %0d entries pushed %s", e, value, pushed.size(),
+                     when));
+    settle_reset_status();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit acked;
@@ -2663,6 +2768,23 @@ module riom_tpu_tb;
     note("host request held through the release of a host reset");
     for (int offset = 0; offset < 8; offset++)
       held_request_release(0.2 + offset * 1.23);
+
+    note("host reset alone while the host drains a halted engine's capture buffer");
+    for (int e = 0; e < 2; e++)
+      halt_engine(e);
+    for (int e = 0; e < 2; e++) begin
+      wait_idle(e);
+      load_pusher(e);
+      write_register(e, OFFSET_THRESHOLD, DRAIN_THRESHOLD);
+      write_register(e, OFFSET_DMA_ENABLE, 32'h1);
+    end
+    for (int e = 0; e < 2; e++)
+      for (int offset = 0; offset < DRAIN_OFFSETS; offset++)
+        reset_during_drain(e, offset);
+    for (int e = 0; e < 2; e++) begin
+      write_register(e, OFFSET_DMA_ENABLE, 32'h0);
+      write_register(e, OFFSET_THRESHOLD, 32'h0);
+    end
 
     note("test access port reset alone during TAP traffic");
     fork
