@@ -187,6 +187,81 @@ proc port_arrivals {block} {
   return [list $mean $below]
 }
 
+# TREE CEILING
+# The builder balances every branch against the deepest, so the macro
+# branches and the ungated registers end behind chains of delay buffers
+# past the specification's insertion and spread targets (E24 at sign-off:
+# clk_timer 3.41 to 6.24 ns, against 6.0 ns and 2.5 ns). While the latest
+# register or macro clock pin of a clock is over its ceiling, the delay
+# buffer nearest to it on its clock path, through its clock gates, that
+# drives nothing but the next cell of the path is removed. The ceiling is the insertion target, or the
+# earliest arrival plus the spread target, less a margin for the ECO's
+# useful skew. Timing repair below and after routing works on the result.
+source flow/clock_report.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_mode func
+foreach {clock target} $::env(CTS_INSERTION_TARGET) {
+  set stuck [dict create]
+  set removed 0
+  while {1} {
+    lassign [clock_latency_range $clock slow] low high
+    set ceiling [expr {min($target, $low + [dict get $::env(CTS_SPREAD_TARGET) $clock]) - $::env(CTS_CEILING_MARGIN)}]
+    set latest ""
+    set latest_arrival $ceiling
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest_arrival && ![dict exists $stuck [get_full_name $pin]]} {
+        set latest $pin
+        set latest_arrival $arrival
+      }
+    }
+    if {$latest eq ""} break
+    set net [sta::sta_to_db_net [get_nets -of_objects $latest]]
+    set buffer ""
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} break
+      if {[regexp {lgcp} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm CLK] getNet]
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+      set output [$driver findITerm [expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]]
+      set loads 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[string match delaybuf_*_$clock [$driver getName]] && $loads == 1} {
+        set buffer [$driver getName]
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$buffer eq ""} {
+      dict set stuck [get_full_name $latest] 1
+      continue
+    }
+    # remove_buffers strips every buffer when a name matches nothing
+    set name [string map {\\ ""} $buffer]
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "tree ceiling: no single cell $name"
+    }
+    puts [format "tree ceiling: %s removed for %s at %.3f ns" $name [get_full_name $latest] $latest_arrival]
+    remove_buffers $name
+    incr removed
+    if {$removed > $::env(CTS_CEILING_MOST)} {
+      error "tree ceiling: over $::env(CTS_CEILING_MOST) delay buffers removed on $clock"
+    }
+    estimate_parasitics -placement
+  }
+  lassign [clock_latency_range $clock slow] low high
+  puts [format "tree ceiling %s: %d delay buffers removed, %.3f to %.3f ns, %d clock pins left over the ceiling" \
+    $clock $removed $low $high [dict size $stuck]]
+}
+
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
