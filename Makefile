@@ -74,7 +74,7 @@ route: grt
 # Repair on the routed database, as a stage of its own so that a change to
 # it leaves the routed database in place.
 eco: route
-	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/clock_report.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
 
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.

@@ -441,15 +441,6 @@ clock pins, are:
      - at most 1.5 ns
      - at most 0.5 ns
 
-The builder balances every branch against its deepest, so the latest pins
-sit behind chains of delay buffers. After the tree is built, while a
-clock's latest register or macro clock pin is later than its ceiling (the
-insertion target, or the earliest arrival plus the spread target, less
-0.2 ns for the ECO's useful skew), the delay buffer nearest to that pin on
-its clock path, through its clock gates, that drives nothing but the next
-cell of the path is removed. The ECO keeps the clock pins that it moves
-0.1 ns below the same ceiling.
-
 Every clock pin has a slew of at most 150 ps at the slow corner. The tree
 clocks the macros with their registers. An earlier macro clock helps the
 read paths and costs the next-address path into ``A_ADDR`` (E6: reads at
@@ -470,8 +461,7 @@ then hold by their clock-to-output (run E20: +0.094 ns or more at sign-off).
 
 After routing, the ECO delays the clock of a register that misses setup by
 delay cells at its clock pin, as far as the paths that the register
-launches and the hold at its D pin allow, in ``func`` and ``bist``, and
-no further than the clock's ceiling. This
+launches and the hold at its D pin allow, in ``func`` and ``bist``. This
 serves mainly the BIST compare registers, which sample macro outputs that
 are clocked up to 1.6 ns after them. Port registers are left out, because
 their clocks are bound to the mean arrival. The offsets count against the
@@ -485,10 +475,7 @@ the ECO clocks that macro earlier: delay buffers of its tree chain that
 clock nothing but macro clock pins are removed, as far as half the
 difference between the input and output setup slack, and as far as the
 input setup and the output hold of every macro behind them allow, in
-``func`` and ``bist``. A macro clock pin over its clock's ceiling moves
-earlier the same way, and so does a clock gate whose registers are over
-it, by the delay buffers that clock nothing but that gate, as far as the
-setup and hold of everything behind it allow. Before that, hold delay cells on such input paths,
+``func`` and ``bist``. Before that, hold delay cells on such input paths,
 and on any path short of the setup margin, are exchanged for faster cells
 where every hold path through them keeps its margin at both corners in
 every mode: hold repair before routing had left two

@@ -1,23 +1,3 @@
-# Earliest and latest insertion over a clock's register and macro clock
-# pins, every edge, early and late
-proc clock_latency_range {clock scene} {
-  set low 1e9
-  set high -1e9
-  sta::redirect_string_begin
-  report_clock_latency -clocks $clock -scenes $scene -digits 3
-  set text [sta::redirect_string_end]
-  foreach line [split $text \n] {
-    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> first last]} {
-      set low [expr {min($low, $first)}]
-      set high [expr {max($high, $last)}]
-    }
-  }
-  if {$high < $low} {
-    error "no clock latency reported for $clock"
-  }
-  return [list $low $high]
-}
-
 # CLOCK TREE REPORT
 # Per clock at one corner: tree cells by master, buffer levels from
 # the clock port, insertion delay and spread over the register and macro
@@ -67,7 +47,23 @@ proc clock_tree_report {file scene} {
       set front $next
     }
 
-    lassign [clock_latency_range $clock $scene] low high
+    # insertion over register and macro clock pins, every edge
+    set low 1e9
+    set high -1e9
+    set latency [file rootname $file].latency
+    report_clock_latency -clocks $clock -scenes $scene -digits 3 > $latency
+    set stream [open $latency]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> first last]} {
+        set low [expr {min($low, $first)}]
+        set high [expr {max($high, $last)}]
+      }
+    }
+    close $stream
+    file delete $latency
+    if {$high < $low} {
+      error "no clock latency reported for $clock"
+    }
     set sinks [llength [all_registers -clock $clock -clock_pins]]
 
     # deliberate offsets

@@ -88,8 +88,6 @@ export CTS_PORT_WINDOW   = 0.25
 # Insertion and spread over register and macro clock pins at the slow corner
 export CTS_INSERTION_TARGET = clk_timer 6.0 clk_host 2.5 tck 1.5
 export CTS_SPREAD_TARGET = clk_timer 2.5 clk_host 1.0 tck 0.5
-export CTS_CEILING_MARGIN = 0.20
-export CTS_CEILING_MOST  = 300
 export CTS_CLUSTER_SIZE  = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE  = 100
@@ -130,7 +128,6 @@ export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_PORT_HOLD_MARGIN = 0.20
 export ECO_SKEW_MARGIN   = 0.10
-export ECO_CLOCK_CEILING_MARGIN = 0.10
 export ECO_CLOCK_PIN_SLEW = 0.19
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ECO_PORT_BUFFER   = sg13g2_buf_4

@@ -104,34 +104,6 @@ puts $record "unloaded buffers removed: $removed"
 
 source flow/scan_hold.tcl
 
-# CLOCK CEILINGS
-# The specification's tree targets bound each clock's latest arrival at
-# the earliest plus the spread and at the insertion target. The ECO keeps
-# the clock pins that it moves below that ceiling, less a margin.
-source flow/clock_report.tcl
-
-proc clock_ceilings {} {
-  set ceilings [dict create]
-  foreach {clock target} $::env(CTS_INSERTION_TARGET) {
-    lassign [clock_latency_range $clock slow] low high
-    set ceiling [expr {min($target, $low + [dict get $::env(CTS_SPREAD_TARGET) $clock]) - $::env(ECO_CLOCK_CEILING_MARGIN)}]
-    dict set ceilings $clock $ceiling
-  }
-  return $ceilings
-}
-
-# Room below a clock pin's ceiling, 10 ns for a clock without one
-proc ceiling_room {ceilings pin} {
-  set room 10.0
-  foreach clock [get_property $pin clocks] {
-    set name [get_full_name $clock]
-    if {[dict exists $ceilings $name]} {
-      set room [expr {min($room, [dict get $ceilings $name] - [get_property $pin arrival_max_rise])}]
-    }
-  }
-  return $room
-}
-
 # USEFUL SKEW
 # The tree balances each macro branch with chains of delay buffers, so a
 # program macro is clocked up to 1.6 ns after the BIST compare registers
@@ -139,9 +111,9 @@ proc ceiling_room {ceilings pin} {
 # failing endpoints of E9 (202 of 282, worst -0.817 ns) with 0.6 ns or more
 # to spare on the paths that they launch. A register whose D pin misses
 # setup gets delay cells at its clock pin, as far as the paths from its Q
-# pin and the hold check at its D pin leave room in func and bist, and
-# below the clock's ceiling. Port registers keep their clock, since
-# sign-off bounds their skew from the mean.
+# pin and the hold check at its D pin leave room in func and bist. Port
+# registers keep their clock, since sign-off bounds their skew from the
+# mean.
 proc pin_slacks {pins} {
   set slacks {}
   foreach pin $pins {
@@ -202,7 +174,6 @@ proc useful_skew {block record round} {
     lappend candidates $name
   }
   set candidates [lsort -unique $candidates]
-  set ceilings [clock_ceilings]
   set inserted 0
   set delayed {}
   for {set pass 1} {$pass <= 3 && [llength $candidates]} {incr pass} {
@@ -213,8 +184,6 @@ proc useful_skew {block record round} {
       if {$d_setup eq "INF" || $d_setup >= $margin} continue
       set need [expr {$margin - $d_setup}]
       set room [expr {min($q_setup eq "INF" ? 10.0 : $q_setup, $d_hold eq "INF" ? 10.0 : $d_hold) - $margin}]
-      set clock_pin [get_pins $name/CLK]
-      set room [expr {min($room, [ceiling_room $ceilings $clock_pin])}]
       set choice ""
       foreach {cell delay} $cells {
         if {$delay <= $room && $delay <= $need + 0.1} {
@@ -226,6 +195,7 @@ proc useful_skew {block record round} {
         set choice [lindex $cells end-1]
       }
       if {$choice eq ""} continue
+      set clock_pin [get_pins $name/CLK]
       insert_buffer -buffer_cell $choice -load_pins $clock_pin \
         -buffer_name skew_${round}_$inserted -net_name skew_${round}_$inserted
       incr inserted
@@ -249,10 +219,7 @@ proc useful_skew {block record round} {
 # delay buffers of its chain that clock nothing but macro clock pins are
 # removed, bottom up, as far as half the difference between its input and
 # output setup, and as far as the input setup and output hold of every
-# macro behind them allow, in func and bist. A macro clock pin over its
-# clock's ceiling moves the same way, as far as it is over. On E24 engine
-# 0's capture macro A_CLK came at 6.24 ns, behind six delay buffers below
-# the write gate.
+# macro behind them allow, in func and bist.
 proc macro_slacks {macro} {
   # Worst output setup, input setup and output hold over func and bist
   set out INF
@@ -321,9 +288,7 @@ proc macro_clocks {block} {
   set need [dict create]
   set room [dict create]
   set advance [dict create]
-  set clock_pins [dict create]
   set report {}
-  set ceilings [clock_ceilings]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [db_name $inst]
@@ -334,49 +299,36 @@ proc macro_clocks {block} {
     dict set advance $name 0.0
     if {$out < $margin} {
       dict set need $name [expr {min(($in - $out) / 2.0, $allowed)}]
-      dict set clock_pins $name A_CLK
       lappend report [format "%s out %.3f in %.3f hold %.3f" $name $out $in $hold]
-    }
-    foreach pin_name {A_CLK B_CLK} {
-      set over [expr {-[ceiling_room $ceilings [get_pins $name/$pin_name]]}]
-      if {$over <= 0.0} continue
-      set wanted [expr {min($over, $allowed)}]
-      if {![dict exists $need $name] || [dict get $need $name] < $wanted} {
-        dict set need $name $wanted
-      }
-      dict lappend clock_pins $name $pin_name
-      lappend report [format "%s %s %.3f ns over its ceiling, in %.3f hold %.3f" $name $pin_name $over $in $hold]
     }
   }
   set removed {}
   foreach name [dict keys $need] {
     set macro [dict get $insts $name]
-    foreach pin_name [lsort -unique [dict get $clock_pins $name]] {
-      set clock [[$macro findITerm $pin_name] getNet]
-      set inst [net_driver $clock]
-      while {$inst ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set up [net_driver [[$inst findITerm A] getNet]]
-        set buffer [db_name $inst]
-        if {[string match delaybuf* $buffer] && [lsearch -exact $removed $buffer] < 0} {
-          set behind [buffer_macros $inst]
-          if {$behind ne ""} {
-            set delay [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
-            set fits [expr {[dict get $advance $name] + $delay <= [dict get $need $name] + 0.05}]
-            foreach other $behind {
-              if {[dict get $advance $other] + $delay > [dict get $room $other]} {
-                set fits 0
-              }
+    set clock [[$macro findITerm A_CLK] getNet]
+    set inst [net_driver $clock]
+    while {$inst ne "NULL" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set up [net_driver [[$inst findITerm A] getNet]]
+      set buffer [db_name $inst]
+      if {[string match delaybuf* $buffer] && [lsearch -exact $removed $buffer] < 0} {
+        set behind [buffer_macros $inst]
+        if {$behind ne ""} {
+          set delay [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+          set fits [expr {[dict get $advance $name] + $delay <= [dict get $need $name] + 0.05}]
+          foreach other $behind {
+            if {[dict get $advance $other] + $delay > [dict get $room $other]} {
+              set fits 0
             }
-            if {$fits} {
-              lappend removed $buffer
-              foreach other $behind {
-                dict set advance $other [expr {[dict get $advance $other] + $delay}]
-              }
+          }
+          if {$fits} {
+            lappend removed $buffer
+            foreach other $behind {
+              dict set advance $other [expr {[dict get $advance $other] + $delay}]
             }
           }
         }
-        set inst $up
       }
+      set inst $up
     }
   }
   # remove_buffers strips every buffer when a name matches nothing
@@ -393,131 +345,6 @@ proc macro_clocks {block} {
     lappend lines "$line: advanced [format %.3f [dict get $advance $name]] ns"
   }
   return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
-}
-
-# GATE CHAINS
-# The tree builder balances a clock gate against deeper branches with a
-# chain of delay buffers ahead of its clock pin. On E24 the host bridge's
-# gate came at 5.22 ns behind five of them, and its read data registers at
-# 6.0 to 6.05 ns, over the clk_timer ceiling. Where a gate's registers and
-# macros are over their clock's ceiling, the delay buffers that clock
-# nothing but the gate are removed from the gate upwards, as far as they
-# are over and as far as the D setup and Q hold of every register behind
-# the gate, its macros' input setup and output hold and the gate's own
-# enable setup allow, in func and bist. Gates with port registers behind
-# them keep their clock.
-# Register and macro clock pins below a clock net
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    set master [[$load getMaster] getName]
-    if {[[$load getMaster] isBlock] || [regexp {^sg13g2_s?df} $master]} {
-      lappend sinks [db_name $load]/[[$iterm getMTerm] getName]
-      continue
-    }
-    set output ""
-    if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
-      set output X
-    } elseif {[regexp {^sg13g2_inv_} $master]} {
-      set output Y
-    } elseif {[regexp {lgcp} $master]} {
-      set output GCLK
-    }
-    if {$output ne ""} {
-      lappend sinks {*}[clock_sinks [[$load findITerm $output] getNet]]
-    }
-  }
-  return $sinks
-}
-
-proc port_register {name} {
-  foreach object [concat [get_fanin -to [get_pins $name/D] -startpoints_only -flat] [get_fanout -from [get_pins $name/Q] -endpoints_only -flat]] {
-    if {[get_property $object is_port]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc gate_chains {block} {
-  set margin $::env(ECO_SETUP_MARGIN)
-  set hold_margin $::env(ECO_HOLD_MARGIN)
-  read_mode func
-  set ceilings [clock_ceilings]
-  set late {}
-  foreach inst [$block getInsts] {
-    if {![regexp {lgcp} [[$inst getMaster] getName]]} continue
-    set over 0.0
-    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-    foreach pin $sinks {
-      set over [expr {max($over, -[ceiling_room $ceilings [get_pins $pin]])}]
-    }
-    if {$over > 0.0} {
-      lappend late [list $inst $over $sinks]
-    }
-  }
-  set removed {}
-  set report {}
-  foreach item $late {
-    lassign $item inst over sinks
-    set gate [db_name $inst]
-    set ports 0
-    foreach pin $sinks {
-      if {[string match */CLK $pin] && [port_register [file dirname $pin]]} {
-        set ports 1
-        break
-      }
-    }
-    if {$ports} {
-      lappend report [format "%s %.3f ns over its ceiling, port registers behind it" $gate $over]
-      continue
-    }
-    set room 10.0
-    foreach mode {bist func} {
-      read_mode $mode
-      set room [expr {min($room, [worst [get_property [get_pins $gate/GATE] slack_max] 10.0] - $margin)}]
-      foreach pin $sinks {
-        set cell [file dirname $pin]
-        if {[string match */CLK $pin]} {
-          set room [expr {min($room, [worst [get_property [get_pins $cell/D] slack_max] 10.0] - $margin)}]
-          set room [expr {min($room, [worst [get_property [get_pins $cell/Q] slack_min] 10.0] - $hold_margin)}]
-        } else {
-          lassign [macro_slacks $cell] out in hold
-          set room [expr {min($room, $in - $margin, $hold - $hold_margin)}]
-        }
-      }
-    }
-    read_mode func
-    set advance 0.0
-    set driver [net_driver [[$inst findITerm CLK] getNet]]
-    while {$driver ne "NULL" && [string match delaybuf* [db_name $driver]]} {
-      set loads 0
-      foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$loads != 1} break
-      set buffer [db_name $driver]
-      set delay [expr {[get_property [get_pins $buffer/X] arrival_max_rise] - [get_property [get_pins $buffer/A] arrival_max_rise]}]
-      if {$advance + $delay > min($over + 0.05, $room)} break
-      set advance [expr {$advance + $delay}]
-      lappend removed $buffer
-      set driver [net_driver [[$driver findITerm A] getNet]]
-    }
-    lappend report [format "%s %.3f ns over its ceiling, room %.3f ns, advanced %.3f ns" $gate $over $room $advance]
-  }
-  foreach buffer $removed {
-    if {[llength [get_cells -quiet $buffer]] != 1} {
-      error "gate chains: no single cell $buffer"
-    }
-  }
-  if {[llength $removed]} {
-    remove_buffers {*}$removed
-  }
-  return "gate chains: [llength $removed] delay buffers removed\n  [join $report "\n  "]"
 }
 
 # HOLD CELLS ON LATE PATHS
@@ -902,7 +729,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
     # had no input slack to give).
     puts $record "round $round: [late_hold_cells $block]"
     puts $record "round $round: [macro_clocks $block]"
-    puts $record "round $round: [gate_chains $block]"
 
     # SHIFT CROSSINGS
     # Shift bounds the crossings at 7.0 ns with the test clock's 0.8 ns
