@@ -344,7 +344,74 @@ proc macro_clocks {block} {
     lassign [split $line] name
     lappend lines "$line: advanced [format %.3f [dict get $advance $name]] ns"
   }
-  return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
+
+  # A port whose input paths miss while its outputs have room is clocked
+  # later instead, by a buffer at its clock pin. On E25 engine 1's field 0
+  # missed by 0.040 ns at A_ADDR[7] with +0.184 ns on A_DOUT and +0.152 ns
+  # of hold at A_ADDR.
+  set delayed 0
+  set ports {}
+  foreach name [lsort [dict keys $insts]] {
+    lappend ports $name/A $name/B
+  }
+  set slacks [port_slacks $ports]
+  foreach item $ports {
+    lassign [split $item /] name port
+    lassign [dict get $slacks $item] out in in_hold
+    if {$in >= $margin || $out <= $in} continue
+    set room [expr {min($out - $margin, $in_hold - $hold_margin, ($out - $in) / 2.0)}]
+    if {$room <= 0.0} {
+      lappend lines [format "%s port %s in %.3f out %.3f input hold %.3f: no room" $name $port $in $out $in_hold]
+      continue
+    }
+    set clock_pin [get_pins $name/${port}_CLK]
+    foreach cell $::env(ECO_MACRO_DELAY_CELLS) {
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name macro_delay_$delayed -net_name macro_delay_clock_$delayed
+      # insert_buffer may number the name, and remove_buffers strips
+      # every buffer when a name matches nothing
+      set buffer [db_name [net_driver [[[dict get $insts $name] findITerm ${port}_CLK] getNet]]]
+      if {![string match macro_delay_* $buffer] || [llength [get_cells -quiet $buffer]] != 1} {
+        error "macro clocks: the buffer at $name/${port}_CLK is $buffer"
+      }
+      lassign [dict get [port_slacks [list $item]] $item] after_out after_in after_hold
+      if {$after_out >= $margin && $after_hold >= $hold_margin && min($after_in, $after_out) > min($in, $out)} {
+        lappend lines [format "%s port %s in %.3f out %.3f input hold %.3f: %s, in %.3f out %.3f input hold %.3f" \
+          $name $port $in $out $in_hold $cell $after_in $after_out $after_hold]
+        incr delayed
+        break
+      }
+      remove_buffers $buffer
+    }
+  }
+  return "macro clocks: [llength $removed] delay buffers removed, $delayed buffers at clock pins\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
+}
+
+# Worst output setup, input setup and input hold of macro ports
+# (MACRO/A, MACRO/B) over func and bist
+proc port_slacks {ports} {
+  set result [dict create]
+  foreach item $ports {
+    dict set result $item {10.0 10.0 10.0}
+  }
+  foreach mode {bist func} {
+    read_mode $mode
+    foreach item $ports {
+      lassign [split $item /] macro port
+      lassign [dict get $result $item] out in in_hold
+      foreach pin [get_pins $macro/${port}_*] {
+        if {[get_property $pin is_clock]} continue
+        if {[get_property $pin direction] eq "output"} {
+          set out [worst $out [get_property $pin slack_max]]
+        } else {
+          set in [worst $in [get_property $pin slack_max]]
+          set in_hold [worst $in_hold [get_property $pin slack_min]]
+        }
+      }
+      dict set result $item [list $out $in $in_hold]
+    }
+  }
+  read_mode func
+  return $result
 }
 
 # HOLD CELLS ON LATE PATHS
