@@ -344,11 +344,25 @@ proc macro_clocks {block} {
     lassign [split $line] name
     lappend lines "$line: advanced [format %.3f [dict get $advance $name]] ns"
   }
+  return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]\n[macro_delays $block]"
+}
 
-  # A port whose input paths miss while its outputs have room is clocked
-  # later instead, by a buffer at its clock pin. On E25 engine 1's field 0
-  # missed by 0.040 ns at A_ADDR[7] with +0.184 ns on A_DOUT and +0.152 ns
-  # of hold at A_ADDR.
+# MACRO CLOCK DELAYS
+# A port whose input paths miss while its outputs have room is clocked
+# later instead, by a buffer at its clock pin. On E25 engine 1's field 0
+# missed by 0.040 ns at A_ADDR[7] with +0.184 ns on A_DOUT and +0.152 ns
+# of hold at A_ADDR, and the miss showed only on the last round's routed
+# parasitics, so the hold round takes this step too.
+proc macro_delays {block} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set insts [db_name $inst] $inst
+    }
+  }
+  set lines {}
   set delayed 0
   set ports {}
   foreach name [lsort [dict keys $insts]] {
@@ -383,7 +397,7 @@ proc macro_clocks {block} {
       remove_buffers $buffer
     }
   }
-  return "macro clocks: [llength $removed] delay buffers removed, $delayed buffers at clock pins\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
+  return "macro clock delays: $delayed buffers at clock pins\n  [join $lines "\n  "]"
 }
 
 # Worst output setup, input setup and input hold of macro ports
@@ -731,6 +745,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
   }
 
   if {$round > $::env(ECO_ROUNDS)} {
+    puts $record "hold round: [macro_delays $block]"
     foreach mode {shift bist func} {
       read_mode $mode
       puts $record "hold round: [hold_leftovers $block $record $round $mode]"
