@@ -481,8 +481,13 @@ where every hold path through them keeps its margin at both corners in
 every mode: hold repair before routing had left two
 ``sg13g2_dlygate4sd3_1`` at engine 0's field 2 ``A_ADDR`` pins (run E20,
 +0.39 ns of hold at fast with them in place), which kept that macro from
-moving. Clock pins that stay over the slew bound after routing get a clock
-buffer of their own among them.
+moving. A macro port whose input paths miss while its outputs have room
+is clocked later instead, by a buffer at its clock pin, as far as its
+output setup and input hold allow, in each round and in the last round on
+the routed parasitics (run E25: engine 1's field 0 at -0.040 ns on
+``A_ADDR[7]``, +0.184 ns on ``A_DOUT``). Clock pins that stay
+over the slew bound after routing get a clock buffer of their own among
+them.
 
 Resets
 ------

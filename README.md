@@ -146,6 +146,25 @@ E20 is the run of these in one piece. E16 to E19 were stopped on the way
 E23 (commit 819a51c) ran the first three in one piece and E24 (commit
 e21de70) all four; E22 was stopped at global route.
 
+After E24 (`runs/e25_closure.rst`):
+
+- The capture buffers' pointer synchronizers run behind clock gates of
+  their own, opened by the other side's activity flag, which crosses
+  through a synchronizer of its own (specification, "Capture buffer").
+  They were 90 of the 220 ungated flops. The change was reviewed from the
+  requirements and the changed sections alone (design review, "Review of
+  the gated pointer synchronizers"), and the bench gained a status check
+  during a 240-push burst and a host reset during a drain. E25 (commit
+  aa23b25) ran it in one piece: idle power 16.0%, 148 ungated flops.
+- The ECO clocks a macro port later, by a buffer at its clock pin, where
+  its input paths miss while its outputs have room. E25 missed setup by
+  0.040 ns on the address half of one next-address loop, with 0.184 ns to
+  spare on the read half.
+- Two attempts at the clock-tree targets were made and not kept: the ECO
+  with useful skew, macro clocks and gate chains held below a ceiling
+  (XC), and the tree built to the ceiling (XD, E26, whose global route
+  crashed in hold repair).
+
 ## Using it
 
 The test command, which CI runs:
