@@ -520,6 +520,7 @@ module riom_tpu_tb;
   bit      host_abort = 0;
   realtime timer_reset_assert_ns = -1;
   realtime host_reset_assert_ns = -1;
+  realtime host_reset_release_ns = -1;
   realtime timer_reset_release_ns = -1;
   realtime capture_hold_from_ns = -1;
   realtime capture_hold_until_ns = -1;
@@ -1174,13 +1175,19 @@ module riom_tpu_tb;
     timer_reset_during_host_reset = !rst_timer_n;
     reset_status_known = 0;
     for (int e = 0; e < 2; e++)
-      for (int i = 0; i < hypotheses[e].size(); i++)
+      for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].empty_capture_buffer(1.0e12, 0.0001);
+        // An enabled level request falls only after the timer side has seen
+        // the reset, so it is judged again from the bound that the release sets.
+        if (hypotheses[e][i].dma_enable[0])
+          hypotheses[e][i].dma_level_free_ns = 1.0e12;
+      end
   endtask
 
   task automatic host_reset_release();
     realtime optional_ns;
     rst_host_n = 1'b1;
+    host_reset_release_ns = $realtime;
     optional_ns = $realtime + 4 * timer_period_ns + 4 * host_period_ns;
     for (int e = 0; e < 2; e++)
       for (int i = 0; i < hypotheses[e].size(); i++) begin
@@ -2178,6 +2185,94 @@ module riom_tpu_tb;
     host_check(ADDRESS_CAPTURE_STATUS + 12'h80);
     write_register(1, OFFSET_FLAGS, 32'h1F);
     check_register(1, OFFSET_FLAGS);
+
+    capture_burst(0);
+  endtask
+
+  // PUSH BURST
+  // Every word of the loop pushes, so the write side stays active for the
+  // whole burst. The host side must see the level rise while the pushes run,
+  // not only after they stop.
+  localparam int BURST_WORDS = 240;
+  localparam int BURST_READS = 8;
+
+  task automatic load_burst(int e);
+    for (int w = 0; w < BURST_WORDS; w++)
+      load_word(e, w, word_p0(OPCODE_COMPARE, w + 1, w + 1, 0),
+                word_p1(0, ACTION_NONE, 0, 0, 1, w == BURST_WORDS - 1, 0, 1),
+                {PAST + 24'(w * 'h10) + 24'(e * 'h8), 8'h00}, 32'h0000_0100);
+  endtask
+
+  function automatic void judge_burst_level(int e, int level, int previous, realtime sample_ns, realtime ack_ns,
+                                            realtime burst_ns);
+    engine_model survivors [$];
+    int low;
+    int high;
+    int lowest;
+    int highest;
+    if (level <= previous)
+      fail($sformatf("capture buffer %0d level %0d at %0.1f ns into a push burst, not above %0d",
+                     e, level, sample_ns - burst_ns, previous));
+    if (!tracking[e])
+      return;
+    lowest = CAPTURE_DEPTH;
+    highest = 0;
+    foreach (hypotheses[e][i]) begin
+      hypotheses[e][i].host_level_range(sample_ns, ack_ns, low, high);
+      if (low < lowest)
+        lowest = low;
+      if (high > highest)
+        highest = high;
+      if (level >= low && level <= high)
+        survivors.push_back(hypotheses[e][i]);
+    end
+    if (survivors.size() == 0) begin
+      fail($sformatf("capture buffer %0d level %0d at %0.1f ns into a push burst, expected %0d to %0d",
+                     e, level, sample_ns - burst_ns, lowest, highest));
+      return;
+    end
+    hypotheses[e] = survivors;
+  endfunction
+
+  task automatic capture_burst(int e);
+    logic [31:0] value;
+    longint starts;
+    realtime burst_ns;
+    int previous;
+    int popped;
+    string levels;
+
+    drain(e, 300, popped);
+    load_burst(e);
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    previous = value[8:0];
+
+    starts = model(e).loop_starts;
+    start_engine(e, 0, 0, 1999);
+    while (tracking[e] && model(e).loop_starts == starts)
+      @(negedge clk_timer);
+    burst_ns = model(e).loop_start_ns;
+
+    // Status reads during the pushes
+    // Each window is taken from the time of the request, which is no later
+    // than the edge that samples it, so the window can only be wider.
+    levels = "";
+    for (int i = 0; i < BURST_READS; i++) begin
+      realtime sample_ns;
+      timer_cycles(40);
+      sample_ns = $realtime;
+      host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value, NO_CHECK);
+      judge_burst_level(e, value[8:0], previous, sample_ns, last_ack_ns, burst_ns);
+      previous = value[8:0];
+      levels = {levels, i == 0 ? "" : ",", $sformatf(" %0d at %0.0f ns", previous, sample_ns - burst_ns)};
+    end
+    note($sformatf("capture buffer %0d levels during a %0d-push burst:%s", e, BURST_WORDS, levels));
+
+    halt_engine(e);
+    wait_idle(e);
+    drain(e, 300, popped);
+    if (popped != BURST_WORDS)
+      fail($sformatf("capture buffer %0d gave %0d entries after a %0d-push burst", e, popped, BURST_WORDS));
   endtask
 
   // PINS
@@ -2479,6 +2574,104 @@ module riom_tpu_tb;
     host_check(ADDRESS_RESET_STATUS);
   endtask
 
+  // HOST RESET DURING A DRAIN
+  // The engine is halted before the reset, so only the host side moves the
+  // pointers. One pusher loop gives 16 entries, well over the threshold.
+  localparam int DRAIN_THRESHOLD = 4;
+  localparam int DRAIN_OFFSETS   = 8;
+
+  task automatic push_one_loop(int e);
+    longint starts;
+    starts = model(e).loop_starts;
+    start_engine(e, 0, 0, 999);
+    while (tracking[e] && model(e).loop_starts == starts)
+      @(negedge clk_timer);
+
+    // The fixed wait lets the loop finish even where the model has lost the
+    // engine, so the checks below still hold 16 entries.
+    timer_cycles(60);
+    halt_engine(e);
+    wait_idle(e);
+    timer_cycles(8);
+  endtask
+
+  task automatic check_empty_status(int e, string when);
+    logic [31:0] value;
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    if (value[8:0] !== 9'd0 || value[16] !== 1'b1)
+      fail($sformatf("capture buffer %0d STATUS reads %08h %s, expected level 0 and EMPTY", e, value, when));
+  endtask
+
+  task automatic reset_during_drain(int e, int offset);
+    logic [31:0] value;
+    logic [31:0] pushed [$];
+    realtime drain_ns;
+    string when;
+    when = $sformatf("after a host reset %0d host cycles into a drain", offset);
+
+    // Partly full, over the threshold
+    push_one_loop(e);
+    host_read(12'(ADDRESS_CAPTURE_STATUS + e * 'h80), value);
+    if (value[8:0] <= DRAIN_THRESHOLD || dma_req[2*e] !== 1'b1)
+      fail($sformatf("capture buffer %0d level %0d with dma_req[%0d] %b before the host reset", e, value[8:0],
+                     2 * e, dma_req[2*e]));
+    for (int i = 0; i < 3; i++)
+      pop(e, value);
+
+    // Reset in the drain
+    // The offset steps by 1.13 host cycles, so the resets fall into every
+    // cycle of the first pop and the start of the next, each at another
+    // phase of the cycle.
+    drain_ns = $realtime;
+    fork
+      for (int i = 0; i < 4 && host_reset_assert_ns < drain_ns; i++)
+        pop(e, value, MAY_BLOCK);
+      begin
+        #(offset * 1.13 * host_period_ns);
+        host_reset_pulse(40.0);
+      end
+    join
+
+    // First status read
+    check_empty_status(e, when);
+
+    // Level request
+    while ($realtime <= model(e).dma_level_free_ns)
+      @(negedge clk_timer);
+    if (dma_req[2*e] !== 1'b0)
+      fail($sformatf("dma_req[%0d] high %0.1f ns after the release of a host reset %0d host cycles into a drain",
+                     2 * e, $realtime - host_reset_release_ns, offset));
+
+    // Pop of the empty buffer
+    pop(e, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d pop returned %08h %s, expected 0", e, value, when));
+    check_empty_status(e, {when, " and a pop"});
+    read_register(e, OFFSET_CAPTURE_LEVEL, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d CAPTURE_LEVEL reads %0d %s and a pop", e, value, when));
+
+    // New entries in push order
+    // Each pusher word pushes the P2 value that it writes back, so the
+    // program memory gives the entries that the loop pushed.
+    push_one_loop(e);
+    for (int w = 0; w < 16; w++) begin
+      host_read(program_address(e, 2, w), value);
+      pushed.push_back(value);
+    end
+    foreach (pushed[i]) begin
+      pop(e, value);
+      if (value !== pushed[i])
+        fail($sformatf("capture buffer %0d pop %0d returned %08h %s, expected %08h", e, i, value, when,
+                       pushed[i]));
+    end
+    pop(e, value);
+    if (value !== 32'h0)
+      fail($sformatf("capture buffer %0d returned %08h past the %0d entries pushed %s", e, value, pushed.size(),
+                     when));
+    settle_reset_status();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit acked;
@@ -2575,6 +2768,23 @@ module riom_tpu_tb;
     note("host request held through the release of a host reset");
     for (int offset = 0; offset < 8; offset++)
       held_request_release(0.2 + offset * 1.23);
+
+    note("host reset alone while the host drains a halted engine's capture buffer");
+    for (int e = 0; e < 2; e++)
+      halt_engine(e);
+    for (int e = 0; e < 2; e++) begin
+      wait_idle(e);
+      load_pusher(e);
+      write_register(e, OFFSET_THRESHOLD, DRAIN_THRESHOLD);
+      write_register(e, OFFSET_DMA_ENABLE, 32'h1);
+    end
+    for (int e = 0; e < 2; e++)
+      for (int offset = 0; offset < DRAIN_OFFSETS; offset++)
+        reset_during_drain(e, offset);
+    for (int e = 0; e < 2; e++) begin
+      write_register(e, OFFSET_DMA_ENABLE, 32'h0);
+      write_register(e, OFFSET_THRESHOLD, 32'h0);
+    end
 
     note("test access port reset alone during TAP traffic");
     fork
