@@ -620,3 +620,63 @@ that stopped before global or detailed routing.
      - 0
      - 39,731 cells without fill, 709,236
      - closure after E20: hold cells on late paths, hold round, repeatability
+   * - E25
+     - aa23b25
+     - ``make signoff`` from a clean checkout, eight threads (gated pointer synchronizers); its sign-off read SIGNOFF FAIL on ``slack``, ``crossings`` (an entry that matched nothing) and ``record``; own checks failed idle power, shared power and the clock-tree targets
+     - -0.441 at the tree, -0.967 at global route, -1.033 routed, -0.040 after the ECO (two corners), -0.040 at sign-off
+     - -0.040 at sign-off
+     - +0.050 fast, +0.068 typical, +0.076 slow at sign-off
+     - 0
+     - 0
+     - 39,948 cells without fill, 713,584
+     - closure after E24: gated pointer synchronizers; idle 16.00%, 148 ungated flops
+   * - XC
+     - 1fe54a1 (ECO stage only)
+     - ECO stage on E24's routed database at six threads, with useful skew capped below the clock-tree ceiling and macro clocks and gate chains moved below it, then the finish stage by hand; no sign-off
+     - -0.912 routed, -0.056 after the ECO (two corners)
+     - -0.099 after the ECO
+     - +0.051 fast after the ECO
+     - 0
+     -
+     - 39,733 cells without fill
+     - closure after E24: clock-tree targets; ``clk_timer`` 3.419 to 6.082 ns, spread 2.663 ns, 248 useful-skew cells
+   * - XD
+     - 1fe54a1 (tree stage only)
+     - tree stage on E25's placed database at six threads, three versions of the tree ceiling (the committed one last)
+     - -0.441 at the tree (74 endpoints, E25: 86)
+     - -227.9 at the tree
+     -
+     -
+     -
+     -
+     - closure after E24: clock-tree targets; ``clk_timer`` 3.682 to 5.846 ns at the tree with placement parasitics (E25: 6.128 ns)
+   * - E26
+     - 1fe54a1
+     - ``make signoff`` from E25's placed database (same inputs), eight threads; global route stopped by a crash (signal 11) in hold repair
+     - -0.441 at the tree
+     -
+     - -0.658 before hold repair at global route
+     -
+     -
+     -
+     - closure after E24: clock-tree targets
+   * - E27
+     - 678ef24
+     - ``make signoff`` in E25's build folder, eight threads, every stage up to routing up to date (ECO with the macro clock delay step in its rounds); sign-off stopped
+     - -1.033 routed, -0.040 after the ECO (two corners)
+     - -0.040 after the ECO
+     - +0.050 fast after the ECO
+     - 0
+     -
+     - 39,948 cells without fill
+     - closure after E24: macro clocks delayed, not adopted
+   * - E28
+     - 864d7cf
+     - ``make signoff`` in E25's build folder, eight threads, every stage up to routing up to date (the macro clock delay step in the hold round too); sign-off stopped
+     - -1.033 routed, -0.039 after the ECO (two corners)
+     - -0.039 after the ECO
+     - +0.032 fast after the ECO
+     - 0
+     -
+     - 39,952 cells without fill
+     - closure after E24: macro clocks delayed, not adopted

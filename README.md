@@ -23,9 +23,10 @@ The design is **not signed off** against the requirements as a whole:
 three of the project's own checks miss, and `make signoff` ends in an
 error for them. Idle standard-cell power is 17.5% of full load against 15%
 and the shared power C 17.5% against the 10% of design review case R6,
-each after three attempts; the `clk_timer` clock tree is over the
-specification's insertion and spread targets (6.24 ns and 2.83 ns against
-6.0 ns and 2.5 ns), after one attempt aimed at them. Each stands in
+after four attempts (the best, 16.0%, was not adopted because its runs
+missed setup); the `clk_timer` clock tree is over the specification's
+insertion and spread targets (6.24 ns and 2.83 ns against 6.0 ns and
+2.5 ns), after three attempts. Each stands in
 `signoff/pending` with its figure and cause (see "Open items"). The own
 `make signoff` of E23 and of E24 read SIGNOFF FAIL on two items that were
 renewed after them: `slack` failed only because its pending row had
@@ -76,7 +77,8 @@ final-checks`. Runs are named as in `runs/runs.rst`.
 
 The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e15_closure.rst`,
-`runs/e16_e20_closure.rst` and `runs/e22_closure.rst`. The main figures of
+`runs/e16_e20_closure.rst`, `runs/e22_closure.rst` and
+`runs/e25_closure.rst`. The main figures of
 E24 are in `runs/signoff.csv`, written by `signoff run
 signoff/riom_tpu.toml --record -D build=...` on E24's build folder from the
 checkout, with the pending row for `slack` removed; that run ended in
@@ -145,6 +147,24 @@ E20 is the run of these in one piece. E16 to E19 were stopped on the way
 
 E23 (commit 819a51c) ran the first three in one piece and E24 (commit
 e21de70) all four; E22 was stopped at global route.
+
+After E24, three attempts were run and not adopted; they stay in the
+history of branch `idle-sync`, merged without its changes
+(`runs/e25_closure.rst`):
+
+- The capture buffers' pointer synchronizers behind clock gates of their
+  own, opened by the other side's activity flag. They were 90 of the 220
+  ungated flops. E25 (commit aa23b25, `make signoff` from a clean
+  checkout) read idle power 16.0% with 148 ungated flops, but missed setup
+  by 0.040 ns at one endpoint of a next-address loop. An ECO step that
+  clocks a macro port later where its inputs miss (E27, E28) did not reach
+  that endpoint, so the design stays E24's.
+- For the clock-tree targets, the ECO with useful skew, macro clocks and
+  gate chains held below a ceiling (XC, 6.08 ns and 2.66 ns, setup
+  -0.056 ns), and the tree built to that ceiling (XD, 3.68 to 5.85 ns at
+  the tree stage; in E26 global route's hold repair then crashed).
+- Two bench checks written for the synchronizer change were kept: a status
+  check during a 240-push burst and a host reset alone during a drain.
 
 ## Using it
 
@@ -225,23 +245,25 @@ figure, its cause and the attempts that missed it. In short:
 
 - Idle power is 17.5% of full load against 15%, and the shared power C
   17.5% against 10%. In idle, 2.5 of the 3.8 mW are clock trees and flops
-  that keep running: 270 flops clocked in idle (the capture buffers'
-  pointer synchronizers 0.30 mW of it), the ungated registers' tree of
-  `clk_timer`, delay buffers ahead of the gates and the tree of
-  `clk_host`. The third attempt, every always-running clock buffer made
-  smaller in a session on E20's final database, came to 15.1% as an
-  estimate while breaking clock-pin slew and setup; closing the gap takes
-  fewer ungated flops in the RTL, an architecture change that was not
-  made.
+  that keep running. The fourth attempt took the capture buffers' pointer
+  synchronizers off the free clocks (E25: 16.0%, 148 ungated flops), and
+  what it leaves in idle is the trees themselves, 2.41 of 3.35 mW: the
+  `clk_timer` root and ungated tree, the delay chains ahead of the gates
+  and the `clk_host` tree. It was not adopted, because its runs missed
+  setup by 0.04 ns on one next-address loop.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
   of the specification (6.24 ns and 2.83 ns on E24, with 253 useful-skew
-  delay cells). Capping the useful skew below the targets (XB, on E23's
-  routed database, not committed) left 6.10 ns and 2.69 ns: the latest
-  pins are then registers of the ungated tree, so the tree itself reaches
-  past 6.0 ns. Setup is met by only 0.038 ns.
-- Repeatability rests on two tree stages of the head at four threads that
-  wrote the same database; no two whole runs of one commit were compared,
-  and other steps may still depend on the order of odb objects.
+  delay cells), after three attempts (XB, XC, XD with E26). The latest
+  pins are registers behind useful-skew cells that setup needs and
+  registers at the ends of delay chains that their own setup keeps late.
+  Setup is met by only 0.038 ns.
+- In E28 the ECO's last-round macro clock delay found no port to delay on
+  parasitics that read the miss, where a probe of the same step on the
+  final database found it; the cause was not traced.
+- Repeatability rests on stage-level checks: two tree stages at four
+  threads, the tree stage of 1fe54a1 at six and eight threads, and the ECO
+  stage of E25 and E27 at eight threads each wrote the same database. No
+  two whole runs of one commit were compared.
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
