@@ -49,7 +49,7 @@ flops clocked in idle was the capture buffers' pointer synchronizers:
      - 0.055
 
 These 90 synchronizer flops were the bulk of the 220 ungated flops, against
-the 150 of design review case R6. Each side of a capture buffer now keeps
+the 150 of design review case R6. In the change, each side of a capture buffer keeps
 an activity flag on its free clock, which crosses through a ``tpu_sync``,
 and the other side's pointer synchronizer (with the host side's extra
 stage) runs behind a clock gate that the flag opens and holds open for two
@@ -216,15 +216,15 @@ Macro clocks delayed: E27
 -------------------------
 The ECO's macro clock step moved a macro earlier where its read paths
 missed. E25's one miss was the other half of the same loop, so a port
-whose input paths miss while its outputs have room is now clocked later,
+whose input paths miss while its outputs have room was clocked later,
 by a buffer at its clock pin, as far as the port's output setup and input
 hold allow in func and bist (``ECO_MACRO_DELAY_CELLS``, the largest delay
 first). The delay is checked after insertion and the buffer taken out
 again where it does not fit. A probe on E25's final database that ran the
 first version of the step stripped every buffer of the design, because
 ``insert_buffer`` had numbered the name that ``remove_buffers`` was then
-given; the step now reads the inserted buffer's name from the clock pin's
-driver and stops with an error if it is not one of its own.
+given; the step was changed to read the inserted buffer's name from the clock pin's
+driver and to stop with an error if it is not one of its own.
 
 E27 ran the ECO of commit 678ef24 on E25's routed database (``make
 signoff`` in E25's build folder, every stage up to routing up to date) and
@@ -233,7 +233,7 @@ rounds and found nothing to do, because the miss showed only on the
 parasitics of the last round's routing (``before3`` in the ECO record),
 after the step. E27's ECO wrote a database identical to E25's, so its
 finish stage was up to date, which is the first check of a whole ECO stage
-repeating at eight threads. E27's sign-off was stopped. The step now runs in the hold
+repeating at eight threads. E27's sign-off was stopped. The step was then run in the hold
 round too, on those parasitics (commit 864d7cf). A probe of it on E27's
 final database, without routing, put an ``sg13g2_buf_1`` at ``A_CLK``:
 ``A_ADDR`` -0.040 to +0.010 ns, ``A_DOUT`` +0.184 to +0.098 ns, input hold

@@ -17,7 +17,10 @@ limits compared. Setup is met by 0.038 ns and hold by 0.050 ns over every
 mode and corner; DRC, LVS, antennas, electrical limits, port skew,
 clock-pin slew, IR, crossings and equivalence pass, and the bench passes on
 the RTL, the synthesized and the final netlist. E23 (commit 819a51c) read
-the same before it (setup +0.053 ns, hold +0.051 ns).
+the same before it (setup +0.053 ns, hold +0.051 ns). The head differs
+from e21de70 only in documents and in two bench checks (commit 634511f),
+and the same sign-off run from the head on E24's build, with those checks
+in the bench and gate-level runs, read SIGNOFF PASS again (29 passed).
 
 The design is **not signed off** against the requirements as a whole:
 three of the project's own checks miss, and `make signoff` ends in an
