@@ -1,5 +1,5 @@
 Closure after E24: gated pointer synchronizers and clock-tree attempts, not adopted
-==================================================================================
+===================================================================================
 
 This record covers the attempts after run E24 (commit e21de70) and the runs
 that tested them. None of them was adopted: the design stays E24's, which
