@@ -128,7 +128,12 @@ export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_PORT_HOLD_MARGIN = 0.20
 export ECO_SKEW_MARGIN   = 0.10
+export ECO_MACRO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export ECO_CLOCK_PIN_SLEW = 0.19
+export ECO_CHAIN_CELL    = sg13g2_dlygate4sd3_1
+export ECO_CHAIN_CELL_DELAY = 0.70
+export ECO_CHAIN_MIN_STAGES = 7
+export ECO_CHAIN_HOP     = 60
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ECO_PORT_BUFFER   = sg13g2_buf_4
 

@@ -344,7 +344,236 @@ proc macro_clocks {block} {
     lassign [split $line] name
     lappend lines "$line: advanced [format %.3f [dict get $advance $name]] ns"
   }
-  return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]"
+  return "macro clocks: [llength $removed] delay buffers removed\n  [join [expr {[info exists lines] ? $lines : {}}] "\n  "]\n[macro_delays $block]"
+}
+
+# MACRO CLOCK DELAYS
+# A port whose input paths miss while its outputs have room is clocked
+# later instead, by a buffer at its clock pin. On E25 engine 1's field 0
+# missed by 0.040 ns at A_ADDR[7] with +0.184 ns on A_DOUT and +0.152 ns
+# of hold at A_ADDR, and the miss showed only on the last round's routed
+# parasitics, so the hold round takes this step too.
+proc macro_delays {block} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set insts [db_name $inst] $inst
+    }
+  }
+  set lines {}
+  set delayed 0
+  set ports {}
+  foreach name [lsort [dict keys $insts]] {
+    lappend ports $name/A $name/B
+  }
+  set slacks [port_slacks $ports]
+  foreach item $ports {
+    lassign [split $item /] name port
+    lassign [dict get $slacks $item] out in in_hold
+    if {$in >= $margin || $out <= $in} continue
+    set room [expr {min($out - $margin, $in_hold - $hold_margin, ($out - $in) / 2.0)}]
+    if {$room <= 0.0} {
+      lappend lines [format "%s port %s in %.3f out %.3f input hold %.3f: no room" $name $port $in $out $in_hold]
+      continue
+    }
+    set clock_pin [get_pins $name/${port}_CLK]
+    foreach cell $::env(ECO_MACRO_DELAY_CELLS) {
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name macro_delay_$delayed -net_name macro_delay_clock_$delayed
+      # insert_buffer may number the name, and remove_buffers strips
+      # every buffer when a name matches nothing
+      set buffer [db_name [net_driver [[[dict get $insts $name] findITerm ${port}_CLK] getNet]]]
+      if {![string match macro_delay_* $buffer] || [llength [get_cells -quiet $buffer]] != 1} {
+        error "macro clocks: the buffer at $name/${port}_CLK is $buffer"
+      }
+      lassign [dict get [port_slacks [list $item]] $item] after_out after_in after_hold
+      if {$after_out >= $margin && $after_hold >= $hold_margin && min($after_in, $after_out) > min($in, $out)} {
+        lappend lines [format "%s port %s in %.3f out %.3f input hold %.3f: %s, in %.3f out %.3f input hold %.3f" \
+          $name $port $in $out $in_hold $cell $after_in $after_out $after_hold]
+        incr delayed
+        break
+      }
+      remove_buffers $buffer
+    }
+  }
+  return "macro clock delays: $delayed buffers at clock pins\n  [join $lines "\n  "]"
+}
+
+# Worst output setup, input setup and input hold of macro ports
+# (MACRO/A, MACRO/B) over func and bist
+proc port_slacks {ports} {
+  set result [dict create]
+  foreach item $ports {
+    dict set result $item {10.0 10.0 10.0}
+  }
+  foreach mode {bist func} {
+    read_mode $mode
+    foreach item $ports {
+      lassign [split $item /] macro port
+      lassign [dict get $result $item] out in in_hold
+      foreach pin [get_pins $macro/${port}_*] {
+        if {[get_property $pin is_clock]} continue
+        if {[get_property $pin direction] eq "output"} {
+          set out [worst $out [get_property $pin slack_max]]
+        } else {
+          set in [worst $in [get_property $pin slack_max]]
+          set in_hold [worst $in_hold [get_property $pin slack_min]]
+        }
+      }
+      dict set result $item [list $out $in $in_hold]
+    }
+  }
+  read_mode func
+  return $result
+}
+
+# QUIET CHAINS
+# The tree builder balances the gated branches with chains of its root cell,
+# sg13g2_buf_4 at about 0.13 ns a stage, and the chains ahead of the clock
+# gates and of the ungated registers run on every clock while the engines
+# are halted: 105 stages and 0.52 mW of the 3.36 mW of idle on E28's final
+# database. A sg13g2_dlygate4sd3_1 gives about 0.7 ns at a fifth of the
+# power per nanosecond. In every run of at least ECO_CHAIN_MIN_STAGES such
+# stages outside the gates, groups of stages from the head are replaced by
+# one delay cell each, and the last stage is kept, removed or doubled, so
+# that the run's end arrives as before within about half a stage at the
+# slow corner. At the fast corner the delay cell is about 4% slower than
+# the stages that it replaces, which the hold repair below sees.
+proc chain_element {inst} {
+  if {$inst eq "NULL" || ![string match delaybuf* [$inst getName]]} {
+    return 0
+  }
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc single_load {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+
+proc free_chains {net runs} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|mux2)_} [[$inst getMaster] getName]]} continue
+    # the capture buffers' port B muxes take both clocks
+    if {[dict exists $::chain_visited [$inst getName]]} continue
+    dict set ::chain_visited [$inst getName] 1
+    if {[chain_element $inst]} {
+      set run {}
+      while {[chain_element $inst]} {
+        lappend run $inst
+        set load [single_load $inst]
+        if {$load eq "NULL"} break
+        lassign [$inst getLocation] x y
+        lassign [[$load getInst] getLocation] load_x load_y
+        # a stage that drives a long wire stays, and ends the run
+        if {abs($load_x - $x) + abs($load_y - $y) > $::env(ECO_CHAIN_HOP) * 1000} break
+        set inst [$load getInst]
+      }
+      lappend runs $run
+      set inst [lindex $run end]
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set runs [free_chains [$output getNet] $runs]
+      }
+    }
+  }
+  return $runs
+}
+
+proc quiet_chains {block} {
+  set cell $::env(ECO_CHAIN_CELL)
+  set ::chain_visited [dict create]
+  set runs {}
+  foreach port {clk_timer clk_host} {
+    set runs [free_chains [[$block findBTerm $port] getNet] $runs]
+  }
+  set cells 0
+  set removed 0
+  set extra 0
+  set worst 0.0
+  set index 0
+  foreach run $runs {
+    if {[llength $run] < $::env(ECO_CHAIN_MIN_STAGES)} continue
+    set names {}
+    foreach inst $run {
+      lappend names [db_name $inst]
+    }
+    # the run's end is read at a load of its last stage, which stays
+    foreach end [[[[lindex $run end] findITerm X] getNet] getITerms] {
+      if {[$end isInputSignal]} break
+    }
+    set end_pin [get_pins [db_name [$end getInst]]/[[$end getMTerm] getName]]
+    set target [get_property $end_pin arrival_max_rise]
+    # Stages are taken from the head, each group covering the delay cell
+    # and what the run's end is already late by, and the last stage is kept
+    # to trim.
+    set first 0
+    set last [expr {[llength $names] - 2}]
+    set late 0.0
+    while {$first <= $last} {
+      set start [get_property [get_pins [lindex $names $first]/A] arrival_max_rise]
+      set need [expr {$::env(ECO_CHAIN_CELL_DELAY) + $late}]
+      set group {}
+      set delay 0.0
+      set stage 0.0
+      for {set i $first} {$i <= $last} {incr i} {
+        lappend group [lindex $names $i]
+        set stage [expr {[get_property [get_pins [lindex $names $i]/X] arrival_max_rise] - $start - $delay}]
+        set delay [expr {$delay + $stage}]
+        if {$delay >= $need - $stage / 2.0} break
+      }
+      if {$delay < $need - $stage / 2.0} break
+      set next [lindex $names [expr {$i + 1}]]
+      lassign [[sta::sta_to_db_inst [get_cells [lindex $group 0]]] getLocation] x y
+      remove_buffers {*}$group
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $next/A] \
+        -buffer_name quiet_chain_$index -net_name quiet_chain_$index
+      set buffer [db_name [net_driver [[[sta::sta_to_db_inst [get_cells $next]] findITerm A] getNet]]]
+      if {![string match quiet_chain_* $buffer]} {
+        error "quiet chains: $next is driven by $buffer"
+      }
+      [sta::sta_to_db_inst [get_cells $buffer]] setLocation $x $y
+      incr index
+      incr cells
+      incr removed [llength $group]
+      set first [expr {$i + 1}]
+      set late [expr {[get_property $end_pin arrival_max_rise] - $target}]
+    }
+    # Trim the kept stages while the end is late by more than half a stage.
+    set kept [lrange $names $first end]
+    foreach name $kept {
+      set late [expr {[get_property $end_pin arrival_max_rise] - $target}]
+      set stage [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$late < $stage / 2.0} break
+      remove_buffers $name
+      incr removed
+    }
+    # or add a stage while it is early by more than half a stage
+    set late [expr {[get_property $end_pin arrival_max_rise] - $target}]
+    set added 0
+    while {$late < -$stage / 2.0 && $added < 2} {
+      set net [get_nets -of_objects $end_pin]
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $net \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -buffer_name quiet_chain_$index -net_name quiet_chain_$index
+      incr index
+      incr added
+      incr extra
+      set late [expr {[get_property $end_pin arrival_max_rise] - $target}]
+    }
+    puts [format "quiet chains: %s, %d stages, end %+.3f ns" [lindex $names 0] [llength $names] $late]
+    set worst [expr {max($worst, abs($late))}]
+  }
+  return [format "quiet chains: %d delay cells in place of %d stages, %d stages added, ends within %.3f ns at slow" $cells $removed $extra $worst]
 }
 
 # HOLD CELLS ON LATE PATHS
@@ -664,12 +893,30 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
   }
 
   if {$round > $::env(ECO_ROUNDS)} {
+    # On E25 to E28 the last round's routing left engine 1's field 0 loop at
+    # -0.040 ns at A_ADDR[7], through two sg13g2_buf_1 of 0.27 and 0.39 ns
+    # and a hold cell that its fast-corner hold keeps, where the macro's
+    # clock had no single buffer small enough to give. The hold round
+    # resizes the cells of paths short of the setup margin first.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
+    read_mode bist
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
+    read_mode func
+    puts $record "hold round: [macro_delays $block]"
     foreach mode {shift bist func} {
       read_mode $mode
       puts $record "hold round: [hold_leftovers $block $record $round $mode]"
     }
     read_mode func
-    if {[llength [$block getInsts]] == [dict size $masters]} {
+    set resized 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+    }
+    puts $record "hold round: $resized cells resized"
+    if {[llength [$block getInsts]] == [dict size $masters] && $resized == 0} {
       puts $record "hold round: nothing changed, not routed"
       break
     }
@@ -683,6 +930,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + 1} {incr round} {
       unset_case_analysis [get_ports {scan_in[*]}]
       buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
       read_mode func
+      puts $record "round $round: [quiet_chains $block]"
     }
 
     # REPAIR

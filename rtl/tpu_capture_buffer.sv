@@ -52,6 +52,11 @@ module tpu_capture_buffer (
   logic [1:0]  reset_hold;
   logic        host_ready;           // host side out of reset, as seen here
   logic        write_ready;
+  logic        write_active;         // the write gate was open on the last edge
+  logic        read_active_seen;     // read_active, synchronized
+  logic [1:0]  read_sync_hold;
+  logic        read_sync_enable;
+  logic        read_sync_clk;
   logic [8:0]  read_gray_sync;
   logic [8:0]  read_sync;
   logic [8:0]  read_pointer_seen;    // extra stage after the synchronizer
@@ -70,6 +75,11 @@ module tpu_capture_buffer (
   logic        stop;
   logic        stopped;
   logic        read_clear;
+  logic        read_active;          // a pop or a clear moves the read pointer
+  logic        write_active_seen;    // write_active, synchronized
+  logic [1:0]  write_sync_hold;
+  logic        write_sync_enable;
+  logic        write_sync_clk;
   logic [8:0]  write_gray_sync;
   logic [8:0]  write_sync;
   logic [8:0]  write_pointer_seen;   // extra stage after the synchronizer
@@ -133,10 +143,44 @@ module tpu_capture_buffer (
   );
 
   // WRITE SIDE SYNCHRONIZERS
+  // The read pointer's synchronizer has a clock gate of its own, so that it
+  // stops while the host side is still. read_active is high from the edge
+  // that moves the read Gray pointer for two clk_host cycles, long enough
+  // for clk_timer to sample it. Once its synchronized copy falls, the gate
+  // passes two more edges, on which the last pointer is sampled by both
+  // stages. While the host side is in reset its pointer is 0 and the gate
+  // stays open.
+  tpu_sync u_read_active_sync (
+    .clk   (clk_timer),
+    .rst_n (rst_timer_n),
+    .d     (read_active),
+    .q     (read_active_seen)
+  );
+
+  always_ff @(posedge clk_timer or negedge rst_timer_n) begin
+    if (!rst_timer_n) begin
+      read_sync_hold <= 2'b00;
+    end else begin
+      read_sync_hold <= {read_sync_hold[0], read_active_seen};
+    end
+  end
+
+  assign read_sync_enable = !rst_timer_n
+                         || read_active_seen
+                         || read_sync_hold != 2'b00
+                         || !host_ready;
+
+  tpu_clock_gate u_read_sync_gate (
+    .clk         (clk_timer),
+    .enable      (read_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (read_sync_clk)
+  );
+
   tpu_sync #(
     .WIDTH (9)
   ) u_read_pointer_sync (
-    .clk   (clk_timer),
+    .clk   (read_sync_clk),
     .rst_n (rst_timer_n),
     .d     (read_gray),
     .q     (read_gray_sync)
@@ -185,6 +229,19 @@ module tpu_capture_buffer (
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
+
+  // WRITE ACTIVITY
+  // The write Gray pointer moves only on an edge that the write gate passes.
+  // write_active is high after every such edge, and since the enable is high
+  // for at least two clocks around a write, for at least two clk_timer
+  // cycles, which clk_host samples at least once.
+  always_ff @(posedge clk_timer or negedge rst_timer_n) begin
+    if (!rst_timer_n) begin
+      write_active <= 1'b0;
+    end else begin
+      write_active <= write_enable;
+    end
+  end
 
   // WRITE POINTER
   // A host reset or a BIST session clears the write side. The other domain's
@@ -254,10 +311,42 @@ module tpu_capture_buffer (
   end
 
   // READ SIDE SYNCHRONIZERS
+  // The write pointer's synchronizer and the extra stage after it have a
+  // clock gate of their own, opened by write_active and held open for two
+  // edges after its synchronized copy falls, so that the last pointer
+  // passes both stages and the extra stage. A clear of the read side opens
+  // it too.
+  tpu_sync u_write_active_sync (
+    .clk   (clk_host),
+    .rst_n (rst_host_n),
+    .d     (write_active),
+    .q     (write_active_seen)
+  );
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      write_sync_hold <= 2'b00;
+    end else begin
+      write_sync_hold <= {write_sync_hold[0], write_active_seen || read_clear};
+    end
+  end
+
+  assign write_sync_enable = !rst_host_n
+                          || write_active_seen
+                          || write_sync_hold != 2'b00
+                          || read_clear;
+
+  tpu_clock_gate u_write_sync_gate (
+    .clk         (clk_host),
+    .enable      (write_sync_enable),
+    .test_enable (scan_en),
+    .gclk        (write_sync_clk)
+  );
+
   tpu_sync #(
     .WIDTH (9)
   ) u_write_pointer_sync (
-    .clk   (clk_host),
+    .clk   (write_sync_clk),
     .rst_n (rst_host_n),
     .d     (write_gray),
     .q     (write_gray_sync)
@@ -299,21 +388,39 @@ module tpu_capture_buffer (
   assign read_empty = read_level == 9'd0;
   assign read_start = read_state == READ_IDLE && rd_valid && !rd_ack && !read_clear && !stop;
 
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  always_ff @(posedge write_sync_clk or negedge rst_host_n) begin
     if (!rst_host_n) begin
       write_pointer_seen <= '0;
-      read_pointer       <= '0;
-      read_gray          <= '0;
     end else if (read_clear) begin
       write_pointer_seen <= '0;
-      read_pointer       <= '0;
-      read_gray          <= '0;
     end else begin
       write_pointer_seen <= write_sync;
-      if (read_state == READ_MACRO) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_gray    <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
-      end
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (read_clear) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+    end else if (read_state == READ_MACRO) begin
+      read_pointer <= read_pointer + 9'd1;
+      read_gray    <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
+    end
+  end
+
+  // READ ACTIVITY
+  // The read Gray pointer moves on the edge that leaves READ_MACRO and on
+  // the edges of a clear. read_active is high after each of them and stays
+  // high for two clk_host cycles after a pop, one after a clear; clk_timer
+  // samples either at least once.
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      read_active <= 1'b0;
+    end else begin
+      read_active <= read_state != READ_IDLE || read_clear;
     end
   end
 
@@ -365,9 +472,10 @@ module tpu_capture_buffer (
     end else begin
       b_enable <= read_start && !rd_status && !read_empty;
     end
-    if (read_state == READ_IDLE) begin
+    if (read_start) begin
       b_addr <= read_pointer[7:0];
     end
   end
+
 
 endmodule
