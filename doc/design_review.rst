@@ -345,6 +345,50 @@ each row says what they show and what was not run.
        final netlist, without delays, so they do not show the clocks'
        separation
 
+Review of the gated pointer synchronizers
+-----------------------------------------
+
+The capture buffers' pointer synchronizers were given clock gates of their
+own, opened by the other side's activity flag, to bring idle power down
+(specification, "Capture buffer"). The reviewer read the requirements and
+the changed sections of the specification (capture buffer, clock gating and
+resets), not the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A host reset alone, while the host drains a halted engine's buffer,
+       leaves the write pointer at 300 if it clears only the read side, as
+       the reset table said. The timer side then counts 300 entries, and
+       the host side's copy, cleared by the reset, waits behind a closed
+       gate for a push that never comes.
+     - serious as stated
+     - None in the RTL, which already empties the write side on a host
+       reset through its host-ready synchronizer and keeps the write gate,
+       and so ``write_active``, open while that synchronizer reads the host
+       side in reset. The reset table and the capture buffer section now
+       say so, and that the write-pointer gate is open during the host
+       side's own reset.
+     - ``resets``: a host reset alone at eight phases of a drain of a
+       halted engine's buffer, on both engines, then the first status read
+       (empty), ``dma_req[2e]`` low within the bound, a pop of an empty
+       buffer, and 16 new pushes read back in order
+   * - P2
+     - ``read_active`` was stated to stay high for two ``clk_host`` cycles
+       after any move of the read pointer, but after a clear it stays high
+       for one (10 ns), and a check written from the figure fails.
+     - minor
+     - The section now gives 20 ns for a pop and 10 ns after a clear, 2.9 ns
+       more than a ``clk_timer`` period.
+     - ``capture`` and ``resets`` on the RTL and the netlists (gatesim)
+
 Found in implementation
 -----------------------
 

@@ -275,7 +275,7 @@ Capture buffer registers
      - [8:0] fill level seen by the host side, [16] EMPTY, [17] FULL
 
 Writes are ignored. An entry pushed at timer edge t is seen by the host side
-within 3 ``clk_host`` cycles and 1 ``clk_timer`` cycle after t. Every pushed
+within 5 ``clk_host`` cycles after t. Every pushed
 entry is popped exactly once, in push order.
 
 Block registers

@@ -340,6 +340,32 @@ two-flop synchronizer before the level, flags or accesses use it. The reset
 indication of the other domain has only the two flops, so it clears and
 blocks those uses before a pointer disturbed by that reset arrives.
 
+The pointer synchronizers stop while the other side is still. Each side
+keeps an activity flag on its free clock: ``write_active`` is high after
+every edge that the write gate passes, and ``read_active`` after every edge
+on which a pop or a clear moves the read pointer. A pointer moves only on an
+edge after which its flag is high. ``write_active`` stays high for at least
+two ``clk_timer`` cycles around a write (14.3 ns, 4.3 ns more than a
+``clk_host`` period), and ``read_active`` for the rest of a pop (20 ns) or
+one ``clk_host`` cycle after a clear (10 ns, 2.9 ns more than a
+``clk_timer`` period), so the receiving clock samples the flag at least
+once even when one sample resolves late. The flag
+crosses through a ``tpu_sync`` on the free receiving clock, and the pointer
+synchronizer (with the host side's extra stage) runs on a clock gate of its
+own, opened by the synchronized flag and held open for two more edges after
+it falls: the last pointer then passes both stages and the extra stage. The
+write-pointer gate is also open while the host side is in reset or its read
+side is cleared, and the read-pointer gate while the host side is in reset
+or seen in reset on the timer side, when the read pointer is 0. A host
+reset empties the write side too: while the timer side sees it, the write
+gate is open, the write pointer is held at 0 and pushes are dropped, and
+``write_active`` is still high when the host side leaves reset, so the host
+side samples the cleared pointer again. The capture buffers' pointer synchronizers were the largest group of
+flops clocked in idle (72 of them, and the 18 flops of the host side's
+extra stage); with the gates, they stop with the engines. A pointer now
+reaches the other side up to two clocks of that side later than through a
+free synchronizer; the ``dma_req[2e]`` bound above holds with it.
+
 Port B of the macro is clocked through ``tpu_clock_mux``: ``clk_host`` in
 functional operation and ``clk_timer`` in BIST, selected by the static CLKSEL
 register of the TAP.
@@ -377,6 +403,8 @@ Gating runs from engine to unit to register:
   while a running engine waits for the next loop. The pin and
   high-resolution gates stay open while the engine runs, so inputs are
   watched and delays run during the wait.
+* Each capture buffer's two pointer synchronizers have gates of their own,
+  opened by the other side's activity flag (see "Capture buffer").
 * Synthesis adds register-level gates on register enables.
 * Every gate passes the clock while ``scan_en`` is high.
 
@@ -453,8 +481,13 @@ where every hold path through them keeps its margin at both corners in
 every mode: hold repair before routing had left two
 ``sg13g2_dlygate4sd3_1`` at engine 0's field 2 ``A_ADDR`` pins (run E20,
 +0.39 ns of hold at fast with them in place), which kept that macro from
-moving. Clock pins that stay over the slew bound after routing get a clock
-buffer of their own among them.
+moving. A macro port whose input paths miss while its outputs have room
+is clocked later instead, by a buffer at its clock pin, as far as its
+output setup and input hold allow, in each round and in the last round on
+the routed parasitics (run E25: engine 1's field 0 at -0.040 ns on
+``A_ADDR[7]``, +0.184 ns on ``A_DOUT``). Clock pins that stay
+over the slew bound after routing get a clock buffer of their own among
+them.
 
 Resets
 ------
@@ -476,7 +509,8 @@ bypasses the synchronizers. The clocks must run while a reset is asserted.
    * - ``rst_host_n``
      - 40 ns
      - the host interface, the host side of the bridge and the read sides of
-       both capture buffers
+       both capture buffers, and their write sides through the timer side's
+       host-ready synchronizer
    * - ``trst_n``
      - 80 ns
      - the TAP: IDCODE in the instruction register, REQUEST and CLKSEL low
