@@ -222,11 +222,11 @@ Closure review
        cells that its hold no longer needed. The ECO now makes such cells
        faster where every hold path through them keeps its margin, before
        it moves the macro clocks (specification, "Clock trees"), and on
-       E23 and E24 every loop met setup. The logic fix (selecting BRANCH or NEXT
+       E23, E24 and E30 every loop met setup. The logic fix (selecting BRANCH or NEXT
        before the match) was not made.
      - sign-off setup of the ``A_ADDR`` endpoints and the fetch registers,
-       runs E7, E12, E20, E23 and E24 (E23 and E24: setup met by 0.053
-       and 0.038 ns)
+       runs E7, E12, E20, E23, E24 and E30 (E23, E24 and E30: setup met
+       by 0.053, 0.038 and 0.046 ns; E25 to E28 missed one loop by 0.04 ns)
    * - C3
      - The core sized for 1.32 times the scan netlist's cell area gives a
        die of about 2,205 by 1,386 um, while the RTL freeze table keeps the
@@ -279,8 +279,8 @@ each row says what they show and what was not run.
      - None in the step. Sign-off times every clock gate's enable in
        setup.
      - sign-off setup in func and bist at every corner, runs E20 (the
-       only setup misses were the next-address loop of one macro), E23
-       and E24 (no miss)
+       only setup misses were the next-address loop of one macro), E23,
+       E24 and E30 (no miss)
    * - G2
      - Paths between the advanced pin tree, or the request and interrupt
        registers on their earlier tap, and the rest of ``clk_timer`` see
@@ -291,8 +291,8 @@ each row says what they show and what was not run.
        ECO works on the advanced tree.
      - sign-off setup and hold in func, bist and shift at every corner,
        runs E20 (hold -0.003 ns at fast on one program macro's port B
-       input, outside the pin tree; no other miss) and E23 and E24 (no miss,
-       hold +0.051 and +0.050 ns at fast). The scan shift
+       input, outside the pin tree; no other miss) and E23, E24 and E30 (no
+       miss, hold +0.051, +0.050 and +0.050 ns at fast). The scan shift
        simulation of the final netlist runs without delays, so it does not
        show shift hold: an open item.
    * - G3
@@ -305,8 +305,9 @@ each row says what they show and what was not run.
        clock-to-output.
      - sign-off port skew at every corner and mode and output-port hold,
        runs E20 (0.405 ns slow, 0.243 ns typical, 0.200 ns fast, none of
-       200 over; output hold +0.094 ns or more) and E24 (0.413 ns slow,
-       0.247 ns typical, 0.202 ns fast, none over; hold met)
+       200 over; output hold +0.094 ns or more), E24 (0.413 ns slow,
+       0.247 ns typical, 0.202 ns fast, none over; hold met) and E30
+       (0.360 ns slow, 0.216 ns typical, 0.124 ns fast, none over; hold met)
    * - G4
      - Removing chain buffers leaves the buffer upstream driving the
        removed buffer's wire too, and the slew buffer added at a clock pin
@@ -318,7 +319,8 @@ each row says what they show and what was not run.
        advanced tree again.
      - sign-off slew at every pin against the Liberty limits and at
        clock pins against 150 ps, setup and hold after the last buffer,
-       runs E20, E23 and E24 (125 ps at clock pins; no slew pin over)
+       runs E20, E23, E24 and E30 (125 ps and 121 ps at clock pins; no slew
+       pin over)
    * - G5
      - The section said that the macros are clocked with their registers
        and not ahead of them, while the ECO now clocks some ahead, which
@@ -326,8 +328,9 @@ each row says what they show and what was not run.
      - minor
      - The section now says where the ECO clocks a macro ahead.
      - ``flow/clock_report.tcl`` on the final database, runs E20
-       (``clk_timer`` 3.40 to 6.13 ns), E23 (3.40 to 6.25 ns) and E24
-       (3.41 to 6.24 ns), over the 6.0 ns and 2.5 ns targets, in
+       (``clk_timer`` 3.40 to 6.13 ns), E23 (3.40 to 6.25 ns), E24
+       (3.41 to 6.24 ns) and E30 (3.61 to 6.37 ns), over the 6.0 ns and
+       2.5 ns targets, in
        ``signoff/pending``
    * - G6
      - A two-port macro's advance does not name the port or the corner
@@ -339,7 +342,8 @@ each row says what they show and what was not run.
        takes the worst input and output setup over both ports and the
        worst output hold over both corners, in func and bist.
      - sign-off setup and hold of every macro pin at every corner, and
-       any clock-to-clock check in the SRAM's Liberty, runs E20, E23 and E24; the
+       any clock-to-clock check in the SRAM's Liberty, runs E20, E23, E24
+       and E30; the
        bench's host accesses to program memory during a running loop
        (``random_program_access``, ``slide_tests``) ran on E24's RTL and
        final netlist, without delays, so they do not show the clocks'
@@ -442,5 +446,5 @@ These faults in the plan were found by runs, not by a review.
        registers' median reaches the mean, and moves the request and
        interrupt registers to an earlier tap (specification, "Clock
        trees").
-     - sign-off clocks check, runs E11, E12, E20, E23 and E24 (E24:
-       0.413 ns at slow, none of 200 over)
+     - sign-off clocks check, runs E11, E12, E20, E23, E24 and E30 (E30:
+       0.360 ns at slow, none of 200 over)

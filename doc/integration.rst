@@ -1,21 +1,21 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,210.88 um by
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.84 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E24 (commit e21de70, one run of ``make signoff`` from a clean checkout)
+run E30 (commit f9c9550, one run of ``make signoff`` from a clean checkout)
 unless a line says otherwise.
 
-Sign-off of run E24's build reads SIGNOFF PASS. The block does not yet meet
-all its requirements: idle power, the shared power budget and the clock
-tree's targets miss in the project's own checks (see "Open items").
+Sign-off of run E30's build reads SIGNOFF PASS. The block does not yet meet
+all its requirements: the shared power budget and the clock tree's targets
+miss in the project's own checks (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E24 by
+The table is printed from the routed DEF of run E30 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -48,7 +48,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 326.40 to 352.32
+     - 326.88 to 352.80
      - 3.36 to 3.84
      - west to east: irq[0:3], dma_req[0:3]
    * - clocks, resets
@@ -56,7 +56,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 356.16 to 367.20
+     - 356.64 to 367.68
      - 3.36 to 3.84
      - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
    * - host port
@@ -64,7 +64,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 371.04 to 661.44
+     - 371.52 to 662.40
      - 3.36 to 3.84
      - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
    * - JTAG
@@ -72,7 +72,7 @@ The ports of each group are listed in their order along the edge.
      - south
      - Metal2
      - 0.3 x 1
-     - 330.72 to 381.12
+     - 331.20 to 381.60
      - 12.48 to 12.96
      - west to east: tck, trst_n, tms, tdi, tdo
    * - scan
@@ -80,7 +80,7 @@ The ports of each group are listed in their order along the edge.
      - south
      - Metal2
      - 0.3 x 1
-     - 393.60 to 657.12
+     - 394.08 to 658.08
      - 12.48 to 12.96
      - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
    * - VDD
@@ -88,33 +88,34 @@ The ports of each group are listed in their order along the edge.
      - north
      - TopMetal1
      - 4 x 4
-     - 221.09 to 1,989.89
-     - 442.20
+     - 221.19 to 1,990.70
+     - 442.38
      - west to east: VDD (5)
    * - VDD
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 221.09 to 1,989.89
-     - 442.20
+     - 221.19 to 1,990.70
+     - 442.38
      - west to east: VDD (5)
    * - VSS
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 257.94 to 2,026.74
-     - 442.20
+     - 258.05 to 2,027.57
+     - 442.38
      - west to east: VSS (5)
    * - VSS
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 257.94 to 2,026.74
-     - 442.20
+     - 258.05 to 2,027.57
+     - 442.38
      - west to east: VSS (5)
+
 
 Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
 pins are described under "Power".
@@ -341,11 +342,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E24 measured 0.50% (5.4 mV) in
+pins of each rail as the sources. Run E30 measured 0.39% (4.2 mV) in
 sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
-ten pins a rail) reads 0.83% on ``VSS`` at full load and 1.04% at 1.25
-times full load (0.99% on ``VDD``), which leaves the chip at least 0.96%
-from its supply to the taps. Partial load reads 0.71% and idle 0.67%.
+ten pins a rail) reads 0.70% on ``VSS`` at full load and 0.88% at 1.25
+times full load (0.75% on ``VDD``), which leaves the chip at least 1.12%
+from its supply to the taps. Partial load reads 0.60% and idle 0.35%.
 
 Hand-off views
 --------------
@@ -386,7 +387,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E24 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E30 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -420,4 +421,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E24 without the assumed input drivers.
+E30 without the assumed input drivers.

@@ -360,9 +360,10 @@ or seen in reset on the timer side, when the read pointer is 0. A host
 reset empties the write side too: while the timer side sees it, the write
 gate is open, the write pointer is held at 0 and pushes are dropped, and
 ``write_active`` is still high when the host side leaves reset, so the host
-side samples the cleared pointer again. The capture buffers' pointer synchronizers were the largest group of
-flops clocked in idle (72 of them, and the 18 flops of the host side's
-extra stage); with the gates, they stop with the engines. A pointer now
+side samples the cleared pointer again. The capture buffers' pointer
+synchronizers were the largest group of flops clocked in idle (72 of them,
+and the 18 flops of the host side's extra stage); with the gates, they stop
+with the engines. A pointer now
 reaches the other side up to two clocks of that side later than through a
 free synchronizer; the ``dma_req[2e]`` bound above holds with it.
 
@@ -422,8 +423,12 @@ needed: without it the register clocks of ``clk_timer`` spread from 0.87 to
 5.3 ns and hold repair took about 2,000 delay cells instead of 1,150. The
 builder makes its roots and delay buffers of the root cell, so the root cell
 is ``sg13g2_buf_4``, and each leaf buffer is moved to the centre of the flops
-that it drives. The targets at the slow corner, over the register and macro
-clock pins, are:
+that it drives. The chains ahead of the clock gates and of the ungated
+registers run while both engines are halted, so the ECO rebuilds every
+such chain of seven stages or more with ``sg13g2_dlygate4sd3_1`` cells,
+each in place of the stages that match its delay at the slow corner (about
+0.7 ns, at a fifth of the power per nanosecond). The targets at the slow
+corner, over the register and macro clock pins, are:
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +490,10 @@ moving. A macro port whose input paths miss while its outputs have room
 is clocked later instead, by a buffer at its clock pin, as far as its
 output setup and input hold allow, in each round and in the last round on
 the routed parasitics (run E25: engine 1's field 0 at -0.040 ns on
-``A_ADDR[7]``, +0.184 ns on ``A_DOUT``). Clock pins that stay
+``A_ADDR[7]``, +0.184 ns on ``A_DOUT``). A single buffer at the clock pin
+costs 0.17 ns or more there, too much for that loop, so the last round
+first resizes the cells of paths short of the setup margin (run E29: three
+cells, +0.040 to +0.046 ns). Clock pins that stay
 over the slew bound after routing get a clock buffer of their own among
 them.
 
@@ -688,14 +696,17 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 5ec767a. From then on an RTL change needs a
-reason from a report, a review finding or a failing test. It changed once
-since, at commit 28b175b: the E6 sign-off missed setup by 0.831 ns from
+reason from a report, a review finding or a failing test. It changed first
+at commit 28b175b: the E6 sign-off missed setup by 0.831 ns from
 capture buffer 1's write pointer to ``dma_req[2]``, where the fill-level
 compare and two macro rows of wire did not fit in one clock, so the
-capture-level request is now registered beside each capture buffer. At
-56% utilization and 1.6:1 the design gives this outline. The frozen outline
-(2,259.36 um by 1,413.72 um, 3.194 mm2, for 1.46 times the scan netlist's
-cell area) is the ceiling.
+capture-level request is now registered beside each capture buffer. It
+changed again at commit 4891821, where the capture buffers' pointer
+synchronizers were put behind clock gates of their own, because idle power
+missed its limit (run E24: 17.5% against 15%). At 56% utilization and 1.6:1
+the design gives this outline. The frozen outline (2,259.36 um by
+1,413.72 um, 3.194 mm2, for 1.46 times the scan netlist's cell area) is the
+ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -703,11 +714,11 @@ cell area) is the ceiling.
    * - figure
      - value
    * - die
-     - 2,211.36 um by 1,383.48 um, 3.059 mm2
+     - 2,211.84 um by 1,383.48 um, 3.060 mm2
    * - core
-     - 2,187.36 um by 1,360.80 um, 2.977 mm2
+     - 2,187.84 um by 1,360.80 um, 2.977 mm2
    * - standard cells, scan netlist
-     - 0.532 mm2, 1.32 times that after routing
+     - 0.533 mm2, 1.34 times that after routing (run E30)
    * - macros
      - 0.963 mm2
 

@@ -680,3 +680,23 @@ that stopped before global or detailed routing.
      -
      - 39,952 cells without fill
      - closure after E24: macro clocks delayed, not adopted
+   * - E29
+     - f9c9550
+     - ``make signoff`` in E25's build folder, eight threads, every stage up to routing up to date (gated pointer synchronizers, free-running balancing chains rebuilt of delay cells, setup sizing in the hold round); its sign-off read SIGNOFF FAIL on ``record`` alone; own checks failed the shared power and the clock-tree targets
+     - -1.033 routed, +0.046 after the ECO (two corners), +0.046 at sign-off
+     - 0.0
+     - +0.050 fast, +0.068 typical, +0.072 slow at sign-off
+     - 0
+     - 0
+     - 39,814 cells without fill, 711,753
+     - closure after E24: idle 14.80%, 17 delay cells for 85 chain stages
+   * - E30
+     - f9c9550
+     - ``make signoff`` from a clean checkout, eight threads; the same databases as E25 up to routing and as E29 after it; its sign-off read SIGNOFF FAIL on ``record`` alone; own checks failed the shared power and the clock-tree targets; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS
+     - -0.441 at the tree, -0.967 at global route, -1.033 routed, +0.046 after the ECO (two corners), +0.046 at sign-off
+     - 0.0
+     - +0.050 fast, +0.068 typical, +0.072 slow at sign-off
+     - 0
+     - 0
+     - 39,814 cells without fill, 711,753
+     - closure after E24: idle 14.80%, 148 ungated flops; the README's figures

@@ -8,84 +8,78 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E24 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E30 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-Sign-off passes: `signoff run signoff/riom_tpu.toml --record` on the build
-of E24 (commit e21de70, `make signoff` in one piece from a clean checkout,
-118 minutes at eight threads) reads **SIGNOFF PASS**, with the locked
-limits compared. Setup is met by 0.038 ns and hold by 0.050 ns over every
-mode and corner; DRC, LVS, antennas, electrical limits, port skew,
-clock-pin slew, IR, crossings and equivalence pass, and the bench passes on
-the RTL, the synthesized and the final netlist. E23 (commit 819a51c) read
-the same before it (setup +0.053 ns, hold +0.051 ns). The head differs
-from e21de70 only in documents and in two bench checks (commit 634511f),
-and the same sign-off run from the head on E24's build, with those checks
-in the bench and gate-level runs, read SIGNOFF PASS again (29 passed).
+Sign-off passes: `signoff run signoff/riom_tpu.toml` from the checkout on
+the build of E30 (commit f9c9550, `make signoff` in one piece from a clean
+checkout at eight threads) reads **SIGNOFF PASS**, with the locked limits
+compared. Setup is met by 0.046 ns and hold by 0.050 ns over every mode
+and corner; DRC, LVS, antennas, electrical limits, port skew, clock-pin
+slew, IR, crossings and equivalence pass, and the bench passes on the RTL,
+the synthesized and the final netlist. E30's own `make signoff` read
+SIGNOFF FAIL on `record` alone, which compared its figures with E24's in
+`runs/signoff.csv` (power and the count of excepted endpoints had moved
+with the design); the figures were then recorded from E30's build.
 
-The design is **not signed off** against the requirements as a whole:
-three of the project's own checks miss, and `make signoff` ends in an
-error for them. Idle standard-cell power is 17.5% of full load against 15%
-and the shared power C 17.5% against the 10% of design review case R6,
-after four attempts (the best, 16.0%, was not adopted because its runs
-missed setup); the `clk_timer` clock tree is over the specification's
-insertion and spread targets (6.24 ns and 2.83 ns against 6.0 ns and
-2.5 ns), after three attempts. Each stands in
-`signoff/pending` with its figure and cause (see "Open items"). The own
-`make signoff` of E23 and of E24 read SIGNOFF FAIL on two items that were
-renewed after them: `slack` failed only because its pending row had
-nothing left failing under it, and `record` compared the new figures with
-those recorded from E20 in `runs/signoff.csv`. With the row removed and
-the figures recorded, sign-off of the same builds reads SIGNOFF PASS.
+The design is **not signed off** against the requirements as a whole: two
+of the project's own checks miss, and `make signoff` ends in an error for
+them. The shared power C is 14.8% of full load against the 10% of design
+review case R6, and the `clk_timer` clock tree is over the specification's
+insertion and spread targets (6.37 ns and 2.76 ns against 6.0 ns and
+2.5 ns). Each stands in `signoff/pending` with its figure, its cause and
+the attempts that missed it (see "Open items"). Idle power, 17.5% on E24,
+is 14.8% of full load against 15%: the capture buffers' pointer
+synchronizers are gated, and the ECO rebuilds the free-running balancing
+chains of the clock tree with delay cells (`runs/e29_closure.rst`).
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E24, own checks from its `make
+signoff/riom_tpu.toml` in `make signoff` on E30, own checks from its `make
 final-checks`. Runs are named as in `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | +0.038 ns, 0 of 12,919 endpoints over | e21de70, E24 sign-off |
-| `shift` setup | >= 0 | +0.047 ns | e21de70, E24 sign-off |
-| hold, every mode and corner | >= 0 | +0.088 ns slow, +0.074 ns typical, +0.050 ns fast | e21de70, E24 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 296.9 fF against 300 fF) | e21de70, E24 sign-off |
-| clock-pin slew at typical | <= 150 ps | 125 ps | e21de70, E24 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.413 ns at slow, 0.247 ns typical, 0.202 ns fast, 0 of 200 over; `clk_host`, `tck` pass | e21de70, E24 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.41 to 6.24 ns (spread 2.83 ns), over the 6.0 ns and 2.5 ns targets, with 253 useful-skew delay cells; `clk_host` 1.32 to 2.02 ns and `tck` 0.55 to 0.97 ns within target | e21de70, E24 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | e21de70, E24 sign-off |
-| antenna | no violation | pass | e21de70, E24 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | e21de70, E24 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.50% (5.4 mV) | e21de70, E24 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.04% VSS, 0.99% VDD at 1.25 times; full load 0.83%, partial 0.71%, idle 0.67% (VSS) | e21de70, E24 (`scripts/ir.sh`) |
-| full-load power | reported | 32.19 mW, 11.7 mW of it in the clock trees (sign-off); 32.15 mW, 21.51 mW standard cells (`scripts/power.sh`) | e21de70, E24 |
-| idle standard-cell power | <= 15% of full load | 17.5% (3.77 mW) | e21de70, E24 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 52.9% (11.38 mW) | e21de70, E24 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 17.5% | e21de70, E24 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 96.1% (5,420 of 5,640; 220 ungated) | e21de70, E24 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,210.88 x 1,383.48 um, 3.059 mm2, 1.598:1; 56.18% without fill | e21de70, E24 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | e21de70, E24 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,769 synthesized logic cells by sign-off's count; 39,731 routed without fill against 26,061 synthesized (R13) | e21de70, E24 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | e21de70, E24 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and e21de70, E24 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and e21de70, E24 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | e21de70, E24 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | e21de70, E24 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | e21de70, E24 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | e21de70, E24 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | e21de70, E24 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 94.9% of branches | e21de70, E24 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | e21de70, E24 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | +0.046 ns | f9c9550, E30 sign-off |
+| `shift` setup | >= 0 | +0.140 ns | f9c9550, E30 sign-off |
+| hold, every mode and corner | >= 0 | +0.072 ns slow, +0.068 ns typical, +0.050 ns fast | f9c9550, E30 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 294 fF against 300 fF) | f9c9550, E30 sign-off |
+| clock-pin slew at typical | <= 150 ps | 121 ps | f9c9550, E30 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.360 ns at slow, 0.216 ns typical, 0.124 ns fast, 0 of 200 over; `clk_host`, `tck` pass | f9c9550, E30 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.61 to 6.37 ns (spread 2.76 ns), over the 6.0 ns and 2.5 ns targets, with 395 useful-skew delay cells; `clk_host` 1.48 to 2.41 ns and `tck` 0.61 to 1.00 ns within target | f9c9550, E30 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | f9c9550, E30 sign-off |
+| antenna | no violation | pass | f9c9550, E30 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | f9c9550, E30 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.39% (4.2 mV) | f9c9550, E30 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 0.88% VSS, 0.75% VDD at 1.25 times; full load 0.70%, partial 0.60%, idle 0.35% (VSS) | f9c9550, E30 (`scripts/ir.sh`) |
+| full-load power | reported | 31.30 mW, 11.0 mW of it in the clock trees (sign-off); 31.27 mW, 20.62 mW standard cells (`scripts/power.sh`) | f9c9550, E30 |
+| idle standard-cell power | <= 15% of full load | 14.8% (3.05 mW) | f9c9550, E30 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 51.4% (10.60 mW) | f9c9550, E30 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 14.8% | f9c9550, E30 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 97.4% (5,510 of 5,658; 148 ungated) | f9c9550, E30 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,211.84 x 1,383.48 um, 3.060 mm2, 1.599:1; 56.24% without fill | f9c9550, E30 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | f9c9550, E30 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,753 synthesized logic cells by sign-off's count; 39,814 routed without fill against 26,048 synthesized (R13) | f9c9550, E30 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | f9c9550, E30 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and f9c9550, E30 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and f9c9550, E30 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | f9c9550, E30 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | f9c9550, E30 sign-off |
+| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | f9c9550, E30 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | f9c9550, E30 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | f9c9550, E30 sign-off |
+| coverage | 90% of lines and branches | 98.5% of lines, 95.1% of branches | f9c9550, E30 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | f9c9550, E30 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e15_closure.rst`,
-`runs/e16_e20_closure.rst`, `runs/e22_closure.rst` and
-`runs/e25_closure.rst`. The main figures of
-E24 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record -D build=...` on E24's build folder from the
-checkout, with the pending row for `slack` removed; that run ended in
-SIGNOFF PASS (`record` not compared, since it was writing).
+`runs/e16_e20_closure.rst`, `runs/e22_closure.rst`,
+`runs/e25_closure.rst` and `runs/e29_closure.rst`. The main figures of E30
+are in `runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml
+--record -D build=...` on E30's build folder from the checkout; that run
+ended in SIGNOFF PASS (`record` not compared, since it was writing).
 
 ## Runs since release 1.0
 
@@ -161,13 +155,31 @@ history of branch `idle-sync`, merged without its changes
   checkout) read idle power 16.0% with 148 ungated flops, but missed setup
   by 0.040 ns at one endpoint of a next-address loop. An ECO step that
   clocks a macro port later where its inputs miss (E27, E28) did not reach
-  that endpoint, so the design stays E24's.
+  that endpoint, so the design stayed E24's until E29.
 - For the clock-tree targets, the ECO with useful skew, macro clocks and
   gate chains held below a ceiling (XC, 6.08 ns and 2.66 ns, setup
   -0.056 ns), and the tree built to that ceiling (XD, 3.68 to 5.85 ns at
   the tree stage; in E26 global route's hold repair then crashed).
 - Two bench checks written for the synchronizer change were kept: a status
   check during a 240-push burst and a host reset alone during a drain.
+
+E29 and E30 (commit f9c9550, `runs/e29_closure.rst`) adopt the gated
+synchronizers with two ECO steps:
+
+- In its first round the ECO rebuilds the balancing chains that run while
+  the engines are halted, those ahead of the clock gates and of the ungated
+  registers, with `sg13g2_dlygate4sd3_1` cells in place of the tree
+  builder's `sg13g2_buf_4` stages, each run's end kept within about half a
+  stage at the slow corner (17 delay cells for 85 stages). Idle power fell
+  from 16.0% to 14.8%.
+- The hold round resizes the cells of paths short of the setup margin
+  before its hold repair, and routes resized cells. The next-address loop
+  that E25 to E28 missed by 0.04 ns showed only after the last repair
+  round was routed, and no single buffer at its macro's clock pin was small
+  enough to give the difference.
+- E29 ran in E25's build folder and E30 from a clean checkout. Every stage
+  of E30 wrote the same database as E25 up to the tree (byte for byte), and
+  the same reports at global route.
 
 ## Using it
 
@@ -191,7 +203,7 @@ steps. It takes about six minutes. Stages of the flow:
 | `make place` | placed database with scan chains ordered from their ports, timing of the three modes, picture |
 | `make cts` | clock trees, port registers brought to the mean arrival, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
 | `make grt`, `route` | global routing with repair and antennas, detailed routing |
-| `make eco` | two rounds of repair on the extracted routed database (port buffers, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func, bist and shift, faster hold cells on late paths, macro clocks, hold) and a hold round, routing only the changed nets |
+| `make eco` | two rounds of repair on the extracted routed database (port buffers, free-running balancing chains rebuilt of delay cells, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func, bist and shift, faster hold cells on late paths, macro clocks, hold) and a hold round (cell sizing on setup paths, hold), routing only the changed nets |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
@@ -243,39 +255,41 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E24's own checks stand in `signoff/pending`, each with its
+The misses of E30's own checks stand in `signoff/pending`, each with its
 figure, its cause and the attempts that missed it. In short:
 
-- Idle power is 17.5% of full load against 15%, and the shared power C
-  17.5% against 10%. In idle, 2.5 of the 3.8 mW are clock trees and flops
-  that keep running. The fourth attempt took the capture buffers' pointer
-  synchronizers off the free clocks (E25: 16.0%, 148 ungated flops), and
-  what it leaves in idle is the trees themselves, 2.41 of 3.35 mW: the
-  `clk_timer` root and ungated tree, the delay chains ahead of the gates
-  and the `clk_host` tree. It was not adopted, because its runs missed
-  setup by 0.04 ns on one next-address loop.
+- The shared power C is 14.8% of full load against the 10% of design
+  review case R6. What idle still runs is mostly the free-running clock
+  trees: the `clk_timer` root and the ungated registers' tree, the
+  `clk_host` tree, and about 40 balancing stages in runs too short or too
+  spread to rebuild. Idle power itself passes, at 14.8% against 15%, by
+  0.2 points.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  of the specification (6.24 ns and 2.83 ns on E24, with 253 useful-skew
+  of the specification (6.37 ns and 2.76 ns on E30, with 395 useful-skew
   delay cells), after three attempts (XB, XC, XD with E26). The latest
   pins are registers behind useful-skew cells that setup needs and
   registers at the ends of delay chains that their own setup keeps late.
-  Setup is met by only 0.038 ns.
-- In E28 the ECO's last-round macro clock delay found no port to delay on
-  parasitics that read the miss, where a probe of the same step on the
-  final database found it; the cause was not traced.
+  Setup is met by 0.046 ns.
+- The ECO's macro clock delay step writes no line for a port where no
+  delay cell fits, so its record reads "0 buffers" whether or not it found
+  a port (E28, `runs/e29_closure.rst`).
+- The rebuilt chains are matched at the slow corner. The delay cells are
+  about 4% slower at the fast corner than the stages they replace, and the
+  hold repair after them covers it (fast-corner hold +0.050 ns at
+  sign-off); their change at each corner was not tabulated.
 - Repeatability rests on stage-level checks: two tree stages at four
-  threads, the tree stage of 1fe54a1 at six and eight threads, and the ECO
-  stage of E25 and E27 at eight threads each wrote the same database. No
-  two whole runs of one commit were compared.
+  threads, the tree stage of 1fe54a1 at six and eight threads, the ECO
+  stage of E25 and E27 at eight threads, and E30 against E25 and E29 up
+  to the ECO (see "Runs since release 1.0").
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
   sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
-  proves that every chain shifts, but the lengths that it measures (291
-  to 576 cycles on E24, 5,210 in all) fall short of the 5,569 flops on
-  the chains, so bits race through about 360 flops in that simulation.
+  proves that every chain shifts, but the lengths that it measures (299
+  to 587 cycles on E29, 5,496 in all) fall short of the 5,587 flops on
+  the chains, so bits race through about 90 flops in that simulation.
   The chains' flop counts one by one were not compared.
 - One mutant survives: an early clear of the capture buffer's write pointer
   at BIST entry. No port shows the pointer while BIST holds the buffer, and
