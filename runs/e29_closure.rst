@@ -167,8 +167,9 @@ clock-tree report (tree power at full clock activity).
 E29's own sign-off failed only ``record``, which compared the new figures
 with E24's in ``runs/signoff.csv``: 14,214 excepted endpoints against
 14,120 (the gated synchronizers' crossings) and 31.30 mW of power against
-32.19 mW. The figures were recorded from E30's build, and sign-off of that
-build then read SIGNOFF PASS (see the README).
+32.19 mW. The figures were recorded from E30's build with ``--record``,
+which read SIGNOFF PASS (29 passed), and sign-off of that build from the
+checkout, comparing them, read SIGNOFF PASS with 30 passed.
 
 Excerpts of E30
 ---------------

@@ -19,7 +19,9 @@ slew, IR, crossings and equivalence pass, and the bench passes on the RTL,
 the synthesized and the final netlist. E30's own `make signoff` read
 SIGNOFF FAIL on `record` alone, which compared its figures with E24's in
 `runs/signoff.csv` (power and the count of excepted endpoints had moved
-with the design); the figures were then recorded from E30's build.
+with the design). The figures were then recorded from E30's build with
+`--record` (SIGNOFF PASS, 29 passed), and the same sign-off from the head,
+comparing them, read SIGNOFF PASS with 30 passed.
 
 The design is **not signed off** against the requirements as a whole: two
 of the project's own checks miss, and `make signoff` ends in an error for
@@ -177,9 +179,10 @@ synchronizers with two ECO steps:
   that E25 to E28 missed by 0.04 ns showed only after the last repair
   round was routed, and no single buffer at its macro's clock pin was small
   enough to give the difference.
-- E29 ran in E25's build folder and E30 from a clean checkout. Every stage
-  of E30 wrote the same database as E25 up to the tree (byte for byte), and
-  the same reports at global route.
+- E29 ran in E25's build folder and E30 from a clean checkout. E30 wrote
+  the same databases as E25 up to the tree and after routing, and the same
+  ECO database and DEF as E29, byte for byte. Its global route database
+  differed in its bytes, with the same reports.
 
 ## Using it
 
@@ -291,8 +294,15 @@ figure, its cause and the attempts that missed it. In short:
   to 587 cycles on E29, 5,496 in all) fall short of the 5,587 flops on
   the chains, so bits race through about 90 flops in that simulation.
   The chains' flop counts one by one were not compared.
-- One mutant survives: an early clear of the capture buffer's write pointer
-  at BIST entry. No port shows the pointer while BIST holds the buffer, and
+- A mutant written by hand for the gated synchronizers, the write-pointer
+  gate without its clear term, survives the bench. After a timer reset the
+  write side's reset-hold activity reopens the gate within about one
+  `clk_host` cycle of the read side leaving its clear, and the host
+  interface's own timer-ready synchronizer holds capture reads for that
+  long, so no port may show it; that was reasoned, not proven
+  (`runs/e25_closure.rst`).
+- One mutant of sign-off's set survives: an early clear of the capture
+  buffer's write pointer at BIST entry. No port shows the pointer while BIST holds the buffer, and
   sign-off's bounded proof did not settle it, so it may be equivalent.
 - The LEF abstract's obstructions end 2.3 um short of the east die edge
   (E9), outside the core.
