@@ -147,9 +147,9 @@ E20 is the run of these in one piece. E16 to E19 were stopped on the way
 E23 (commit 819a51c) ran the first three in one piece and E24 (commit
 e21de70) all four; E22 was stopped at global route.
 
-After E24, three attempts were run and not adopted; they stay in the
-history of branch `idle-sync`, merged without its changes
-(`runs/e25_closure.rst`):
+After E24, three attempts were run and not adopted at the time; they stay
+in the history of branch `idle-sync`, merged without its changes
+(`runs/e25_closure.rst`). The first was adopted in E29:
 
 - The capture buffers' pointer synchronizers behind clock gates of their
   own, opened by the other side's activity flag. They were 90 of the 220
@@ -282,8 +282,9 @@ figure, its cause and the attempts that missed it. In short:
   sign-off); their change at each corner was not tabulated.
 - Repeatability rests on stage-level checks: two tree stages at four
   threads, the tree stage of 1fe54a1 at six and eight threads, the ECO
-  stage of E25 and E27 at eight threads, and E30 against E25 and E29 up
-  to the ECO (see "Runs since release 1.0").
+  stage of E25 and E27 at eight threads, and the whole of E30, which wrote
+  E25's routed database and E29's ECO database and final DEF (see "Runs
+  since release 1.0").
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
