@@ -64,6 +64,7 @@ module riom_tpu #(
   logic [11:0]           bridge_addr;
   logic [31:0]           bridge_wdata;
   logic                  bridge_ack;
+  logic                  bridge_busy;
   logic [31:0]           bridge_rdata;
   logic [1:0]            engine_valid;
   logic                  engine_we;
@@ -84,6 +85,7 @@ module riom_tpu #(
     .clk_host      (clk_host),
     .rst_n         (host_rst_n),
     .rst_timer_n   (timer_rst_n),
+    .test_mode     (test_mode),
     .host_req      (host_req),
     .host_we       (host_we),
     .host_addr     (host_addr),
@@ -95,6 +97,7 @@ module riom_tpu #(
     .bridge_addr   (bridge_addr),
     .bridge_wdata  (bridge_wdata),
     .bridge_ack    (bridge_ack),
+    .bridge_busy   (bridge_busy),
     .bridge_rdata  (bridge_rdata),
     .cap_rd_valid  (cap_rd_valid),
     .cap_rd_status (cap_rd_status),
@@ -111,6 +114,7 @@ module riom_tpu #(
     .addr         (bridge_addr),
     .wdata        (bridge_wdata),
     .ack          (bridge_ack),
+    .busy         (bridge_busy),
     .rdata        (bridge_rdata),
     .engine_valid (engine_valid),
     .engine_we    (engine_we),
@@ -220,6 +224,7 @@ module riom_tpu #(
       .clk_host      (clk_host),
       .rst_host_n    (host_rst_n),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .bist_clk_sel  (bist_clk_sel),
       .push_valid    (push_valid),
       .push_data     (push_data),

@@ -5,6 +5,7 @@ module tpu_capture_buffer (
   input  logic        clk_host,
   input  logic        rst_host_n,      // synchronized host reset
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        bist_clk_sel,    // static: 1 clocks port B from clk_timer
 
   // WRITE SIDE, clk_timer
@@ -352,11 +353,13 @@ module tpu_capture_buffer (
     .q     (write_gray_sync)
   );
 
-  tpu_sync u_timer_ready_sync (
-    .clk   (clk_host),
-    .rst_n (rst_host_n),
-    .d     (rst_timer_n),
-    .q     (timer_ready)
+  // The read side's view of the timer reset falls with that reset, so that
+  // no pop or status read is answered once it is asserted.
+  tpu_reset_sync u_timer_ready_sync (
+    .clk        (clk_host),
+    .rst_n      (rst_timer_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (timer_ready)
   );
 
   tpu_sync u_stop_sync (

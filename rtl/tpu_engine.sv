@@ -75,6 +75,7 @@ module tpu_engine #(
   logic [31:0]               pin_read_data;
 
   logic                      run;
+  logic                      run_delayed;
   logic                      run_rise;
   logic                      loop_pending;
   logic                      loop_tick;
@@ -138,7 +139,7 @@ module tpu_engine #(
   assign action_busy = action_valid | stage_valid;
 
   always_ff @(posedge clk_timer) begin
-    engine_enable <= run | host_valid | bist_hold | bist_en | reset_hold
+    engine_enable <= run | run_delayed | host_valid | bist_hold | bist_en | reset_hold
                      | busy | in_flight | action_busy;
   end
 
@@ -157,7 +158,7 @@ module tpu_engine #(
                         | program_request | bist_hold | bist_en | reset_hold;
     register_enable  <= run | register_request | in_flight | bist_hold | reset_hold;
     pin_enable       <= run | pin_request | in_flight | action_busy | reset_hold;
-    hr_enable        <= run | in_flight | action_busy | reset_hold;
+    hr_enable        <= run | run_delayed | in_flight | action_busy | reset_hold;
   end
 
   tpu_clock_gate u_sequencer_gate (
@@ -256,6 +257,7 @@ module tpu_engine #(
     .loop_start       (loop_start),
     .loop_tick        (loop_tick),
     .run              (run),
+    .run_delayed      (run_delayed),
     .run_rise         (run_rise),
     .loop_pending     (loop_pending),
     .start_addr       (start_addr),
@@ -277,7 +279,7 @@ module tpu_engine #(
   tpu_prescaler u_prescaler (
     .clk        (clk_registers),
     .rst_n      (rst_n),
-    .run        (run),
+    .run        (run_delayed),
     .restart    (run_rise),
     .hr_limit   (hr_limit),
     .loop_limit (loop_limit),
@@ -332,12 +334,13 @@ module tpu_engine #(
       tpu_hr_unit u_hr (
         .clk          (clk_hr),
         .rst_n        (rst_n),
-        .run          (run),
+        .run          (run_delayed),
         .action_valid (pin_action),
         .action_kind  (stage_kind),
         .action_delay (stage_delay),
         .apply_valid  (apply_valid),
         .apply_kind   (apply_kind),
+        .level        (level[pin]),
         .changed      (changed),
         .rise_flag    (rise_flag[pin]),
         .fall_flag    (fall_flag[pin]),

@@ -19,6 +19,7 @@ module tpu_engine_regs (
   input  logic        loop_start,
   input  logic        loop_tick,
   output logic        run,              // RUN and not held by BIST
+  output logic        run_delayed,      // run one clock later, as the sequencer takes it
   output logic        run_rise,
   output logic        loop_pending,
   output logic [7:0]  start_addr,
@@ -113,6 +114,17 @@ module tpu_engine_regs (
       run_bit <= 1'b0;
     end else if (write_ctrl) begin
       run_bit <= write_data[0];
+    end
+  end
+
+  // TIME, the prescalers and the high-resolution delays follow run one clock
+  // late, as the sequencer's copy does, so that a halt stops the engine on
+  // one edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_delayed <= 1'b0;
+    end else begin
+      run_delayed <= run;
     end
   end
 

@@ -9,6 +9,7 @@ module tpu_host_bridge (
   input  logic [11:0] addr,
   input  logic [31:0] wdata,
   output logic        ack,             // clk_timer level
+  output logic        busy,            // clk_timer level, addr, we and wdata in use
   output logic [31:0] rdata,           // held while ack is high
 
   // ENGINES
@@ -54,19 +55,22 @@ module tpu_host_bridge (
   // HANDSHAKE
   // A host reset drops req in the middle of an access. The engine access is
   // finished, but not acknowledged, so that a new request after the reset
-  // never takes the old access's answer.
+  // never takes the old access's answer. busy tells the host side to leave
+  // its access registers alone until then.
   always_ff @(posedge clk_timer or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       engine_valid <= 2'b00;
       abandoned    <= 1'b0;
       ack          <= 1'b0;
+      busy         <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
           if (request) begin
             engine_valid[engine] <= 1'b1;
             abandoned            <= 1'b0;
+            busy                 <= 1'b1;
             state                <= ACCESS;
           end
         end
@@ -77,6 +81,7 @@ module tpu_host_bridge (
           end
           if (engine_done) begin
             engine_valid <= 2'b00;
+            busy         <= 1'b0;
             if (request && !abandoned) begin
               ack   <= 1'b1;
               state <= ANSWER;

@@ -5,6 +5,7 @@ module tpu_host_if #(
   input  logic        clk_host,
   input  logic        rst_n,           // synchronized host reset
   input  logic        rst_timer_n,     // synchronized timer reset, timer domain
+  input  logic        test_mode,
 
   // HOST PORT
   input  logic        host_req,
@@ -20,6 +21,7 @@ module tpu_host_if #(
   output logic [11:0] bridge_addr,
   output logic [31:0] bridge_wdata,
   input  logic        bridge_ack,      // clk_timer level
+  input  logic        bridge_busy,     // clk_timer level, the bridge uses the access registers
   input  logic [31:0] bridge_rdata,
 
   // CAPTURE BUFFERS
@@ -45,6 +47,7 @@ module tpu_host_if #(
   host_state_t state;
   logic        timer_ready;
   logic        bridge_done;
+  logic        bridge_held;          // bridge_busy, synchronized
   logic [4:0]  status;
   logic        timer_reset;          // sticky TIMER_RESET
   logic        start;
@@ -57,11 +60,23 @@ module tpu_host_if #(
   logic [31:0] local_rdata;
 
   // SYNCHRONIZERS
-  tpu_sync u_timer_ready_sync (
+  // timer_ready falls with the timer reset itself and rises two clk_host
+  // edges after its release, so that no engine or capture access is
+  // acknowledged once the timer reset is asserted.
+  tpu_reset_sync u_timer_ready_sync (
+    .clk        (clk_host),
+    .rst_n      (rst_timer_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (timer_ready)
+  );
+
+  // The busy flag is not cleared by a host reset, because the bridge can
+  // still be making an access that a host reset abandoned.
+  tpu_sync u_bridge_busy_sync (
     .clk   (clk_host),
-    .rst_n (rst_n),
-    .d     (rst_timer_n),
-    .q     (timer_ready)
+    .rst_n (timer_ready),
+    .d     (bridge_busy),
+    .q     (bridge_held)
   );
 
   tpu_sync u_bridge_ack_sync (
@@ -82,16 +97,15 @@ module tpu_host_if #(
 
   // ADDRESS DECODE
   // host_req is ignored while host_ack is high, because the host drops or
-  // changes its request only after it has sampled the acknowledge.
-  assign start         = state == IDLE && host_req && !host_ack;
+  // changes its request only after it has sampled the acknowledge. A new
+  // access waits while the bridge still reads the access registers.
+  assign start         = state == IDLE && host_req && !host_ack && !bridge_held;
   assign start_engine  = !host_addr[11] || host_addr[11:9] == 3'b100;
   assign start_capture = host_addr[11:8] == 4'hA && host_addr[6:1] == 6'd0 && !host_we;
   assign access_block  = bridge_addr[11:2] == 10'h300;
   assign capture       = bridge_addr[7];
 
   // ACCESS REGISTERS
-  // No reset, so that a host reset leaves the address and data stable under
-  // an engine access that the timer side is still finishing.
   always_ff @(posedge clk_host) begin
     if (start) begin
       bridge_we    <= host_we;
@@ -152,7 +166,7 @@ module tpu_host_if #(
         LOCAL: state <= IDLE;
 
         CAPTURE: begin
-          if (cap_rd_ack[capture]) begin
+          if (cap_rd_ack[capture] && timer_ready) begin
             cap_rd_valid <= 2'b00;
             state        <= IDLE;
           end
@@ -193,7 +207,7 @@ module tpu_host_if #(
         answer_data = local_rdata;
       end
       CAPTURE: begin
-        answer      = cap_rd_ack[capture];
+        answer      = cap_rd_ack[capture] && timer_ready;
         answer_data = cap_rd_data[capture];
       end
       ENGINE_REQUEST: begin

@@ -2,7 +2,7 @@
 module tpu_hr_unit (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,              // RUN and not held by BIST
+  input  logic        run,              // RUN and not held by BIST, one clock late
 
   // ACTION FROM THE PIPELINE
   input  logic        action_valid,
@@ -14,6 +14,7 @@ module tpu_hr_unit (
   output logic [1:0]  apply_kind,
 
   // TIMESTAMP
+  input  logic        level,
   input  logic        changed,
   input  logic        rise_flag,
   input  logic        fall_flag,
@@ -28,7 +29,9 @@ module tpu_hr_unit (
   logic [1:0] pending_kind;
   logic       immediate;
   logic       expire;
-  logic       flag_held;
+  logic       rise_held;
+  logic       fall_held;
+  logic       load_stamp;
 
   // DELAY
   assign immediate   = action_valid & (action_delay == 8'd0);
@@ -59,12 +62,17 @@ module tpu_hr_unit (
   end
 
   // TIMESTAMP
-  assign flag_held = (rise_flag & ~clear_rise) | (fall_flag & ~clear_fall);
+  // An edge loads the stamp when its own direction's flag is clear or is
+  // cleared on that edge, so a CAPTURE of one direction is not held up by
+  // the other direction's flag.
+  assign rise_held  = rise_flag & ~clear_rise;
+  assign fall_held  = fall_flag & ~clear_fall;
+  assign load_stamp = changed & (level ? ~rise_held : ~fall_held);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp <= 32'd0;
-    end else if (changed & ~flag_held) begin
+    end else if (load_stamp) begin
       stamp <= {time_base, phase};
     end
   end

@@ -2,7 +2,7 @@
 module tpu_prescaler (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        run,              // RUN and not held by BIST
+  input  logic        run,              // RUN and not held by BIST, one clock late
   input  logic        restart,          // RUN rising
 
   // LIMITS

@@ -80,6 +80,7 @@ module tpu_sequencer #(
 
   // Phase and inputs
   logic              phase;                     // 0 before an even edge
+  logic              arming;                    // first edge that sees a loop pending while idle
   logic              run_reg;
   logic              loop_pending_reg;
   logic [7:0]        start_reg;
@@ -179,6 +180,12 @@ module tpu_sequencer #(
   // These inputs reach port A within one cycle and come from registers with
   // asynchronous reset, so they are taken here into registers that change on
   // clock edges only.
+  // The sequencer clock also runs for host accesses while the engine waits
+  // for a tick, so the phase is set on the first edge that sees a pending
+  // loop while idle. The next edge is then even and reads START, two clocks
+  // after the tick or the CTRL write that set RUN.
+  assign arming = loop_pending && !loop_pending_reg && !busy && !read_valid && !fetch_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase            <= 1'b0;
@@ -186,7 +193,7 @@ module tpu_sequencer #(
       loop_pending_reg <= 1'b0;
       start_reg        <= '0;
     end else begin
-      phase            <= !phase;
+      phase            <= !phase && !arming;
       run_reg          <= run;
       loop_pending_reg <= loop_pending;
       start_reg        <= start_addr;
@@ -446,9 +453,9 @@ module tpu_sequencer #(
   assign a_din = {writeback_extended, writeback_data, 32'h0000_0000, 32'h0000_0000};
 
   // PORT B ACCESS
-  // Accesses start at even edges only, which also skips the edge after
-  // pm_ack, when pm_valid may still show the request just answered.
-  assign pm_start = !phase && pm_valid && !pm_access && !pm_data && !pm_result && !pm_ack;
+  // Accesses start at even edges only, so that the macros see them on odd
+  // edges. The arming edge is skipped, because the edge after it is even too.
+  assign pm_start = !phase && !arming && pm_valid && !pm_access && !pm_data && !pm_result && !pm_ack;
   assign pm_field = 4'b0001 << pm_addr[9:8];
 
   always_ff @(posedge clk) begin

@@ -94,16 +94,23 @@ module tpu_tap (
   // INSTRUCTION REGISTER
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
-      ir_shift    <= IDCODE;
+      ir_shift <= IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // The instruction and BIST_CTRL update on the falling tck edge in their
+  // update states, as IEEE 1149.1 requires.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       instruction <= IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -131,7 +138,7 @@ module tpu_tap (
   // BIST CONTROL
   // Test-Logic-Reset also clears the request, so that walking the TAP into
   // reset ends a BIST run as trst_n does.
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
       bist_clk_sel <= 1'b0;
