@@ -159,7 +159,17 @@ at the slow corner, from the final clock-tree report. The three clocks are
 asynchronous to each other. Each crossing inside the block passes a
 two-flop synchronizer, a Gray pointer or data held under a synchronized
 request, and its paths are bounded by a maximum delay of 7.0 ns without a
-hold check. The chip needs no timing relation between the clocks.
+hold check.
+
+The clocks need no phase relation, but their periods must keep the capture
+buffers' activity flags visible to the other clock: the ``clk_host`` period
+must be at least the ``clk_timer`` period plus 1 ns and at most twice the
+``clk_timer`` period less 1 ns. With ``clk_timer`` at 140 MHz, ``clk_host``
+may run from 75.3 to 100 MHz, and with ``clk_host`` at 100 MHz,
+``clk_timer`` from 111.1 to 140 MHz. The derivation is in the Riom-TPU
+specification, section "Clocks and gating". ``rst_timer_n`` and
+``rst_host_n`` must each last at least five ``clk_timer`` and four
+``clk_host`` periods, 40 ns at the rated clocks.
 
 Port B of each capture buffer is clocked through a clock multiplexer that
 the TAP's CLKSEL bit selects. It runs on ``clk_host`` in ``func`` and
@@ -174,9 +184,10 @@ Resets
 ------
 
 Each reset is asynchronous and active low. It is asserted at once and
-released after two edges of its clock through a reset synchronizer. The
-clock must run while its reset is asserted, because the macro enables and the
-bridge are cleared synchronously.
+released after two edges of its clock through a reset synchronizer.
+``clk_timer`` and ``clk_host`` must run while their resets are asserted,
+because the macro enables and the bridge are cleared synchronously; ``tck``
+need not.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +198,12 @@ bridge are cleared synchronously.
      - clears
    * - ``rst_timer_n``
      - ``clk_timer``
-     - 40 ns
+     - 40 ns at the rated clocks
      - both engines, the timer side of the bridge, the BIST controllers and
        the write sides of both capture buffers
    * - ``rst_host_n``
      - ``clk_host``
-     - 40 ns
+     - 40 ns at the rated clocks
      - the host interface, the host side of the bridge and the read sides of
        both capture buffers
    * - ``trst_n``
@@ -206,8 +217,9 @@ The chip can rely on these rules:
 * A reset of one domain leaves the other domains running.
 * Either ``rst_timer_n`` or ``rst_host_n`` empties both capture buffers.
 * No port accepts a transfer while the logic behind it is in reset. A host
-  access to an engine is acknowledged only after the timer reset has been
-  released, and RESET_STATUS shows when the timer domain is ready.
+  access to an engine or a capture buffer gets no ``host_ack`` from the fall
+  of ``rst_timer_n`` until the second ``clk_host`` edge after its release,
+  and RESET_STATUS shows when the timer domain is ready.
 * ``test_mode`` high bypasses the synchronizers, so in ``shift`` the resets
   act straight from the ports.
 

@@ -18,7 +18,7 @@ Ports
    * - ``clk_timer``
      - in
      -
-     - timer clock, 140 MHz
+     - timer clock, at most 140 MHz
    * - ``rst_timer_n``
      - in
      - async
@@ -26,7 +26,9 @@ Ports
    * - ``clk_host``
      - in
      -
-     - host clock, 100 MHz
+     - host clock, at most 100 MHz, with a period from the ``clk_timer``
+       period plus 1 ns to twice the ``clk_timer`` period less 1 ns (75.3 to
+       100 MHz with ``clk_timer`` at 140 MHz)
    * - ``rst_host_n``
      - in
      - async
@@ -116,13 +118,15 @@ cycle after ``host_ack``. Every access is acknowledged exactly once.
 
 Accesses to the block registers and the capture buffers are acknowledged
 within 6 ``clk_host`` cycles. Accesses to an engine cross into ``clk_timer``
-and are acknowledged within 8 ``clk_host`` and 16 ``clk_timer`` cycles,
-unless the timer domain is in reset, a capture buffer is in reset or held by
-BIST, as described below.
+and are acknowledged within 8 ``clk_host`` cycles plus 16 ``clk_timer``
+cycles, unless the timer domain is in reset, a capture buffer is in reset or
+held by BIST, as described below.
 
 A request that is held high while ``rst_host_n`` is released is taken on the
 third rising ``clk_host`` edge after the release. A read of a block register
-taken there is acknowledged on the fourth edge. The counts assume that the
+taken there is acknowledged on the fourth edge. If the host reset abandoned an
+engine access that the timer side is still making, the request is taken on
+the third ``clk_host`` edge after that access ends instead. The counts assume that the
 release is not close to a ``clk_host`` edge, since one edge more is possible
 there in silicon.
 
@@ -149,7 +153,9 @@ Address map
    * - 0xC00 to 0xC03
      - block registers
 
-Other addresses read 0 and ignore writes. Program memory is not reset.
+Other addresses read 0, ignore writes and are acknowledged within 6
+``clk_host`` cycles. Program memory is not reset, and a write-back in flight
+when ``rst_timer_n`` falls may still be written.
 
 Engine registers
 ----------------
@@ -301,7 +307,8 @@ Block registers
      - BIST_STATUS
      - RO
      - [0] engine 0 DONE, [1] engine 0 FAIL, [2] engine 1 DONE,
-       [3] engine 1 FAIL, [4] BIST active
+       [3] engine 1 FAIL, [4] BIST active, from the rising REQUEST until
+       the exit releases the engines
    * - 0xC03
      - HR_UNITS
      - RO
@@ -309,13 +316,17 @@ Block registers
 
 TIMER_RESET is set by every timer reset and by every release of
 ``rst_host_n``, because the host side cannot tell whether a timer reset
-came and went while it was itself in reset.
+came and went while it was itself in reset. TIMER_RESET is set while the
+host side sees the timer domain in reset, and writing 1 does not clear it
+then.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001. ``trst_n`` and the Test-Logic-Reset state load IDCODE.
+0b0001. ``trst_n`` and the Test-Logic-Reset state load IDCODE. The
+instruction register and BIST_CTRL update on the falling edge of ``tck`` in
+Update-IR and Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +339,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - 32 bits, 0x17A0_1001
    * - 0b1000
      - BIST_CTRL
-     - 2 bits, [0] REQUEST, [1] CLKSEL; captures its value, updates at Update-DR
+     - 2 bits, [0] REQUEST, [1] CLKSEL; captures its value, updates on the
+       falling ``tck`` edge in Update-DR
    * - 0b1001
      - BIST_STATUS
      - 5 bits as BIST_STATUS above, captured at Capture-DR
@@ -390,21 +402,27 @@ Requests that meet
    * - push and pop on the same cycle
      - both take effect; the order is free
    * - ``rst_timer_n`` during a host access to an engine
-     - no ``host_ack`` until the timer domain is out of reset, then the
-       access is made and acknowledged. A write that had reached the engine
-       before the reset may be made twice.
+     - no ``host_ack`` from the fall of ``rst_timer_n`` until the second
+       ``clk_host`` edge after its release, then the access is made and
+       acknowledged. A write that had reached the engine before the reset
+       may be made twice.
    * - ``rst_host_n`` during a host access
      - the access may or may not complete in the timer domain, and is not
-       acknowledged
+       acknowledged. The next access is taken only after the timer side has
+       finished it, and is made only where it is addressed.
    * - either reset during capture-buffer traffic
      - both sides empty; no ``host_ack`` for a capture-buffer access while
        either side is in reset; pops after the release return 0 until a new
        push
    * - BIST request during engine traffic
      - the engine halts (RUN cleared) and program accesses are acknowledged
-       with writes dropped and reads returning 0 until BIST exit
+       with writes dropped and reads returning 0 until BIST exit. While BIST
+       holds an engine, RUN stays 0 and a CTRL write changes only START.
    * - capture-buffer access during BIST
      - held without ``host_ack`` until BIST exit, then made on the empty
        buffer
    * - ``trst_n`` during BIST
      - BIST ends through its exit sequence; results are lost
+   * - ``rst_timer_n`` during BIST
+     - BIST ends; with REQUEST still high, BIST starts again after the
+       release

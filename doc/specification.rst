@@ -175,7 +175,7 @@ The high-resolution delay of an action is D[7:0] for COMPARE and zero for the
 other opcodes. Pins without a high-resolution unit ignore the delay.
 
 The pushed value is the new P2 value for instructions that write P2 back, and
-D otherwise.
+D otherwise. ADDMOVE pushes D + E, the value that it writes to word TARGET.
 
 Sequencer pipeline
 ------------------
@@ -216,6 +216,10 @@ sequencer's gated clock.
 
 The phase register toggles on every edge of the sequencer clock and is
 cleared by reset. An edge is even when the phase register is 0 before it.
+The sequencer clock also runs for host accesses while the engine waits for a
+loop tick, so the first edge that sees a pending loop while the sequencer is
+idle clears the phase register instead of toggling it, and no port B access
+starts on that edge.
 
 The next address comes from the compare in execute on the registered fetch
 word and reaches the port A address pins in the same clock. No other
@@ -256,16 +260,26 @@ as it wraps. The loop period is therefore (HR_PRESCALE+1)(LOOP_PRESCALE+1)
 timer clocks. A counter whose limit is lowered below its count wraps on its
 next count.
 
-The prescalers and TIME count only while RUN is set. Setting RUN clears
-both prescaler counts and marks a loop pending. A loop
-tick marks a loop pending too. When the sequencer is idle with a loop
-pending, it reads word START within 4 clocks and clears the pending mark.
-The sequencer clock restarts from its gate, so the exact edge depends on the
-phase and on host accesses in the wait. A loop tick that comes before the
-END instruction of the current loop has executed, or on the edge at which
-END's results are registered, sets the OVERRUN flag. The loop then stays pending, and the next
-loop starts at the even edge after the END instruction, so an overrunning
-program runs back to back.
+The prescalers and TIME count while RUN is set, one clock late, on the same
+edges as the sequencer's registered copy of RUN. Only a write that changes
+RUN from 0 to 1 clears the prescalers and marks a loop pending; a CTRL write
+with RUN 1 while RUN is set changes only START. The prescalers hold on the
+edge after that write and count from the second edge on. A loop tick marks a
+loop pending too. When the sequencer is idle with a loop pending, it reads
+word START exactly two clocks after the tick, or after the edge of the CTRL
+write that set RUN, whatever host accesses come in the wait, and clears the
+pending mark.
+
+A loop tick that comes before the END instruction of the current loop has
+executed, or on the edge at which END's results are registered, sets the
+OVERRUN flag. A tick while a loop is pending and not yet started also sets
+OVERRUN. A tick on the edge at which START is read marks the next loop
+pending and does not set OVERRUN. An overrunning loop stays pending. For a
+tick up to the edge at which END is read, the next loop's first read is the
+even edge after END's fetch, on which END's results are registered, so an
+overrunning program runs back to back. For a tick on END's fetch edge or on
+its results edge, the first read comes two clocks after END's results
+edge.
 
 A loop of 256 instructions takes 512 clocks. Back to back, the next loop's
 first read is the even edge right after the END instruction's fetch, so the
@@ -273,11 +287,16 @@ loop restart adds no clock. The bench's figure ``loop_cycles`` is measured
 between successive loop starts of a 256-instruction program at the shortest
 loop period that gives no overrun. The limit is 520.
 
-Clearing RUN halts the engine. The instruction in flight completes its
-write-back, action, push and flags, no new read is made, the pending loop is
-cleared and pending high-resolution delays are dropped. A delay due on the
-edge at which RUN is cleared still applies. Pin outputs keep
-their state. While the engine is halted its pin units are clocked only for
+Clearing RUN halts the engine on one edge, the edge after the CTRL write.
+On that edge the sequencer can still read (START of a loop that was pending
+at the write, or the next word of the loop in progress), TIME and the
+prescalers still count, and a high-resolution delay due on it still applies.
+From the second edge after the write nothing is read or counted. The
+instruction in flight completes its write-back, action, push and flags, and
+pending high-resolution delays are dropped. The delayed action of the
+instruction in flight is dropped like a pending one; an action without delay
+is made. The pending-loop mark is cleared on the edge of the write. Pin
+outputs keep their state. While the engine is halted its pin units are clocked only for
 host accesses to the pin registers, so PIN_IN shows the input as sampled by
 the access, and edges seen while halted are not specified.
 
@@ -302,8 +321,11 @@ change between two successive values of that register. It sets the pin's
 rising or falling flag at the next edge. An edge on the edge at which an
 instruction clears the flag sets it again. A pin with a high-resolution unit
 loads its timestamp register with {TIME, phase} of the cycle in which the new
-input level first shows in the input register, when no flag of the pin stays
-set after that edge. The phase is the
+input level first shows in the input register, when that edge's own flag
+(rising or falling) is clear before the edge or is cleared by an instruction
+on that edge. The other direction's flag does not matter, so a CAPTURE of one
+direction takes the first edge of that direction since it last cleared the
+flag. The phase is the
 high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
 single-clock resolution.
 
@@ -393,6 +415,24 @@ Clocks and gating
 The clocks are asynchronous to each other. Every crossing uses ``tpu_sync``
 or a Gray pointer, or holds data stable under a synchronized request, and is
 bounded by a maximum delay of 7.0 ns.
+
+The clocks need no phase relation, but their periods must keep the capture
+buffers' activity flags visible. ``write_active`` lasts at least two
+``clk_timer`` cycles around a single push and must be sampled by
+``clk_host``, and ``read_active`` lasts one ``clk_host`` cycle after a clear
+and must be sampled by ``clk_timer``. With 1 ns for the synchronizer's
+sampling window, clock jitter and the difference of rise and fall delays on
+the flag's way, the block works as specified when
+
+* the ``clk_host`` period is at most twice the ``clk_timer`` period less
+  1 ns, and at least the ``clk_timer`` period plus 1 ns,
+* ``clk_timer`` runs at 140 MHz or less and ``clk_host`` at 100 MHz or less,
+  as timed.
+
+With ``clk_timer`` at 140 MHz this allows ``clk_host`` from 75.3 to
+100 MHz, and with ``clk_host`` at 100 MHz, ``clk_timer`` from 111.1 to
+140 MHz. Outside that range a single push into an idle buffer can stay
+unseen by the host side until the next push.
 
 Gating runs from engine to unit to register:
 
@@ -502,7 +542,8 @@ Resets
 
 Each reset is asynchronous and active low, and is synchronized into its own
 domain (asynchronous assertion, release after two edges). ``test_mode`` high
-bypasses the synchronizers. The clocks must run while a reset is asserted.
+bypasses the synchronizers. ``clk_timer`` and ``clk_host`` must run while
+their resets are asserted; ``tck`` need not.
 
 .. list-table::
    :header-rows: 1
@@ -511,11 +552,11 @@ bypasses the synchronizers. The clocks must run while a reset is asserted.
      - minimum length
      - clears
    * - ``rst_timer_n``
-     - 40 ns
+     - 40 ns at the rated clocks
      - both engines, the timer side of the bridge, the BIST controllers and
        the write sides of both capture buffers
    * - ``rst_host_n``
-     - 40 ns
+     - 40 ns at the rated clocks
      - the host interface, the host side of the bridge and the read sides of
        both capture buffers, and their write sides through the timer side's
        host-ready synchronizer
@@ -523,19 +564,29 @@ bypasses the synchronizers. The clocks must run while a reset is asserted.
      - 80 ns
      - the TAP: IDCODE in the instruction register, REQUEST and CLKSEL low
 
-40 ns spans at least five ``clk_timer`` and four ``clk_host`` edges, enough to
-clear the synchronizers, the macro enable registers and the bridge.
+A timer or host reset must span at least five ``clk_timer`` and four
+``clk_host`` periods, enough to clear the synchronizers, the macro enable
+registers and the bridge. That is 40 ns at the rated clocks and up to
+53.2 ns at the slowest ``clk_host`` that the clock range allows.
 
 A reset of one domain leaves the others running. Either reset empties both
 capture buffers. The domain in reset clears its own pointers asynchronously.
-The other domain sees that reset through a two-flop synchronizer and clears
-its pointers, synchronized pointers and flags synchronously, before any
-disturbed pointer reaches its logic. No port accepts a transfer while the
-logic behind it is in reset. A host access to an engine waits until the timer
-reset has been released and seen by the host side. A host reset in the middle
-of an engine access lets the timer side finish that access without an
-acknowledge. The host gets no ``host_ack`` for a capture-buffer read while
-either side of that buffer is in reset.
+The host side's view of the timer reset (``timer_ready`` in the host
+interface and in each capture buffer's read side) is a reset synchronizer on
+``clk_host``: it falls with the timer reset and rises on the second
+``clk_host`` edge after the release. The timer side sees a host reset through
+a two-flop synchronizer. Each side then clears its pointers, synchronized
+pointers and flags synchronously, before any disturbed pointer reaches its
+logic. No port accepts a transfer while the logic behind it is in reset.
+
+The host interface answers an engine or capture-buffer access only while
+``timer_ready`` is high, so no ``host_ack`` rises while ``rst_timer_n`` is
+low. An access whose answer comes in the timer reset is made again after
+the release and acknowledged then. A host reset in the middle of an engine
+access lets the timer side finish that access without an acknowledge. The
+bridge holds a busy flag while it makes an engine access, and the host side
+takes no new access while the synchronized flag is high, so the address and
+data registers stay stable under the abandoned access.
 
 Test
 ----
@@ -586,8 +637,10 @@ popped before the host side stopped are lost, because the exit empties both
 sides. The write pointer itself keeps its value until the exit clears it, and
 no register, request or read shows it while the stop request is high.
 
-With the engine idle, entry takes a fixed number of edges. The stop request
-of step 3 rises on the fifth ``clk_timer`` edge after the ``tck`` edge that
+With the engine idle, entry takes a fixed number of edges. REQUEST, CLKSEL
+and the instruction register update on the falling ``tck`` edge in
+Update-DR (Update-IR), as IEEE 1149.1 requires. The stop request of step 3
+rises on the fifth ``clk_timer`` edge after the falling ``tck`` edge that
 sets REQUEST. Two of these edges are the synchronizer, and the others are the
 halt, one wait edge and the idle check that raises the request. The host side takes the stop on the second
 ``clk_host`` edge after that, or after the acknowledge of a pop in progress.

@@ -28,6 +28,17 @@ if {$corner ne "typ"} {
 }
 read_spef $spef
 
+# MEAN CLOCK ARRIVAL
+# The port budgets count from each clock's mean register arrival, and the
+# chip must clock its registers on those paths at about that time.
+if {$mode eq "func"} {
+  set arrivals [open $out/mean_arrival.txt a]
+  foreach clock {clk_timer clk_host tck} {
+    puts $arrivals [format "%s %s %.3f" $corner $clock [mean_clock_arrival $clock]]
+  }
+  close $arrivals
+}
+
 # TIMING MODEL
 if {$mode eq "func"} {
   write_timing_model -library_name riom_tpu_$corner $out/riom_tpu_$corner.lib

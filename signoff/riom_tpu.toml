@@ -47,7 +47,7 @@ reason = "each domain's synchronized reset reaches the other domain only through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_running", "g_engine[*].u_capture_buffer.read_active", "g_engine[*].u_capture_buffer.read_gray", "g_engine[*].u_capture_buffer.stopped", "g_engine[*].u_capture_buffer.write_active", "g_engine[*].u_capture_buffer.write_gray", "g_engine[*].u_mbist.done", "g_engine[*].u_mbist.fail", "g_engine[*].u_mbist.stop_req", "u_host_bridge.ack", "u_host_if.bridge_req", "u_tap.bist_request"]
+from = ["bist_running", "g_engine[*].u_capture_buffer.read_active", "g_engine[*].u_capture_buffer.read_gray", "g_engine[*].u_capture_buffer.stopped", "g_engine[*].u_capture_buffer.write_active", "g_engine[*].u_capture_buffer.write_gray", "g_engine[*].u_mbist.done", "g_engine[*].u_mbist.fail", "g_engine[*].u_mbist.stop_req", "u_host_bridge.ack", "u_host_bridge.busy", "u_host_if.bridge_req", "u_tap.bist_request"]
 reason = "single-bit handshakes, status and the capture buffers' activity flags, and Gray-coded capture buffer pointers, each through a two-flop tpu_sync"
 
 [[crossing]]
