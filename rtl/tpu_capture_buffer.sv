@@ -355,7 +355,7 @@ module tpu_capture_buffer (
 
   // The read side's view of the timer reset falls with that reset, so that
   // no pop or status read is answered once it is asserted.
-  tpu_reset_sync u_timer_ready_sync (
+  tpu_reset_sync u_timer_reset_sync (
     .clk        (clk_host),
     .rst_n      (rst_timer_n),
     .test_mode  (test_mode),

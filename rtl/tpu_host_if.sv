@@ -63,7 +63,7 @@ module tpu_host_if #(
   // timer_ready falls with the timer reset itself and rises two clk_host
   // edges after its release, so that no engine or capture access is
   // acknowledged once the timer reset is asserted.
-  tpu_reset_sync u_timer_ready_sync (
+  tpu_reset_sync u_timer_reset_sync (
     .clk        (clk_host),
     .rst_n      (rst_timer_n),
     .test_mode  (test_mode),
