@@ -97,9 +97,11 @@ module tpu_host_if #(
 
   // ADDRESS DECODE
   // host_req is ignored while host_ack is high, because the host drops or
-  // changes its request only after it has sampled the acknowledge. A new
-  // access waits while the bridge still reads the access registers.
-  assign start         = state == IDLE && host_req && !host_ack && !bridge_held;
+  // changes its request only after it has sampled the acknowledge. No access
+  // is taken in reset, when the access registers would load under an access
+  // that the bridge may still start, and a new access waits while the bridge
+  // reads them.
+  assign start         = rst_n && state == IDLE && host_req && !host_ack && !bridge_held;
   assign start_engine  = !host_addr[11] || host_addr[11:9] == 3'b100;
   assign start_capture = host_addr[11:8] == 4'hA && host_addr[6:1] == 6'd0 && !host_we;
   assign access_block  = bridge_addr[11:2] == 10'h300;
