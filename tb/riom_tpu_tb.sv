@@ -712,9 +712,10 @@ module riom_tpu_tb;
     if (acked) begin
       latency_ns = ack_ns - sample_ns;
       if (engine >= 0 || pop || capture_status) begin
-        if (timer_reset_assert_ns >= 0 && ack_ns > timer_reset_assert_ns + 3 * host_period_ns + 2 * timer_period_ns
+        if (timer_reset_assert_ns >= 0 && ack_ns > timer_reset_assert_ns
             && (timer_reset_release_ns < timer_reset_assert_ns || ack_ns < timer_reset_release_ns))
-          fail($sformatf("host_ack for %03h while the timer domain is in reset", address));
+          fail($sformatf("host_ack for %03h rose %0.1f ns after rst_timer_n fell, inside the timer reset", address,
+                         ack_ns - timer_reset_assert_ns));
       end
       if ((pop || capture_status) && capture_hold_from_ns >= 0 && ack_ns > capture_hold_from_ns
           && (capture_hold_until_ns < 0 || ack_ns < capture_hold_until_ns))
@@ -1117,9 +1118,13 @@ module riom_tpu_tb;
       step_before_reset(e);
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         engine_model h;
-        realtime flush_ns;
         h = hypotheses[e][i];
-        flush_ns = $realtime + 3 * host_period_ns + 2 * timer_period_ns;
+
+        // An engine access that is not acknowledged yet is made again after
+        // the release, so a landing before the reset does not count for it.
+        if (host_ack !== 1'b1)
+          h.write_landed = 0;
+
         if (h.writeback_valid) begin
           engine_model twin;
           twin = h.copy();
@@ -1127,17 +1132,11 @@ module riom_tpu_tb;
             twin.memory_write(2, twin.writeback_word, twin.writeback_data2);
           if (twin.writeback_p3)
             twin.memory_write(3, twin.writeback_word, twin.writeback_data3);
-          twin.assert_timer_reset(flush_ns);
+          twin.assert_timer_reset($realtime);
           kept.push_back(twin);
         end
-        h.assert_timer_reset(flush_ns);
+        h.assert_timer_reset($realtime);
         kept.push_back(h);
-        if (h.write_landed) begin
-          engine_model again;
-          again = h.copy();
-          again.write_landed = 0;
-          kept.push_back(again);
-        end
       end
       hypotheses[e] = kept;
       merge(e);
@@ -2672,6 +2671,87 @@ module riom_tpu_tb;
     settle_reset_status();
   endtask
 
+  // TIMER RESET AGAINST AN ENGINE WRITE OR A POP
+  // The reset falls a set time after host_req rises, so the sweep crosses
+  // the acknowledge. An access acknowledged after the fall must have been
+  // made after the release.
+  localparam int CAUGHT_WRITES = 90;
+  localparam int CAUGHT_POPS   = 30;
+
+  int writes_acked_before = 0;
+  int writes_acked_after  = 0;
+
+  task automatic write_against_timer_reset(int e, int index);
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime     ack_ns;
+    bit          acked;
+    data = 32'h5A5A_0000 | 32'(index);
+    host_edge();
+    fork
+      host_access(1'b1, register_address(e, OFFSET_PIN_OUT), data, value, acked, MAY_BLOCK);
+      begin
+        #(10.0 + index * 1.5);
+        timer_reset_pulse(60.0);
+      end
+    join
+    ack_ns = last_ack_ns;
+    settle_reset_status();
+    read_register(e, OFFSET_PIN_OUT, value);
+    if (!acked)
+      return;
+    if (ack_ns > timer_reset_assert_ns) begin
+      writes_acked_after++;
+      if (value !== data)
+        fail($sformatf("PIN_OUT write %08h to engine %0d acknowledged %0.1f ns after rst_timer_n fell reads %08h after the release",
+                       data, e, ack_ns - timer_reset_assert_ns, value));
+    end else begin
+      writes_acked_before++;
+      if (value !== 32'h0)
+        fail($sformatf("PIN_OUT write %08h to engine %0d acknowledged before a timer reset reads %08h after it",
+                       data, e, value));
+    end
+  endtask
+
+  // Four pushes per loop of the traffic program, then a halt, so the pop
+  // meets a buffer that holds entries.
+  task automatic pop_against_timer_reset(int e, int index);
+    logic [31:0] value;
+    realtime     ack_ns;
+    bit          acked;
+    start_engine(e, 0, 0, 99);
+    wait_loops(e, 2);
+    halt_engine(e);
+    wait_idle(e);
+    timer_cycles(12);
+
+    host_edge();
+    fork
+      host_access(1'b0, 12'(ADDRESS_CAPTURE_DATA + e * 'h80), 32'h0, value, acked, MAY_BLOCK);
+      begin
+        #(5.0 + index * 1.0);
+        timer_reset_pulse(60.0);
+      end
+    join
+    ack_ns = last_ack_ns;
+    if (acked && ack_ns > timer_reset_assert_ns && value !== 32'h0)
+      fail($sformatf("pop of buffer %0d acknowledged %0.1f ns after rst_timer_n fell returned %08h, expected 0",
+                     e, ack_ns - timer_reset_assert_ns, value));
+    settle_reset_status();
+    check_empty_status(e, "after a timer reset caught a pop");
+  endtask
+
+  task automatic accesses_against_timer_reset();
+    for (int index = 0; index < CAUGHT_WRITES; index++)
+      write_against_timer_reset(index % 2, index);
+    note($sformatf("PIN_OUT writes met by a timer reset: %0d acknowledged before it, %0d after the release",
+                   writes_acked_before, writes_acked_after));
+    if (writes_acked_before == 0 || writes_acked_after == 0)
+      fail("the timer reset never fell on both sides of a PIN_OUT write's acknowledge");
+    for (int index = 0; index < CAUGHT_POPS; index++)
+      pop_against_timer_reset(index % 2, index);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit acked;
@@ -2718,7 +2798,7 @@ module riom_tpu_tb;
         realtime write_ack_ns;
         write_ack_ns = last_ack_ns;
         read_register(1, OFFSET_THRESHOLD, value);
-        if (write_ack_ns > timer_reset_assert_ns + 3 * host_period_ns + 2 * timer_period_ns) begin
+        if (write_ack_ns > timer_reset_assert_ns) begin
           if (value !== 32'd1 + offset)
             fail($sformatf("THRESHOLD write met by a timer reset reads %0d", value));
         end else if (write_ack_ns < timer_reset_assert_ns && value !== 32'd0) begin
@@ -2727,6 +2807,9 @@ module riom_tpu_tb;
       end
       settle_reset_status();
     end
+
+    note("timer reset against a PIN_OUT write and a pop");
+    accesses_against_timer_reset();
 
     restart_traffic();
     for (int iteration = 0; iteration < 4; iteration++) begin
