@@ -1276,6 +1276,7 @@ module riom_tpu_tb;
   bit          tap_checking = 0;
   realtime     request_rise_ns = -1;
   realtime     request_fall_ns = -1;
+  realtime     stop_request_ns = -1;
   logic        tdo_sampled = 1'b0;
 
   function automatic int tap_next(int state, logic mode);
@@ -1322,7 +1323,6 @@ module riom_tpu_tb;
       tap_release_edges--;
     end else begin
       case (tap_state)
-        TAP_RESET: tap_ir = IR_IDCODE;
         TAP_CAPTURE_DR: begin
           tap_dr_known = 1;
           case (tap_ir)
@@ -1351,21 +1351,31 @@ module riom_tpu_tb;
         end
         TAP_CAPTURE_IR: tap_ir_shift = 4'b0001;
         TAP_SHIFT_IR:   tap_ir_shift = {tdi, tap_ir_shift[3:1]};
-        TAP_UPDATE_IR:  tap_ir = tap_ir_shift;
         default: ;
       endcase
       tap_state = tap_next(tap_state, tms);
     end
   end
 
+  // The instruction and BIST_CTRL update on the falling edge
   always @(negedge tck) begin
     tck_negedge_ns = $realtime;
-    if (tap_state == TAP_UPDATE_DR && tap_ir == IR_BIST_CTRL && tap_release_edges == 0 && trst_n === 1'b1) begin
-      if (tap_dr_shift[0] && !tap_bist_ctrl[0])
-        bist_requested();
-      if (!tap_dr_shift[0] && tap_bist_ctrl[0])
-        bist_released();
-      tap_bist_ctrl = tap_dr_shift[1:0];
+    if (tap_release_edges == 0 && trst_n === 1'b1) begin
+      if (tap_state == TAP_RESET) begin
+        if (tap_bist_ctrl[0])
+          bist_released();
+        tap_ir = IR_IDCODE;
+        tap_bist_ctrl = '0;
+      end
+      if (tap_state == TAP_UPDATE_IR)
+        tap_ir = tap_ir_shift;
+      if (tap_state == TAP_UPDATE_DR && tap_ir == IR_BIST_CTRL) begin
+        if (tap_dr_shift[0] && !tap_bist_ctrl[0])
+          bist_requested();
+        if (!tap_dr_shift[0] && tap_bist_ctrl[0])
+          bist_released();
+        tap_bist_ctrl = tap_dr_shift[1:0];
+      end
     end
     tap_expected_known = 1;
     if (tap_state == TAP_SHIFT_DR) begin
@@ -1510,9 +1520,13 @@ module riom_tpu_tb;
   endtask
 
   // BIST WINDOW IN THE MODELS
+  // REQUEST rises on the falling tck edge in Update-DR, and with the engines
+  // idle the stop request follows on a fixed clk_timer edge. The write side
+  // reads as empty from the edge after that one.
   function automatic void bist_requested();
     request_rise_ns = $realtime;
     request_fall_ns = -1;
+    stop_request_ns = timer_edge_ns + BIST_STOP_TIMER_EDGES * timer_period_ns;
     in_bist = 1;
     bist_status_known = 0;
     capture_hold_from_ns = $realtime + 1000.0;
@@ -1527,8 +1541,7 @@ module riom_tpu_tb;
       end
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].bist_window = 1;
-        hypotheses[e][i].capture_stop_ns = capture_hold_from_ns;
-        hypotheses[e][i].dma_level_free_ns = capture_hold_from_ns + 4 * timer_period_ns;
+        hypotheses[e][i].capture_stop_ns = stop_request_ns + timer_period_ns / 2.0;
         hypotheses[e][i].forget_memory();
       end
     end
@@ -3115,6 +3128,9 @@ module riom_tpu_tb;
     tap_write_bist(1'b0, 1'b0);
     tap_read_bist_ctrl();
 
+    for (int trial = 0; trial < STOP_TRIALS; trial++)
+      stop_request_edge(trial % 2, trial);
+
     run_bist(1, 0, 0, status);
     check_register(0, OFFSET_STATUS);
     check_register(1, OFFSET_STATUS);
@@ -3205,8 +3221,8 @@ module riom_tpu_tb;
   // POP AT THE STOP
   // The pop is taken one edge before, on, or one edge after the first
   // clk_host edge that follows the stop request. The stop request is not
-  // seen at the ports, so its edge is counted from the tck edge that sets
-  // REQUEST.
+  // seen at the ports, so its edge is counted from the falling tck edge
+  // that sets REQUEST.
   task automatic pop_at_stop(int e, int step, int trial);
     realtime stop_ns;
     realtime first_ns;
@@ -3230,10 +3246,7 @@ module riom_tpu_tb;
       end
       begin
         wait (in_bist);
-        stop_ns = timer_edge_ns;
-        while (stop_ns <= $realtime + tck_period_ns / 2.0)
-          stop_ns += timer_period_ns;
-        stop_ns += (BIST_STOP_TIMER_EDGES - 1) * timer_period_ns;
+        stop_ns = stop_request_ns;
         first_ns = host_posedge_ns;
         while (first_ns <= stop_ns)
           first_ns += host_period_ns;
@@ -3254,6 +3267,57 @@ module riom_tpu_tb;
     host_check(ADDRESS_BIST_STATUS);
     for (int buffer = 0; buffer < 2; buffer++)
       host_check(12'(ADDRESS_CAPTURE_STATUS + buffer * 'h80));
+  endtask
+
+  // STOP REQUEST EDGE
+  // With the engine idle and its level request high, dma_req[2e] falls two
+  // edges after the stop request. It stays high through the sixth clk_timer
+  // edge after the falling tck edge in Update-DR that sets REQUEST and is
+  // low from the seventh. Each level is read 0.5 ns after its edge, ahead
+  // of the model check on the falling edge.
+  localparam int STOP_TRIALS   = 4;
+  localparam int STOP_DMA_EDGE = BIST_STOP_TIMER_EDGES + 2;
+
+  task automatic stop_request_edge(int e, int trial);
+    bit wrong;
+    load_word(e, 0, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(0, ACTION_NONE, 0, 0, 1, 1, 0, 1),
+              {PAST, 8'h00}, 32'(trial * 16 + e + 1));
+    start_engine(e, 0, 0, 99);
+    timer_cycles(520);
+    halt_engine(e);
+    wait_idle(e);
+    write_register(e, OFFSET_THRESHOLD, 32'd1);
+    write_register(e, OFFSET_DMA_ENABLE, 32'h1);
+    timer_cycles(4);
+    if (dma_req[2 * e] !== 1'b1)
+      fail($sformatf("dma_req[%0d] low before BIST with buffer %0d over THRESHOLD 1", 2 * e, e));
+
+    tap_write_bist(1'b1, 1'b0);
+    wrong = 0;
+    fork
+      tap_write_bist(1'b1, 1'b1);
+      begin
+        wait (in_bist);
+        for (int k = 1; k <= STOP_DMA_EDGE + 1 && !wrong; k++) begin
+          @(posedge clk_timer);
+          #0.5;
+          if (dma_req[2 * e] !== (k < STOP_DMA_EDGE)) begin
+            wrong = 1;
+            fail($sformatf("dma_req[%0d] is %b after clk_timer edge %0d from the falling tck edge in Update-DR that set REQUEST, expected low from edge %0d",
+                           2 * e, dma_req[2 * e], k, STOP_DMA_EDGE));
+          end
+        end
+      end
+    join
+
+    tap_write_bist(1'b1, 1'b0);
+    tap_write_bist(1'b0, 1'b0);
+    timer_cycles(200);
+    bist_settled(5'h0);
+    host_check(ADDRESS_BIST_STATUS);
+    write_register(e, OFFSET_DMA_ENABLE, 32'h0);
+    write_register(e, OFFSET_THRESHOLD, 32'h0);
+    check_empty_status(e, "after BIST exit");
   endtask
 
   // REQUEST DROPPED DURING ENTRY

@@ -62,8 +62,9 @@ package tpu_model_pkg;
   // A request held through the release of rst_host_n is taken on the third
   // rising clk_host edge after it, and a block register read is acknowledged
   // on the fourth. With both engines idle, BIST raises its stop request on
-  // the fifth clk_timer edge after the tck edge that sets REQUEST, and a pop
-  // taken on the first clk_host edge after that still completes.
+  // the fifth clk_timer edge after the falling tck edge in Update-DR that
+  // sets REQUEST, and a pop taken on the first clk_host edge after that
+  // still completes.
   localparam int          HOST_RELEASE_ACK_EDGE = 4;
   localparam int          BIST_STOP_TIMER_EDGES = 5;
 
