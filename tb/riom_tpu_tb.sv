@@ -2765,6 +2765,141 @@ module riom_tpu_tb;
       pop_against_timer_reset(index % 2, index);
   endtask
 
+  // HOST RESET THAT ABANDONS AN ENGINE WRITE
+  // Write A goes to one engine and a host reset of the minimum length falls
+  // while it crosses. Write B goes to the other engine, raised in the reset
+  // and held through the release, or raised after it. The four places that
+  // the two addresses name in both engines start at 0. A may or may not be
+  // made, B must be made, and the other two keep 0. The model cannot tell
+  // whether A was made, so it stands aside and a timer reset brings it back.
+  localparam int ABANDON_CASES = 64;
+
+  int abandoned_made = 0;
+
+  function automatic logic [11:0] abandon_place(int e, bit memory, bit second);
+    if (memory)
+      return program_address(e, 3, second ? 202 : 201);
+    return register_address(e, second ? OFFSET_LOOP_PRESCALE : OFFSET_THRESHOLD);
+  endfunction
+
+  task automatic raise_write(logic [11:0] address, logic [31:0] data);
+    host_req <= 1'b1;
+    host_we <= 1'b1;
+    host_addr <= address;
+    host_wdata <= data;
+    accesses_started++;
+  endtask
+
+  task automatic abandoned_write(int index);
+    bit          program_a;
+    bit          program_b;
+    bit          held;
+    int          first;
+    int          second;
+    realtime     reset_ns;
+    longint      acks_before;
+    bit          acked_a;
+    int          cycles;
+    logic [11:0] address_a;
+    logic [11:0] address_b;
+    logic [31:0] data_a;
+    logic [31:0] data_b;
+    logic [11:0] places [4];
+    logic [31:0] value;
+    string       when;
+    string       raised;
+    program_a = index % 2;
+    program_b = (index / 2) % 2;
+    held = (index / 4) % 2;
+    first = (index / 8) % 2;
+    second = 1 - first;
+    address_a = abandon_place(first, program_a, 0);
+    address_b = abandon_place(second, program_b, 1);
+    data_a = program_a ? 32'hA5A5_0000 | 32'(index) : 32'h100 | 32'(index);
+    data_b = program_b ? 32'h5A5A_0000 | 32'(index) : 32'h5A00 | 32'(index);
+    places[0] = address_a;
+    places[1] = address_b;
+    places[2] = abandon_place(second, program_a, 0);
+    places[3] = abandon_place(first, program_b, 1);
+    raised = held ? "in it" : "after it";
+    when = $sformatf("after a host reset %0.2f ns into a write to %03h, with the write to %03h raised %s",
+                     10.0 + index * 0.85, address_a, address_b, raised);
+
+    // Write A and the reset
+    host_edge();
+    acks_before = acks_seen;
+    raise_write(address_a, data_a);
+    #(10.0 + index * 0.85);
+    host_reset_assert();
+    reset_ns = $realtime;
+    host_req <= 1'b0;
+    host_we <= 1'b0;
+    acked_a = acks_seen > acks_before;
+    if (!acked_a)
+      accesses_started--;
+
+    // Write B
+    if (held) begin
+      host_edge();
+      raise_write(address_b, data_b);
+    end
+    #(reset_ns + 40.0 - $realtime);
+    host_reset_release();
+    if (!held) begin
+      host_edge();
+      raise_write(address_b, data_b);
+    end
+    cycles = 0;
+    while (host_ack !== 1'b1 && cycles < 200) begin
+      host_edge();
+      cycles++;
+    end
+    if (host_ack !== 1'b1)
+      fail($sformatf("no host_ack in %0d clk_host cycles %s", cycles, when));
+    host_req <= 1'b0;
+    host_we <= 1'b0;
+    settle_reset_status();
+
+    // The four places
+    for (int p = 0; p < 4; p++) begin
+      host_read(places[p], value, NO_CHECK);
+      if (p == 0 && value === data_a) begin
+        abandoned_made++;
+      end else if (p == 0 && (value !== 32'h0 || acked_a)) begin
+        fail($sformatf("%03h reads %08h %s, expected 0 or %08h", places[p], value, when, data_a));
+      end else if (p == 1 && value !== data_b) begin
+        fail($sformatf("%03h reads %08h %s, expected %08h", places[p], value, when, data_b));
+      end else if (p >= 2 && value !== 32'h0) begin
+        fail($sformatf("%03h, which no access addressed, reads %08h %s", places[p], value, when));
+      end
+      if (value !== 32'h0)
+        host_write(places[p], 32'h0);
+    end
+  endtask
+
+  task automatic abandoned_writes();
+    for (int e = 0; e < 2; e++)
+      halt_engine(e);
+    for (int e = 0; e < 2; e++) begin
+      wait_idle(e);
+      for (int word = 201; word <= 202; word++)
+        host_write(program_address(e, 3, word), 32'h0);
+      write_register(e, OFFSET_THRESHOLD, 32'h0);
+      write_register(e, OFFSET_LOOP_PRESCALE, 32'h0);
+    end
+    while (request_queue.size() != 0 || requests_served != requests_posted)
+      host_edge();
+    for (int e = 0; e < 2; e++)
+      tracking[e] = 0;
+
+    for (int index = 0; index < ABANDON_CASES; index++)
+      abandoned_write(index);
+    note($sformatf("abandoned writes made in %0d of %0d cases", abandoned_made, ABANDON_CASES));
+
+    timer_reset_pulse(40.0);
+    after_timer_reset();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit acked;
@@ -2864,6 +2999,9 @@ module riom_tpu_tb;
     note("host request held through the release of a host reset");
     for (int offset = 0; offset < 8; offset++)
       held_request_release(0.2 + offset * 1.23);
+
+    note("host reset abandoning an engine write, next write to the other engine");
+    abandoned_writes();
 
     note("host reset alone while the host drains a halted engine's capture buffer");
     for (int e = 0; e < 2; e++)
