@@ -712,9 +712,10 @@ module riom_tpu_tb;
     if (acked) begin
       latency_ns = ack_ns - sample_ns;
       if (engine >= 0 || pop || capture_status) begin
-        if (timer_reset_assert_ns >= 0 && ack_ns > timer_reset_assert_ns + 3 * host_period_ns + 2 * timer_period_ns
+        if (timer_reset_assert_ns >= 0 && ack_ns > timer_reset_assert_ns
             && (timer_reset_release_ns < timer_reset_assert_ns || ack_ns < timer_reset_release_ns))
-          fail($sformatf("host_ack for %03h while the timer domain is in reset", address));
+          fail($sformatf("host_ack for %03h rose %0.1f ns after rst_timer_n fell, inside the timer reset", address,
+                         ack_ns - timer_reset_assert_ns));
       end
       if ((pop || capture_status) && capture_hold_from_ns >= 0 && ack_ns > capture_hold_from_ns
           && (capture_hold_until_ns < 0 || ack_ns < capture_hold_until_ns))
@@ -1117,9 +1118,13 @@ module riom_tpu_tb;
       step_before_reset(e);
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         engine_model h;
-        realtime flush_ns;
         h = hypotheses[e][i];
-        flush_ns = $realtime + 3 * host_period_ns + 2 * timer_period_ns;
+
+        // An engine access that is not acknowledged yet is made again after
+        // the release, so a landing before the reset does not count for it.
+        if (host_ack !== 1'b1)
+          h.write_landed = 0;
+
         if (h.writeback_valid) begin
           engine_model twin;
           twin = h.copy();
@@ -1127,17 +1132,11 @@ module riom_tpu_tb;
             twin.memory_write(2, twin.writeback_word, twin.writeback_data2);
           if (twin.writeback_p3)
             twin.memory_write(3, twin.writeback_word, twin.writeback_data3);
-          twin.assert_timer_reset(flush_ns);
+          twin.assert_timer_reset($realtime);
           kept.push_back(twin);
         end
-        h.assert_timer_reset(flush_ns);
+        h.assert_timer_reset($realtime);
         kept.push_back(h);
-        if (h.write_landed) begin
-          engine_model again;
-          again = h.copy();
-          again.write_landed = 0;
-          kept.push_back(again);
-        end
       end
       hypotheses[e] = kept;
       merge(e);
@@ -1277,6 +1276,7 @@ module riom_tpu_tb;
   bit          tap_checking = 0;
   realtime     request_rise_ns = -1;
   realtime     request_fall_ns = -1;
+  realtime     stop_request_ns = -1;
   logic        tdo_sampled = 1'b0;
 
   function automatic int tap_next(int state, logic mode);
@@ -1323,7 +1323,6 @@ module riom_tpu_tb;
       tap_release_edges--;
     end else begin
       case (tap_state)
-        TAP_RESET: tap_ir = IR_IDCODE;
         TAP_CAPTURE_DR: begin
           tap_dr_known = 1;
           case (tap_ir)
@@ -1352,21 +1351,31 @@ module riom_tpu_tb;
         end
         TAP_CAPTURE_IR: tap_ir_shift = 4'b0001;
         TAP_SHIFT_IR:   tap_ir_shift = {tdi, tap_ir_shift[3:1]};
-        TAP_UPDATE_IR:  tap_ir = tap_ir_shift;
         default: ;
       endcase
       tap_state = tap_next(tap_state, tms);
     end
   end
 
+  // The instruction and BIST_CTRL update on the falling edge
   always @(negedge tck) begin
     tck_negedge_ns = $realtime;
-    if (tap_state == TAP_UPDATE_DR && tap_ir == IR_BIST_CTRL && tap_release_edges == 0 && trst_n === 1'b1) begin
-      if (tap_dr_shift[0] && !tap_bist_ctrl[0])
-        bist_requested();
-      if (!tap_dr_shift[0] && tap_bist_ctrl[0])
-        bist_released();
-      tap_bist_ctrl = tap_dr_shift[1:0];
+    if (tap_release_edges == 0 && trst_n === 1'b1) begin
+      if (tap_state == TAP_RESET) begin
+        if (tap_bist_ctrl[0])
+          bist_released();
+        tap_ir = IR_IDCODE;
+        tap_bist_ctrl = '0;
+      end
+      if (tap_state == TAP_UPDATE_IR)
+        tap_ir = tap_ir_shift;
+      if (tap_state == TAP_UPDATE_DR && tap_ir == IR_BIST_CTRL) begin
+        if (tap_dr_shift[0] && !tap_bist_ctrl[0])
+          bist_requested();
+        if (!tap_dr_shift[0] && tap_bist_ctrl[0])
+          bist_released();
+        tap_bist_ctrl = tap_dr_shift[1:0];
+      end
     end
     tap_expected_known = 1;
     if (tap_state == TAP_SHIFT_DR) begin
@@ -1511,9 +1520,13 @@ module riom_tpu_tb;
   endtask
 
   // BIST WINDOW IN THE MODELS
+  // REQUEST rises on the falling tck edge in Update-DR, and with the engines
+  // idle the stop request follows on a fixed clk_timer edge. The write side
+  // reads as empty from the edge after that one.
   function automatic void bist_requested();
     request_rise_ns = $realtime;
     request_fall_ns = -1;
+    stop_request_ns = timer_edge_ns + BIST_STOP_TIMER_EDGES * timer_period_ns;
     in_bist = 1;
     bist_status_known = 0;
     capture_hold_from_ns = $realtime + 1000.0;
@@ -1528,8 +1541,7 @@ module riom_tpu_tb;
       end
       for (int i = 0; i < hypotheses[e].size(); i++) begin
         hypotheses[e][i].bist_window = 1;
-        hypotheses[e][i].capture_stop_ns = capture_hold_from_ns;
-        hypotheses[e][i].dma_level_free_ns = capture_hold_from_ns + 4 * timer_period_ns;
+        hypotheses[e][i].capture_stop_ns = stop_request_ns + timer_period_ns / 2.0;
         hypotheses[e][i].forget_memory();
       end
     end
@@ -2672,6 +2684,222 @@ module riom_tpu_tb;
     settle_reset_status();
   endtask
 
+  // TIMER RESET AGAINST AN ENGINE WRITE OR A POP
+  // The reset falls a set time after host_req rises, so the sweep crosses
+  // the acknowledge. An access acknowledged after the fall must have been
+  // made after the release.
+  localparam int CAUGHT_WRITES = 90;
+  localparam int CAUGHT_POPS   = 30;
+
+  int writes_acked_before = 0;
+  int writes_acked_after  = 0;
+
+  task automatic write_against_timer_reset(int e, int index);
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime     ack_ns;
+    bit          acked;
+    data = 32'h5A5A_0000 | 32'(index);
+    host_edge();
+    fork
+      host_access(1'b1, register_address(e, OFFSET_PIN_OUT), data, value, acked, MAY_BLOCK);
+      begin
+        #(10.0 + index * 1.5);
+        timer_reset_pulse(60.0);
+      end
+    join
+    ack_ns = last_ack_ns;
+    settle_reset_status();
+    read_register(e, OFFSET_PIN_OUT, value);
+    if (!acked)
+      return;
+    if (ack_ns > timer_reset_assert_ns) begin
+      writes_acked_after++;
+      if (value !== data)
+        fail($sformatf("PIN_OUT write %08h to engine %0d acknowledged %0.1f ns after rst_timer_n fell reads %08h after the release",
+                       data, e, ack_ns - timer_reset_assert_ns, value));
+    end else begin
+      writes_acked_before++;
+      if (value !== 32'h0)
+        fail($sformatf("PIN_OUT write %08h to engine %0d acknowledged before a timer reset reads %08h after it",
+                       data, e, value));
+    end
+  endtask
+
+  // Four pushes per loop of the traffic program, then a halt, so the pop
+  // meets a buffer that holds entries.
+  task automatic pop_against_timer_reset(int e, int index);
+    logic [31:0] value;
+    realtime     ack_ns;
+    bit          acked;
+    start_engine(e, 0, 0, 99);
+    wait_loops(e, 2);
+    halt_engine(e);
+    wait_idle(e);
+    timer_cycles(12);
+
+    host_edge();
+    fork
+      host_access(1'b0, 12'(ADDRESS_CAPTURE_DATA + e * 'h80), 32'h0, value, acked, MAY_BLOCK);
+      begin
+        #(5.0 + index * 1.0);
+        timer_reset_pulse(60.0);
+      end
+    join
+    ack_ns = last_ack_ns;
+    if (acked && ack_ns > timer_reset_assert_ns && value !== 32'h0)
+      fail($sformatf("pop of buffer %0d acknowledged %0.1f ns after rst_timer_n fell returned %08h, expected 0",
+                     e, ack_ns - timer_reset_assert_ns, value));
+    settle_reset_status();
+    check_empty_status(e, "after a timer reset caught a pop");
+  endtask
+
+  task automatic accesses_against_timer_reset();
+    for (int index = 0; index < CAUGHT_WRITES; index++)
+      write_against_timer_reset(index % 2, index);
+    note($sformatf("PIN_OUT writes met by a timer reset: %0d acknowledged before it, %0d after the release",
+                   writes_acked_before, writes_acked_after));
+    if (writes_acked_before == 0 || writes_acked_after == 0)
+      fail("the timer reset never fell on both sides of a PIN_OUT write's acknowledge");
+    for (int index = 0; index < CAUGHT_POPS; index++)
+      pop_against_timer_reset(index % 2, index);
+  endtask
+
+  // HOST RESET THAT ABANDONS AN ENGINE WRITE
+  // Write A goes to one engine and a host reset of the minimum length falls
+  // while it crosses. Write B goes to the other engine, raised in the reset
+  // and held through the release, or raised after it. The four places that
+  // the two addresses name in both engines start at 0. A may or may not be
+  // made, B must be made, and the other two keep 0. The model cannot tell
+  // whether A was made, so it stands aside and a timer reset brings it back.
+  localparam int ABANDON_CASES = 64;
+
+  int abandoned_made = 0;
+
+  function automatic logic [11:0] abandon_place(int e, bit memory, bit second);
+    if (memory)
+      return program_address(e, 3, second ? 202 : 201);
+    return register_address(e, second ? OFFSET_LOOP_PRESCALE : OFFSET_THRESHOLD);
+  endfunction
+
+  task automatic raise_write(logic [11:0] address, logic [31:0] data);
+    host_req <= 1'b1;
+    host_we <= 1'b1;
+    host_addr <= address;
+    host_wdata <= data;
+    accesses_started++;
+  endtask
+
+  task automatic abandoned_write(int index);
+    bit          program_a;
+    bit          program_b;
+    bit          held;
+    int          first;
+    int          second;
+    realtime     reset_ns;
+    longint      acks_before;
+    bit          acked_a;
+    int          cycles;
+    logic [11:0] address_a;
+    logic [11:0] address_b;
+    logic [31:0] data_a;
+    logic [31:0] data_b;
+    logic [11:0] places [4];
+    logic [31:0] value;
+    string       when;
+    string       raised;
+    program_a = index % 2;
+    program_b = (index / 2) % 2;
+    held = (index / 4) % 2;
+    first = (index / 8) % 2;
+    second = 1 - first;
+    address_a = abandon_place(first, program_a, 0);
+    address_b = abandon_place(second, program_b, 1);
+    data_a = program_a ? 32'hA5A5_0000 | 32'(index) : 32'h100 | 32'(index);
+    data_b = program_b ? 32'h5A5A_0000 | 32'(index) : 32'h5A00 | 32'(index);
+    places[0] = address_a;
+    places[1] = address_b;
+    places[2] = abandon_place(second, program_a, 0);
+    places[3] = abandon_place(first, program_b, 1);
+    raised = held ? "in it" : "after it";
+    when = $sformatf("after a host reset %0.2f ns into a write to %03h, with the write to %03h raised %s",
+                     10.0 + index * 0.85, address_a, address_b, raised);
+
+    // Write A and the reset
+    host_edge();
+    acks_before = acks_seen;
+    raise_write(address_a, data_a);
+    #(10.0 + index * 0.85);
+    host_reset_assert();
+    reset_ns = $realtime;
+    host_req <= 1'b0;
+    host_we <= 1'b0;
+    acked_a = acks_seen > acks_before;
+    if (!acked_a)
+      accesses_started--;
+
+    // Write B
+    if (held) begin
+      host_edge();
+      raise_write(address_b, data_b);
+    end
+    #(reset_ns + 40.0 - $realtime);
+    host_reset_release();
+    if (!held) begin
+      host_edge();
+      raise_write(address_b, data_b);
+    end
+    cycles = 0;
+    while (host_ack !== 1'b1 && cycles < 200) begin
+      host_edge();
+      cycles++;
+    end
+    if (host_ack !== 1'b1)
+      fail($sformatf("no host_ack in %0d clk_host cycles %s", cycles, when));
+    host_req <= 1'b0;
+    host_we <= 1'b0;
+    settle_reset_status();
+
+    // The four places
+    for (int p = 0; p < 4; p++) begin
+      host_read(places[p], value, NO_CHECK);
+      if (p == 0 && value === data_a) begin
+        abandoned_made++;
+      end else if (p == 0 && (value !== 32'h0 || acked_a)) begin
+        fail($sformatf("%03h reads %08h %s, expected 0 or %08h", places[p], value, when, data_a));
+      end else if (p == 1 && value !== data_b) begin
+        fail($sformatf("%03h reads %08h %s, expected %08h", places[p], value, when, data_b));
+      end else if (p >= 2 && value !== 32'h0) begin
+        fail($sformatf("%03h, which no access addressed, reads %08h %s", places[p], value, when));
+      end
+      if (value !== 32'h0)
+        host_write(places[p], 32'h0);
+    end
+  endtask
+
+  task automatic abandoned_writes();
+    for (int e = 0; e < 2; e++)
+      halt_engine(e);
+    for (int e = 0; e < 2; e++) begin
+      wait_idle(e);
+      for (int word = 201; word <= 202; word++)
+        host_write(program_address(e, 3, word), 32'h0);
+      write_register(e, OFFSET_THRESHOLD, 32'h0);
+      write_register(e, OFFSET_LOOP_PRESCALE, 32'h0);
+    end
+    while (request_queue.size() != 0 || requests_served != requests_posted)
+      host_edge();
+    for (int e = 0; e < 2; e++)
+      tracking[e] = 0;
+
+    for (int index = 0; index < ABANDON_CASES; index++)
+      abandoned_write(index);
+    note($sformatf("abandoned writes made in %0d of %0d cases", abandoned_made, ABANDON_CASES));
+
+    timer_reset_pulse(40.0);
+    after_timer_reset();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit acked;
@@ -2718,7 +2946,7 @@ module riom_tpu_tb;
         realtime write_ack_ns;
         write_ack_ns = last_ack_ns;
         read_register(1, OFFSET_THRESHOLD, value);
-        if (write_ack_ns > timer_reset_assert_ns + 3 * host_period_ns + 2 * timer_period_ns) begin
+        if (write_ack_ns > timer_reset_assert_ns) begin
           if (value !== 32'd1 + offset)
             fail($sformatf("THRESHOLD write met by a timer reset reads %0d", value));
         end else if (write_ack_ns < timer_reset_assert_ns && value !== 32'd0) begin
@@ -2727,6 +2955,9 @@ module riom_tpu_tb;
       end
       settle_reset_status();
     end
+
+    note("timer reset against a PIN_OUT write and a pop");
+    accesses_against_timer_reset();
 
     restart_traffic();
     for (int iteration = 0; iteration < 4; iteration++) begin
@@ -2768,6 +2999,9 @@ module riom_tpu_tb;
     note("host request held through the release of a host reset");
     for (int offset = 0; offset < 8; offset++)
       held_request_release(0.2 + offset * 1.23);
+
+    note("host reset abandoning an engine write, next write to the other engine");
+    abandoned_writes();
 
     note("host reset alone while the host drains a halted engine's capture buffer");
     for (int e = 0; e < 2; e++)
@@ -3032,6 +3266,9 @@ module riom_tpu_tb;
     tap_write_bist(1'b0, 1'b0);
     tap_read_bist_ctrl();
 
+    for (int trial = 0; trial < STOP_TRIALS; trial++)
+      stop_request_edge(trial % 2, trial);
+
     run_bist(1, 0, 0, status);
     check_register(0, OFFSET_STATUS);
     check_register(1, OFFSET_STATUS);
@@ -3122,8 +3359,8 @@ module riom_tpu_tb;
   // POP AT THE STOP
   // The pop is taken one edge before, on, or one edge after the first
   // clk_host edge that follows the stop request. The stop request is not
-  // seen at the ports, so its edge is counted from the tck edge that sets
-  // REQUEST.
+  // seen at the ports, so its edge is counted from the falling tck edge
+  // that sets REQUEST.
   task automatic pop_at_stop(int e, int step, int trial);
     realtime stop_ns;
     realtime first_ns;
@@ -3147,10 +3384,7 @@ module riom_tpu_tb;
       end
       begin
         wait (in_bist);
-        stop_ns = timer_edge_ns;
-        while (stop_ns <= $realtime + tck_period_ns / 2.0)
-          stop_ns += timer_period_ns;
-        stop_ns += (BIST_STOP_TIMER_EDGES - 1) * timer_period_ns;
+        stop_ns = stop_request_ns;
         first_ns = host_posedge_ns;
         while (first_ns <= stop_ns)
           first_ns += host_period_ns;
@@ -3171,6 +3405,57 @@ module riom_tpu_tb;
     host_check(ADDRESS_BIST_STATUS);
     for (int buffer = 0; buffer < 2; buffer++)
       host_check(12'(ADDRESS_CAPTURE_STATUS + buffer * 'h80));
+  endtask
+
+  // STOP REQUEST EDGE
+  // With the engine idle and its level request high, dma_req[2e] falls two
+  // edges after the stop request. It stays high through the sixth clk_timer
+  // edge after the falling tck edge in Update-DR that sets REQUEST and is
+  // low from the seventh. Each level is read 0.5 ns after its edge, ahead
+  // of the model check on the falling edge.
+  localparam int STOP_TRIALS   = 4;
+  localparam int STOP_DMA_EDGE = BIST_STOP_TIMER_EDGES + 2;
+
+  task automatic stop_request_edge(int e, int trial);
+    bit wrong;
+    load_word(e, 0, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(0, ACTION_NONE, 0, 0, 1, 1, 0, 1),
+              {PAST, 8'h00}, 32'(trial * 16 + e + 1));
+    start_engine(e, 0, 0, 99);
+    timer_cycles(520);
+    halt_engine(e);
+    wait_idle(e);
+    write_register(e, OFFSET_THRESHOLD, 32'd1);
+    write_register(e, OFFSET_DMA_ENABLE, 32'h1);
+    timer_cycles(4);
+    if (dma_req[2 * e] !== 1'b1)
+      fail($sformatf("dma_req[%0d] low before BIST with buffer %0d over THRESHOLD 1", 2 * e, e));
+
+    tap_write_bist(1'b1, 1'b0);
+    wrong = 0;
+    fork
+      tap_write_bist(1'b1, 1'b1);
+      begin
+        wait (in_bist);
+        for (int k = 1; k <= STOP_DMA_EDGE + 1 && !wrong; k++) begin
+          @(posedge clk_timer);
+          #0.5;
+          if (dma_req[2 * e] !== (k < STOP_DMA_EDGE)) begin
+            wrong = 1;
+            fail($sformatf("dma_req[%0d] is %b after clk_timer edge %0d from the falling tck edge in Update-DR that set REQUEST, expected low from edge %0d",
+                           2 * e, dma_req[2 * e], k, STOP_DMA_EDGE));
+          end
+        end
+      end
+    join
+
+    tap_write_bist(1'b1, 1'b0);
+    tap_write_bist(1'b0, 1'b0);
+    timer_cycles(200);
+    bist_settled(5'h0);
+    host_check(ADDRESS_BIST_STATUS);
+    write_register(e, OFFSET_DMA_ENABLE, 32'h0);
+    write_register(e, OFFSET_THRESHOLD, 32'h0);
+    check_empty_status(e, "after BIST exit");
   endtask
 
   // REQUEST DROPPED DURING ENTRY
