@@ -484,7 +484,7 @@ module riom_tpu_tb;
     if (wait_reference >= 0) begin
       if (offset == WAIT_PULSE_RISE)
         stimulus[WAIT_PULSE_PIN] = 1'b1;
-      if (offset == WAIT_PULSE_RISE + 1)
+      if (offset == WAIT_PULSE_FALL + 1)
         wait_stamps.push_back({model(0).time_base, 8'h00});    // phase 0 at HR_PRESCALE 0
       if (offset == WAIT_PULSE_FALL)
         stimulus[WAIT_PULSE_PIN] = 1'b0;
@@ -494,7 +494,9 @@ module riom_tpu_tb;
   endfunction
 
   // The model only tells which word pushed the head entry. The expected
-  // stamp is TIME as the pulse reached the input register.
+  // stamp is TIME as the end of the pulse reached the input register,
+  // because the falling edge loads the stamp again while its own flag is
+  // clear.
   function automatic void check_wait_stamp(int e, logic [31:0] read_data);
     logic [31:0] expected;
     if (!wait_checking || e != 0 || read_data === 32'h0 || hypotheses[0][0].fifo.size() == 0
@@ -508,7 +510,7 @@ module riom_tpu_tb;
     expected = wait_stamps.pop_front();
     wait_stamps_checked++;
     if (read_data !== expected)
-      fail($sformatf("pin %0d stamp %08h, expected %08h from the rising edge in the wait (%0d clocks off)",
+      fail($sformatf("pin %0d stamp %08h, expected %08h from the falling edge in the wait (%0d clocks off)",
                      WAIT_PULSE_PIN, read_data, expected, int'(signed'(read_data[31:8] - expected[31:8]))));
   endfunction
 

@@ -941,9 +941,8 @@ package tpu_model_pkg;
       rise_set = input_now & ~input_last;
       fall_set = ~input_now & input_last;
       for (int p = 0; p < hr_units && p < 32; p++)
-        if (rise_set[p] || fall_set[p])
-          if (((rise_flag[p] & ~clear_rise[p]) | (fall_flag[p] & ~clear_fall[p])) == 1'b0)
-            stamp[p] = {time_base, 8'(hr_count)};
+        if ((rise_set[p] && !(rise_flag[p] && !clear_rise[p])) || (fall_set[p] && !(fall_flag[p] && !clear_fall[p])))
+          stamp[p] = {time_base, 8'(hr_count)};
       rise_flag = (rise_flag & ~clear_rise) | rise_set;
       fall_flag = (fall_flag & ~clear_fall) | fall_set;
       input_last = input_now;
