@@ -290,12 +290,6 @@ module riom_tpu_tb;
     for (int i = 0; i < hypotheses[e].size(); i++) begin
       engine_model h;
       h = hypotheses[e][i];
-      if (h.start_ambiguous()) begin
-        engine_model late;
-        late = h.copy();
-        late.hold_start = 1;
-        step_hypothesis(late, stepped, in_flight, flight_op[e], pins);
-      end
       step_hypothesis(h, stepped, in_flight, flight_op[e], pins);
     end
     first_reason = "";
@@ -1680,12 +1674,12 @@ module riom_tpu_tb;
       if (period > 16 && !flags[FLAG_OVERRUN])
         found = period;
     end
-    // A tick on END's result edge overruns and the next read comes within 4
-    // clocks of the tick, so 21 clocks always suffice for 16.
+    // A tick on END's results edge overruns and START is read two clocks
+    // after a tick, so the shortest loop for 16 clocks of program is 19.
     overhead = found - 16;
-    if (found < 0 || overhead > 5) begin
-      fail($sformatf("loop restart takes more than 5 clocks (period %0d for 16)", found));
-      overhead = 5;
+    if (overhead != 3) begin
+      fail($sformatf("shortest loop without OVERRUN is %0d clocks for 16, expected 19", found));
+      overhead = 3;
     end
     note($sformatf("shortest loop without OVERRUN is 16 + %0d clocks", overhead));
     timer_reset_pulse(40.0);
@@ -1791,9 +1785,9 @@ module riom_tpu_tb;
       fail("no loop period measured");
     if (match_latency_max < 0)
       fail("no match latency measured");
-    // Each start comes 1 to 4 clocks after its tick, and the ticks are
-    // exactly one period apart.
-    if (loop_cycles_min < period - 3 || loop_cycles_max > period + 3)
+    // START is read two clocks after each tick whatever the host does, so
+    // pin 0 toggles exactly one period apart.
+    if (loop_cycles_min != period || loop_cycles_max != period)
       fail($sformatf("loop period from %0d to %0d clocks for %0d", loop_cycles_min, loop_cycles_max, period));
     if (loop_cycles_max > 520)
       fail($sformatf("loop takes %0d clocks", loop_cycles_max));

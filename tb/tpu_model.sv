@@ -53,10 +53,7 @@ package tpu_model_pkg;
   localparam logic [31:0] TAP_IDCODE = 32'h17A0_1001;
   localparam int          CAPTURE_DEPTH = 256;
 
-  // A loop starts within 4 clocks of its pending mark, so at most three
-  // edges are held. A push may reach the buffer two edges after the push
-  // register took it.
-  localparam int          START_HOLD_LIMIT = 3;
+  // A push may reach the buffer two edges after the push register took it.
   localparam int          PUSH_SLACK_EDGES = 2;
 
   // A request held through the release of rst_host_n is taken on the third
@@ -130,6 +127,7 @@ package tpu_model_pkg;
 
     // REGISTERS
     bit          run;
+    bit          run_late;          // run one edge late, as TIME, prescalers, delays and sequencer take it
     logic [7:0]  start_word;
     logic [4:0]  flags;
     logic [4:0]  flags_unknown;
@@ -149,12 +147,11 @@ package tpu_model_pkg;
     int          hr_count;
     int          loop_tick_count;
     bit          pending;
+    bit          pending_seen;      // pending one edge late, as the sequencer takes it
 
     // SEQUENCER
     bit          phase;
     bit          phase_known;
-    bit          hold_start;
-    int          start_holds;
     bit          busy;
     bit          read_valid;
     logic [7:0]  read_word;
@@ -264,6 +261,7 @@ package tpu_model_pkg;
     // RESET OF THE TIMER DOMAIN, PROGRAM MEMORY KEPT
     function void reset_timer_domain();
       run = 0;
+      run_late = 0;
       start_word = '0;
       flags = '0;
       flags_unknown = '0;
@@ -281,10 +279,9 @@ package tpu_model_pkg;
       hr_count = 0;
       loop_tick_count = 0;
       pending = 0;
+      pending_seen = 0;
       phase = 0;
       phase_known = 1;
-      hold_start = 0;
-      start_holds = 0;
       busy = 0;
       read_valid = 0;
       read_word = '0;
@@ -401,7 +398,8 @@ package tpu_model_pkg;
     endfunction
 
     function bit quiet();
-      return !run && !sequencer_active() && !pending && !action_valid && !pipe_valid && !any_delay_pending();
+      return !run && !run_late && !sequencer_active() && !pending && !pending_seen && !action_valid && !pipe_valid
+             && !any_delay_pending();
     endfunction
 
     function bit any_delay_pending();
@@ -409,13 +407,6 @@ package tpu_model_pkg;
         if (delay_pending[p])
           return 1;
       return 0;
-    endfunction
-
-    // An idle start is forked by the tracker into a start at this edge and a
-    // held one, until the hold limit is reached.
-    function bit start_ambiguous();
-      return !in_reset && release_edges == 0 && run && pending && !sequencer_active() && !hold_start
-             && start_holds < START_HOLD_LIMIT;
     endfunction
 
     function bit host_edge_allowed(bit is_memory);
@@ -569,10 +560,12 @@ package tpu_model_pkg;
       logic [31:0] state_value;
       bit          run_set;
       bit          run_cleared;
+      bit          run_before;
+      bit          pending_before;
+      bit          arming;
       bit          read_now;
       logic [7:0]  read_now_word;
       bit          loop_start;
-      bit          held_edge;
       logic [31:0] clear_rise;
       logic [31:0] clear_fall;
       logic [31:0] rise_set;
@@ -632,6 +625,8 @@ package tpu_model_pkg;
       state_value = '0;
       run_set = 0;
       run_cleared = 0;
+      run_before = run;
+      pending_before = pending;
       host_memory_write = 0;
 
       // HOST READ SAMPLES THE STATE BEFORE THE EDGE
@@ -644,7 +639,7 @@ package tpu_model_pkg;
       time_next = time_base;
       hr_count_next = hr_count;
       loop_tick_next = loop_tick_count;
-      if (run) begin
+      if (run_late) begin
         if (hr_count >= hr_prescale) begin
           hr_count_next = 0;
           hr_tick = 1;
@@ -700,7 +695,6 @@ package tpu_model_pkg;
       read_now = 0;
       read_now_word = '0;
       loop_start = 0;
-      held_edge = 0;
       third_next = 0;
       writeback_next_valid = 0;
       writeback_next_word = '0;
@@ -827,30 +821,29 @@ package tpu_model_pkg;
         end
         if (last) begin
           busy_next = 0;
-          if (pending && run) begin
+          if (pending_seen && run_late) begin
             read_now = 1;
             read_now_word = start_word;
             loop_start = 1;
           end
-        end else begin
+        end else if (run_late) begin
           read_now = 1;
           read_now_word = match ? p0[15:8] : p0[23:16];
+        end else begin
+          busy_next = 0;
         end
       end
 
       // IDLE START OF A PENDING LOOP
-      if (!fetch_valid && !read_valid && !third_edge && run && pending) begin
-        if (hold_start) begin
-          hold_start = 0;
-          held_edge = 1;
-          start_holds++;
-        end else if (phase == 0 || !phase_known) begin
-          phase = 0;
-          start_holds = 0;
-          read_now = 1;
-          read_now_word = start_word;
-          loop_start = 1;
-        end
+      // The first edge that sees the pending mark while idle sets the phase,
+      // so START is read on the edge after it.
+      arming = pending && !pending_seen && !busy && !read_valid && !fetch_valid;
+      if (!fetch_valid && !read_valid && !third_edge && run_late && pending_seen && phase == 0) begin
+        if (!phase_known)
+          lose($sformatf("engine %0d has a loop pending with the sequencer phase unknown", engine));
+        read_now = 1;
+        read_now_word = start_word;
+        loop_start = 1;
       end
       if (loop_start) begin
         pending_next = 0;
@@ -865,16 +858,16 @@ package tpu_model_pkg;
       // LOOP TICK
       if (loop_tick) begin
         pending_next = 1;
-        if (busy) begin
+        if (busy || (pending && !loop_start)) begin
           flag_set[FLAG_OVERRUN] = 1;
           if (dont_care_until[1] < at_edge + 3) dont_care_until[1] = at_edge + 3;
         end
       end
 
       // PHASE
-      if (held_edge) begin
+      if (arming) begin
         phase = 0;
-        phase_known = 0;
+        phase_known = 1;
       end else if (sequencer_active() || read_now) begin
         phase = !phase;
         phase_known = 1;
@@ -923,17 +916,15 @@ package tpu_model_pkg;
       if (op.kind == HOST_WRITE && !op.memory)
         register_write(op.offset, op.data, at_edge, flags_clear, time_written, time_value,
                        state_written, state_value, run_set, run_cleared);
+      if (!run_before)
+        pending_next = 0;
       if (run_set) begin
         hr_count_next = 0;
         loop_tick_next = 0;
         pending_next = 1;
       end
-      if (run_cleared) begin
-        if (sequencer_active() || read_now || action_valid || pipe_valid)
-          lose($sformatf("engine %0d halted with an instruction in flight", engine));
+      if (run_cleared)
         pending_next = 0;
-        for (int p = 0; p < 32; p++) delay_pending[p] = 0;
-      end
       if (time_written)
         time_next = time_value;
 
@@ -950,18 +941,20 @@ package tpu_model_pkg;
 
       state_next = pin_state;
       action_mask = '0;
-      for (int p = 0; p < 32; p++)
-        if (delay_pending[p] && delay_due[p] == at_edge && !(pipe_valid && pipe_pin == p)) begin
+      for (int p = 0; p < 32; p++) begin
+        if (run_late && delay_pending[p] && delay_due[p] == at_edge && !(pipe_valid && pipe_pin == p)) begin
           state_next[p] = apply_action(delay_kind[p], state_next[p]);
           action_mask[p] = 1;
-          delay_pending[p] = 0;
         end
-      if (pipe_valid && !run_cleared) begin
+        if (!run_late || delay_due[p] == at_edge)
+          delay_pending[p] = 0;
+      end
+      if (pipe_valid) begin
         if (pipe_delay == 0 || pipe_pin >= hr_units) begin
           state_next[pipe_pin] = apply_action(pipe_kind, pin_state[pipe_pin]);
           action_mask[pipe_pin] = 1;
           delay_pending[pipe_pin] = 0;
-        end else begin
+        end else if (run_late) begin
           delay_pending[pipe_pin] = 1;
           delay_due[pipe_pin] = at_edge + pipe_delay;
           delay_kind[pipe_pin] = pipe_kind;
@@ -1018,6 +1011,8 @@ package tpu_model_pkg;
       writeback_data2 = writeback_next_data2;
       writeback_data3 = writeback_next_data3;
       pending = pending_next;
+      pending_seen = pending_before;
+      run_late = run_before;
       busy = busy_next;
       time_base = time_next;
       hr_count = hr_count_next;
@@ -1139,8 +1134,7 @@ package tpu_model_pkg;
       if (pin_state != other.pin_state || loop_count != other.loop_count) return 0;
       if (hr_count != other.hr_count || loop_tick_count != other.loop_tick_count) return 0;
       if (pending != other.pending || phase != other.phase || phase_known != other.phase_known) return 0;
-      if (hold_start != other.hold_start || busy != other.busy) return 0;
-      if (start_holds != other.start_holds) return 0;
+      if (pending_seen != other.pending_seen || run_late != other.run_late || busy != other.busy) return 0;
       if (read_valid != other.read_valid || read_word != other.read_word) return 0;
       if (fetch_valid != other.fetch_valid || fetch_word != other.fetch_word) return 0;
       if (third_edge != other.third_edge || writeback_valid != other.writeback_valid) return 0;
