@@ -2364,9 +2364,91 @@ module riom_tpu_tb;
     load_nops(0, 20, 20, 1);
   endtask
 
+  // ONE-DIRECTION CAPTURES
+  // A CAPTURE of falling edges only, then one of rising edges only, runs
+  // every 20 clocks on a pin whose input rises and falls six times, at
+  // least 60 clocks apart. The other direction's flag stays set from its
+  // first edge on, and the stamps must still lie as far apart as the edges
+  // that they capture. Pin 8 toggles in every loop 16 clocks before the
+  // CAPTURE clears its flag, and each captured edge sets the flag from two
+  // edges before that clear to three edges after it.
+  localparam int STAMP_EDGES = 6;
+
+  task automatic stamp_directions();
+    int e;
+    int directions [2] = '{EDGE_FALLING, EDGE_RISING};
+    e = 1;
+    for (int select = 0; select < 2; select++) begin
+      int          pin;
+      bit          rising;
+      string       name;
+      longint      edges [$];
+      logic [31:0] stamps [$];
+      realtime     sampled [$];
+      realtime     acked [$];
+      pin = 6 + select;
+      rising = directions[select] == EDGE_RISING;
+      name = rising ? "rising" : "falling";
+      load_word(e, 0, word_p0(OPCODE_COMPARE, 1, 1, 0), word_p1(8, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), {PAST, 8'h00},
+                32'h0);
+      load_word(e, 1, word_p0(OPCODE_CAPTURE, 0, 0, 0), word_p1(pin, ACTION_NONE, 0, 0, 1, 1, directions[select], 0),
+                32'h0, 32'h0);
+      configure_pins(e, 32'h1 << 8, 32'h0, 32'h0);
+      start_engine(e, 0, 0, 19);
+      timer_cycles(40);
+
+      // A level applied after edge E sets the flag and loads the stamp at E+2.
+      for (int n = 0; n < 2 * STAMP_EDGES; n++) begin
+        bit captured;
+        captured = (stimulus[32 * e + pin] == 1'b0) == rising;
+        timer_cycles(60);
+        if (captured) begin
+          logic marker;
+          marker = pin_out[32 * e + 8];
+          while (pin_out[32 * e + 8] === marker)
+            @(negedge clk_timer);
+          repeat (18 + n / 2 - 2)
+            @(posedge clk_timer);
+        end else begin
+          @(posedge clk_timer);
+        end
+        #1.0;
+        stimulus[32 * e + pin] = ~stimulus[32 * e + pin];
+        if (captured)
+          edges.push_back(timer_edge);
+      end
+      timer_cycles(60);
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(20);
+      check_register(e, OFFSET_TIME);
+
+      // The pops are judged by the model after the spacing check.
+      for (int n = 0; n <= STAMP_EDGES; n++) begin
+        logic [31:0] value;
+        sampled.push_back($realtime);
+        pop(e, value, NO_CHECK);
+        acked.push_back(last_ack_ns);
+        stamps.push_back(value);
+      end
+      if (stamps[STAMP_EDGES - 1] === 32'h0 || stamps[STAMP_EDGES] !== 32'h0)
+        fail($sformatf("%s-edge CAPTURE on pin %0d did not push one stamp for each of %0d edges", name, pin,
+                       STAMP_EDGES));
+      for (int n = 1; n < STAMP_EDGES; n++) begin
+        int apart;
+        apart = int'(24'(stamps[n][31:8] - stamps[n - 1][31:8]));
+        if (apart != edges[n] - edges[n - 1] || stamps[n][7:0] !== 8'h00)
+          fail($sformatf("%s-edge CAPTURE on pin %0d: stamp %0d is %08h, %0d clocks after stamp %0d, but the edges were %0d clocks apart",
+                         name, pin, n, stamps[n], apart, n - 1, edges[n] - edges[n - 1]));
+      end
+      foreach (stamps[n])
+        judge_pop(e, stamps[n], sampled[n], acked[n]);
+    end
+  endtask
+
   task automatic test_pins();
     int popped;
     int outcome [int];
+    stamp_directions();
     load_pin_program();
     write_register(0, OFFSET_IRQ_ENABLE, 32'h8);
     configure_pins(0, ~(32'h1 << 11 | 32'h1 << 12 | 32'h1 << 14 | 32'h1 << 31 | 32'h3 << 18), 32'h000F_0000, 32'h0);
