@@ -2097,12 +2097,132 @@ module riom_tpu_tb;
     write_register(0, OFFSET_DMA_ENABLE, 32'h0);
   endtask
 
+  // HALT AT EVERY PHASE
+  // A loop every 40 clocks reads ADDMOVE toggling pin 9, COMPARE toggling
+  // pin 10 after a delay that falls due on the read of word 4, two NOPs and
+  // ADDMOVE toggling pin 11 with END. The last ADDMOVE adds 1 to its own D.
+  // RUN is cleared at a sliding point of the loop, and TIME, LOOP_COUNT,
+  // the reads of word 4 and the delay must all stop on one edge.
+  localparam int HALT_TRIALS = 160;
+
+  task automatic halt_sweep();
+    int e;
+    int broken;
+    int covered;
+    int halts;
+    bit phases [40];
+    logic [31:0] time_before;
+    e = 1;
+    broken = 0;
+    halts = 0;
+    load_word(e, 0, word_p0(OPCODE_ADDMOVE, 1, 1, 0), word_p1(9, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), 32'h0, 32'h0);
+    load_word(e, 1, word_p0(OPCODE_COMPARE, 2, 2, 0), word_p1(10, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0),
+              {PAST, 8'd2}, 32'h0);
+    load_nops(e, 2, 3, 0);
+    load_word(e, 4, word_p0(OPCODE_ADDMOVE, 0, 0, 4), word_p1(11, ACTION_TOGGLE, 0, 0, 0, 1, 0, 0), 32'h0, 32'h1);
+    configure_pins(e, 32'h7 << 9, 32'h0, 32'h0);
+    write_register(e, OFFSET_HR_PRESCALE, 32'd0);
+    write_register(e, OFFSET_LOOP_PRESCALE, 32'd39);
+    read_register(e, OFFSET_TIME, time_before);
+
+    covered = 0;
+    for (int trial = 0; trial < HALT_TRIALS && covered < 40; trial++) begin
+      logic [31:0] time_after;
+      logic [31:0] loops_before;
+      logic [31:0] loops_after;
+      logic [31:0] reads_before;
+      logic [31:0] reads_after;
+      logic [2:0]  pins_before;
+      logic [2:0]  toggled;
+      int          advanced;
+      int          loops;
+      int          reads;
+      int          loops_expected;
+      int          reads_expected;
+      string       issues;
+
+      pins_before = pin_out[32 * e + 9 +: 3];
+      host_read(program_address(e, 2, 4), reads_before);
+      read_register(e, OFFSET_LOOP_COUNT, loops_before);
+
+      // Five host clocks span seven timer clocks, and a write lands on five
+      // of them, so the RUN write takes each host clock of the five in turn
+      // to let the halt meet every edge.
+      host_cycles(trial % 5);
+      write_register(e, OFFSET_CTRL, 32'h1);
+
+      // Second loop as the reference
+      for (int toggle = 0; toggle < 2; toggle++) begin
+        logic level;
+        int waited;
+        level = pin_out[32 * e + 9];
+        waited = 0;
+        while (pin_out[32 * e + 9] === level && waited < 200) begin
+          @(negedge clk_timer);
+          waited++;
+        end
+        if (waited >= 200)
+          fail($sformatf("halt %0d: pin 9 did not toggle within 200 clocks of RUN", trial));
+      end
+
+      #((trial / 5) * host_period_ns);
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(30);
+      read_register(e, OFFSET_TIME, time_after);
+      read_register(e, OFFSET_LOOP_COUNT, loops_after);
+      host_read(program_address(e, 2, 4), reads_after);
+      toggled = pin_out[32 * e + 9 +: 3] ^ pins_before;
+
+      // With TIME counting from the second edge after the RUN write, loop n
+      // reads START where TIME has advanced by 1 for n = 1 and by
+      // 40(n-1)+2 after that, and word 4 eight clocks later.
+      advanced = int'(24'(time_after[23:0] - time_before[23:0]));
+      loops = int'(16'(loops_after[15:0] - loops_before[15:0]));
+      reads = int'(reads_after - reads_before);
+      loops_expected = 1 + (advanced >= 2 ? (advanced - 2) / 40 : 0);
+      reads_expected = (advanced >= 9 ? 1 : 0) + (advanced >= 10 ? (advanced - 10) / 40 : 0);
+      if (!phases[advanced % 40])
+        covered++;
+      phases[advanced % 40] = 1;
+      halts++;
+      issues = "";
+      if (loops > loops_expected)
+        issues = {issues, $sformatf(", START read on an edge on which TIME had stopped (%0d loops for TIME +%0d)",
+                                    loops, advanced)};
+      if (loops < loops_expected)
+        issues = {issues, $sformatf(", TIME counted on the edge of a START that was not read (%0d loops for TIME +%0d)",
+                                    loops, advanced)};
+      if (reads != reads_expected)
+        issues = {issues, $sformatf(", word 4 read %0d times for TIME +%0d, expected %0d", reads, advanced,
+                                    reads_expected)};
+      if (toggled[1] != toggled[2])
+        issues = {issues, $sformatf(", the delay due on the read of word 4 %s while word 4 %s",
+                                    toggled[1] ? "applied" : "was dropped", toggled[2] ? "was read" : "was not")};
+      if (toggled[0] != loops[0] || toggled[2] != reads[0])
+        issues = {issues, $sformatf(", pins 9 and 11 toggled %b and %b for %0d loops and %0d reads of word 4",
+                                    toggled[0], toggled[2], loops, reads)};
+      if (issues != "") begin
+        broken++;
+        if (broken <= 4)
+          fail($sformatf("halt %0d stopped the engine on more than one edge%s", trial, issues));
+      end
+      time_before = time_after;
+    end
+
+    note($sformatf("%0d halts met %0d of the 40 phases of the loop", halts, covered));
+    if (broken > 0)
+      fail($sformatf("%0d of %0d halts stopped the engine on more than one edge", broken, halts));
+    if (covered < 40)
+      fail($sformatf("the halts never met %0d of the 40 phases of the loop", 40 - covered));
+  endtask
+
   task automatic test_program();
     check_register_map();
     instruction_program();
     slide_tests();
     overrun_test();
     flag_race_test();
+    halt_sweep();
   endtask
 
   // CAPTURE BUFFERS
