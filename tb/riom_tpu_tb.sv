@@ -2216,6 +2216,121 @@ module riom_tpu_tb;
       fail($sformatf("the halts never met %0d of the 40 phases of the loop", 40 - covered));
   endtask
 
+  // LOOP START UNDER HOST READS
+  // A loop runs on every HR tick. Word 1 sets the pulse pin and word 2
+  // clears it, each once TIME reaches its D, and both move D on by the pulse
+  // period. The host reads the program memory back to back throughout, and
+  // the pulse and the marker toggled by word 0 keep their clock counts.
+  localparam int PULSE_PIN       = 6;
+  localparam int PULSE_MARKER    = 7;
+  localparam int PULSE_FIRST     = 4;    // HR ticks
+  localparam int PULSE_WIDTH     = 3;
+  localparam int PULSE_PERIOD    = 7;
+  localparam int PULSE_ON_DELAY  = 1;    // timer clocks
+  localparam int PULSE_OFF_DELAY = 5;
+  localparam int PULSES          = 5;
+
+  task automatic start_sweep();
+    int e;
+    e = 0;
+    configure_pins(e, 32'h1 << PULSE_PIN | 32'h1 << PULSE_MARKER, 32'h0, 32'h0);
+    for (int hr = 9; hr <= 12; hr++) begin
+      bit     reading;
+      longint rises [$];
+      longint falls [$];
+      longint marks [$];
+      int     high_expected;
+      int     period_expected;
+      int     wrong;
+      longint example;
+
+      load_word(e, 0, word_p0(OPCODE_ADDMOVE, 1, 1, 0), word_p1(PULSE_MARKER, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0),
+                32'h0, 32'h0);
+      load_word(e, 1, word_p0(OPCODE_COMPARE, 2, 2, 0), word_p1(PULSE_PIN, ACTION_SET, 0, 0, 0, 0, 0, 1),
+                {24'(PULSE_FIRST), 8'(PULSE_ON_DELAY)}, {24'(PULSE_PERIOD), 8'h00});
+      load_word(e, 2, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(PULSE_PIN, ACTION_CLEAR, 0, 0, 0, 1, 0, 1),
+                {24'(PULSE_FIRST + PULSE_WIDTH), 8'(PULSE_OFF_DELAY)}, {24'(PULSE_PERIOD), 8'h00});
+      write_register(e, OFFSET_TIME, 32'h0);
+      write_register(e, OFFSET_HR_PRESCALE, hr);
+      write_register(e, OFFSET_LOOP_PRESCALE, 32'h0);
+
+      reading = 1;
+      fork
+        while (reading)
+          host_check(program_address(e, $urandom % 4, $urandom % 3));
+        begin
+          logic pulse;
+          logic marker;
+          int   waited;
+          write_register(e, OFFSET_CTRL, 32'h1);
+          pulse = pin_out[32 * e + PULSE_PIN];
+          marker = pin_out[32 * e + PULSE_MARKER];
+          waited = 0;
+          while (falls.size() < PULSES && waited < (PULSE_FIRST + (PULSES + 1) * PULSE_PERIOD) * (hr + 1)) begin
+            @(negedge clk_timer);
+            waited++;
+            if (pin_out[32 * e + PULSE_PIN] !== pulse) begin
+              pulse = pin_out[32 * e + PULSE_PIN];
+              if (pulse === 1'b1)
+                rises.push_back(timer_edge);
+              else
+                falls.push_back(timer_edge);
+            end
+            if (pin_out[32 * e + PULSE_MARKER] !== marker) begin
+              marker = pin_out[32 * e + PULSE_MARKER];
+              marks.push_back(timer_edge);
+            end
+          end
+          reading = 0;
+        end
+      join
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(30);
+      check_register(e, OFFSET_TIME);
+
+      // The clear is read two clocks after the set in its own loop.
+      high_expected = PULSE_WIDTH * (hr + 1) + 2 + PULSE_OFF_DELAY - PULSE_ON_DELAY;
+      period_expected = PULSE_PERIOD * (hr + 1);
+      if (rises.size() != PULSES || falls.size() != PULSES)
+        fail($sformatf("HR_PRESCALE %0d: pin %0d rose %0d and fell %0d times, expected %0d pulses", hr, PULSE_PIN,
+                       rises.size(), falls.size(), PULSES));
+      wrong = 0;
+      for (int i = 0; i < falls.size() && i < rises.size(); i++)
+        if (falls[i] - rises[i] != high_expected) begin
+          if (wrong == 0)
+            example = falls[i] - rises[i];
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: pin %0d high for %0d clocks in %0d of %0d pulses, expected %0d",
+                       hr, PULSE_PIN, example, wrong, falls.size(), high_expected));
+      wrong = 0;
+      for (int i = 1; i < rises.size(); i++)
+        if (rises[i] - rises[i - 1] != period_expected) begin
+          if (wrong == 0)
+            example = rises[i] - rises[i - 1];
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: pin %0d period %0d clocks in %0d of %0d periods, expected %0d",
+                       hr, PULSE_PIN, example, wrong, rises.size() - 1, period_expected));
+
+      // The first loop follows the RUN write, not a tick.
+      wrong = 0;
+      for (int i = 2; i < marks.size(); i++)
+        if (marks[i] - marks[i - 1] != hr + 1) begin
+          if (wrong == 0)
+            example = marks[i] - marks[i - 1];
+          wrong++;
+        end
+      if (marks.size() < 3)
+        fail($sformatf("HR_PRESCALE %0d: marker pin %0d toggled only %0d times", hr, PULSE_MARKER, marks.size()));
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: marker pin %0d toggled %0d clocks after the previous loop in %0d of %0d loops, expected %0d",
+                       hr, PULSE_MARKER, example, wrong, marks.size() - 2, hr + 1));
+    end
+  endtask
+
   task automatic test_program();
     check_register_map();
     instruction_program();
@@ -2223,6 +2338,7 @@ module riom_tpu_tb;
     overrun_test();
     flag_race_test();
     halt_sweep();
+    start_sweep();
   endtask
 
   // CAPTURE BUFFERS
