@@ -838,9 +838,9 @@ package tpu_model_pkg;
       // The first edge that sees the pending mark while idle sets the phase,
       // so START is read on the edge after it.
       arming = pending && !pending_seen && !busy && !read_valid && !fetch_valid;
-      if (!fetch_valid && !read_valid && !third_edge && run_late && pending_seen && phase == 0) begin
-        if (!phase_known)
-          lose($sformatf("engine %0d has a loop pending with the sequencer phase unknown", engine));
+      if (!fetch_valid && !read_valid && !third_edge && run_late && pending_seen && !phase_known) begin
+        lose($sformatf("engine %0d has a loop pending with the sequencer phase unknown", engine));
+      end else if (!fetch_valid && !read_valid && !third_edge && run_late && pending_seen && phase == 0) begin
         read_now = 1;
         read_now_word = start_word;
         loop_start = 1;
