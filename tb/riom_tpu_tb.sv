@@ -2765,8 +2765,8 @@ module riom_tpu_tb;
     end
   endtask
 
-  // The halt comes after the last delay, because the outcome of a delay due
-  // on the edge that clears RUN is not specified.
+  // The halt comes after the last delay, because a halt drops the delays
+  // still pending two edges after the CTRL write.
   task automatic wait_delays(int e);
     int waited;
     waited = 0;
