@@ -290,12 +290,6 @@ module riom_tpu_tb;
     for (int i = 0; i < hypotheses[e].size(); i++) begin
       engine_model h;
       h = hypotheses[e][i];
-      if (h.start_ambiguous()) begin
-        engine_model late;
-        late = h.copy();
-        late.hold_start = 1;
-        step_hypothesis(late, stepped, in_flight, flight_op[e], pins);
-      end
       step_hypothesis(h, stepped, in_flight, flight_op[e], pins);
     end
     first_reason = "";
@@ -484,7 +478,7 @@ module riom_tpu_tb;
     if (wait_reference >= 0) begin
       if (offset == WAIT_PULSE_RISE)
         stimulus[WAIT_PULSE_PIN] = 1'b1;
-      if (offset == WAIT_PULSE_RISE + 1)
+      if (offset == WAIT_PULSE_FALL + 1)
         wait_stamps.push_back({model(0).time_base, 8'h00});    // phase 0 at HR_PRESCALE 0
       if (offset == WAIT_PULSE_FALL)
         stimulus[WAIT_PULSE_PIN] = 1'b0;
@@ -494,7 +488,9 @@ module riom_tpu_tb;
   endfunction
 
   // The model only tells which word pushed the head entry. The expected
-  // stamp is TIME as the pulse reached the input register.
+  // stamp is TIME as the end of the pulse reached the input register,
+  // because the falling edge loads the stamp again while its own flag is
+  // clear.
   function automatic void check_wait_stamp(int e, logic [31:0] read_data);
     logic [31:0] expected;
     if (!wait_checking || e != 0 || read_data === 32'h0 || hypotheses[0][0].fifo.size() == 0
@@ -508,7 +504,7 @@ module riom_tpu_tb;
     expected = wait_stamps.pop_front();
     wait_stamps_checked++;
     if (read_data !== expected)
-      fail($sformatf("pin %0d stamp %08h, expected %08h from the rising edge in the wait (%0d clocks off)",
+      fail($sformatf("pin %0d stamp %08h, expected %08h from the falling edge in the wait (%0d clocks off)",
                      WAIT_PULSE_PIN, read_data, expected, int'(signed'(read_data[31:8] - expected[31:8]))));
   endfunction
 
@@ -1690,12 +1686,12 @@ module riom_tpu_tb;
       if (period > 16 && !flags[FLAG_OVERRUN])
         found = period;
     end
-    // A tick on END's result edge overruns and the next read comes within 4
-    // clocks of the tick, so 21 clocks always suffice for 16.
+    // A tick on END's results edge overruns and START is read two clocks
+    // after a tick, so the shortest loop for 16 clocks of program is 19.
     overhead = found - 16;
-    if (found < 0 || overhead > 5) begin
-      fail($sformatf("loop restart takes more than 5 clocks (period %0d for 16)", found));
-      overhead = 5;
+    if (overhead != 3) begin
+      fail($sformatf("shortest loop without OVERRUN is %0d clocks for 16, expected 19", found));
+      overhead = 3;
     end
     note($sformatf("shortest loop without OVERRUN is 16 + %0d clocks", overhead));
     timer_reset_pulse(40.0);
@@ -1801,9 +1797,9 @@ module riom_tpu_tb;
       fail("no loop period measured");
     if (match_latency_max < 0)
       fail("no match latency measured");
-    // Each start comes 1 to 4 clocks after its tick, and the ticks are
-    // exactly one period apart.
-    if (loop_cycles_min < period - 3 || loop_cycles_max > period + 3)
+    // START is read two clocks after each tick whatever the host does, so
+    // pin 0 toggles exactly one period apart.
+    if (loop_cycles_min != period || loop_cycles_max != period)
       fail($sformatf("loop period from %0d to %0d clocks for %0d", loop_cycles_min, loop_cycles_max, period));
     if (loop_cycles_max > 520)
       fail($sformatf("loop takes %0d clocks", loop_cycles_max));
@@ -2113,12 +2109,248 @@ module riom_tpu_tb;
     write_register(0, OFFSET_DMA_ENABLE, 32'h0);
   endtask
 
+  // HALT AT EVERY PHASE
+  // A loop every 40 clocks reads ADDMOVE toggling pin 9, COMPARE toggling
+  // pin 10 after a delay that falls due on the read of word 4, two NOPs and
+  // ADDMOVE toggling pin 11 with END. The last ADDMOVE adds 1 to its own D.
+  // RUN is cleared at a sliding point of the loop, and TIME, LOOP_COUNT,
+  // the reads of word 4 and the delay must all stop on one edge.
+  localparam int HALT_TRIALS = 160;
+
+  task automatic halt_sweep();
+    int e;
+    int broken;
+    int covered;
+    int halts;
+    bit phases [40];
+    logic [31:0] time_before;
+    e = 1;
+    broken = 0;
+    halts = 0;
+    load_word(e, 0, word_p0(OPCODE_ADDMOVE, 1, 1, 0), word_p1(9, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), 32'h0, 32'h0);
+    load_word(e, 1, word_p0(OPCODE_COMPARE, 2, 2, 0), word_p1(10, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0),
+              {PAST, 8'd2}, 32'h0);
+    load_nops(e, 2, 3, 0);
+    load_word(e, 4, word_p0(OPCODE_ADDMOVE, 0, 0, 4), word_p1(11, ACTION_TOGGLE, 0, 0, 0, 1, 0, 0), 32'h0, 32'h1);
+    configure_pins(e, 32'h7 << 9, 32'h0, 32'h0);
+    write_register(e, OFFSET_HR_PRESCALE, 32'd0);
+    write_register(e, OFFSET_LOOP_PRESCALE, 32'd39);
+    read_register(e, OFFSET_TIME, time_before);
+
+    covered = 0;
+    for (int trial = 0; trial < HALT_TRIALS && covered < 40; trial++) begin
+      logic [31:0] time_after;
+      logic [31:0] loops_before;
+      logic [31:0] loops_after;
+      logic [31:0] reads_before;
+      logic [31:0] reads_after;
+      logic [2:0]  pins_before;
+      logic [2:0]  toggled;
+      int          advanced;
+      int          loops;
+      int          reads;
+      int          loops_expected;
+      int          reads_expected;
+      string       issues;
+
+      pins_before = pin_out[32 * e + 9 +: 3];
+      host_read(program_address(e, 2, 4), reads_before);
+      read_register(e, OFFSET_LOOP_COUNT, loops_before);
+
+      // Five host clocks span seven timer clocks, and a write lands on five
+      // of them, so the RUN write takes each host clock of the five in turn
+      // to let the halt meet every edge.
+      host_cycles(trial % 5);
+      write_register(e, OFFSET_CTRL, 32'h1);
+
+      // Second loop as the reference
+      for (int toggle = 0; toggle < 2; toggle++) begin
+        logic level;
+        int waited;
+        level = pin_out[32 * e + 9];
+        waited = 0;
+        while (pin_out[32 * e + 9] === level && waited < 200) begin
+          @(negedge clk_timer);
+          waited++;
+        end
+        if (waited >= 200)
+          fail($sformatf("halt %0d: pin 9 did not toggle within 200 clocks of RUN", trial));
+      end
+
+      #((trial / 5) * host_period_ns);
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(30);
+      read_register(e, OFFSET_TIME, time_after);
+      read_register(e, OFFSET_LOOP_COUNT, loops_after);
+      host_read(program_address(e, 2, 4), reads_after);
+      toggled = pin_out[32 * e + 9 +: 3] ^ pins_before;
+
+      // With TIME counting from the second edge after the RUN write, loop n
+      // reads START where TIME has advanced by 1 for n = 1 and by
+      // 40(n-1)+2 after that, and word 4 eight clocks later.
+      advanced = int'(24'(time_after[23:0] - time_before[23:0]));
+      loops = int'(16'(loops_after[15:0] - loops_before[15:0]));
+      reads = int'(reads_after - reads_before);
+      loops_expected = 1 + (advanced >= 2 ? (advanced - 2) / 40 : 0);
+      reads_expected = (advanced >= 9 ? 1 : 0) + (advanced >= 10 ? (advanced - 10) / 40 : 0);
+      if (!phases[advanced % 40])
+        covered++;
+      phases[advanced % 40] = 1;
+      halts++;
+      issues = "";
+      if (loops > loops_expected)
+        issues = {issues, $sformatf(", START read on an edge on which TIME had stopped (%0d loops for TIME +%0d)",
+                                    loops, advanced)};
+      if (loops < loops_expected)
+        issues = {issues, $sformatf(", TIME counted on the edge of a START that was not read (%0d loops for TIME +%0d)",
+                                    loops, advanced)};
+      if (reads != reads_expected)
+        issues = {issues, $sformatf(", word 4 read %0d times for TIME +%0d, expected %0d", reads, advanced,
+                                    reads_expected)};
+      if (toggled[1] != toggled[2])
+        issues = {issues, $sformatf(", the delay due on the read of word 4 %s while word 4 %s",
+                                    toggled[1] ? "applied" : "was dropped", toggled[2] ? "was read" : "was not")};
+      if (toggled[0] != loops[0] || toggled[2] != reads[0])
+        issues = {issues, $sformatf(", pins 9 and 11 toggled %b and %b for %0d loops and %0d reads of word 4",
+                                    toggled[0], toggled[2], loops, reads)};
+      if (issues != "") begin
+        broken++;
+        if (broken <= 4)
+          fail($sformatf("halt %0d stopped the engine on more than one edge%s", trial, issues));
+      end
+      time_before = time_after;
+    end
+
+    note($sformatf("%0d halts met %0d of the 40 phases of the loop", halts, covered));
+    if (broken > 0)
+      fail($sformatf("%0d of %0d halts stopped the engine on more than one edge", broken, halts));
+    if (covered < 40)
+      fail($sformatf("the halts never met %0d of the 40 phases of the loop", 40 - covered));
+  endtask
+
+  // LOOP START UNDER HOST READS
+  // A loop runs on every HR tick. Word 1 sets the pulse pin and word 2
+  // clears it, each once TIME reaches its D, and both move D on by the pulse
+  // period. The host reads the program memory back to back throughout, and
+  // the pulse and the marker toggled by word 0 keep their clock counts.
+  localparam int PULSE_PIN       = 6;
+  localparam int PULSE_MARKER    = 7;
+  localparam int PULSE_FIRST     = 4;    // HR ticks
+  localparam int PULSE_WIDTH     = 3;
+  localparam int PULSE_PERIOD    = 7;
+  localparam int PULSE_ON_DELAY  = 1;    // timer clocks
+  localparam int PULSE_OFF_DELAY = 5;
+  localparam int PULSES          = 5;
+
+  task automatic start_sweep();
+    int e;
+    e = 0;
+    configure_pins(e, 32'h1 << PULSE_PIN | 32'h1 << PULSE_MARKER, 32'h0, 32'h0);
+    for (int hr = 9; hr <= 12; hr++) begin
+      bit     reading;
+      longint rises [$];
+      longint falls [$];
+      longint marks [$];
+      int     high_expected;
+      int     period_expected;
+      int     wrong;
+      longint example;
+
+      load_word(e, 0, word_p0(OPCODE_ADDMOVE, 1, 1, 0), word_p1(PULSE_MARKER, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0),
+                32'h0, 32'h0);
+      load_word(e, 1, word_p0(OPCODE_COMPARE, 2, 2, 0), word_p1(PULSE_PIN, ACTION_SET, 0, 0, 0, 0, 0, 1),
+                {24'(PULSE_FIRST), 8'(PULSE_ON_DELAY)}, {24'(PULSE_PERIOD), 8'h00});
+      load_word(e, 2, word_p0(OPCODE_COMPARE, 0, 0, 0), word_p1(PULSE_PIN, ACTION_CLEAR, 0, 0, 0, 1, 0, 1),
+                {24'(PULSE_FIRST + PULSE_WIDTH), 8'(PULSE_OFF_DELAY)}, {24'(PULSE_PERIOD), 8'h00});
+      write_register(e, OFFSET_TIME, 32'h0);
+      write_register(e, OFFSET_HR_PRESCALE, hr);
+      write_register(e, OFFSET_LOOP_PRESCALE, 32'h0);
+
+      reading = 1;
+      fork
+        while (reading)
+          host_check(program_address(e, $urandom % 4, $urandom % 3));
+        begin
+          logic pulse;
+          logic marker;
+          int   waited;
+          write_register(e, OFFSET_CTRL, 32'h1);
+          pulse = pin_out[32 * e + PULSE_PIN];
+          marker = pin_out[32 * e + PULSE_MARKER];
+          waited = 0;
+          while (falls.size() < PULSES && waited < (PULSE_FIRST + (PULSES + 1) * PULSE_PERIOD) * (hr + 1)) begin
+            @(negedge clk_timer);
+            waited++;
+            if (pin_out[32 * e + PULSE_PIN] !== pulse) begin
+              pulse = pin_out[32 * e + PULSE_PIN];
+              if (pulse === 1'b1)
+                rises.push_back(timer_edge);
+              else
+                falls.push_back(timer_edge);
+            end
+            if (pin_out[32 * e + PULSE_MARKER] !== marker) begin
+              marker = pin_out[32 * e + PULSE_MARKER];
+              marks.push_back(timer_edge);
+            end
+          end
+          reading = 0;
+        end
+      join
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(30);
+      check_register(e, OFFSET_TIME);
+
+      // The clear is read two clocks after the set in its own loop.
+      high_expected = PULSE_WIDTH * (hr + 1) + 2 + PULSE_OFF_DELAY - PULSE_ON_DELAY;
+      period_expected = PULSE_PERIOD * (hr + 1);
+      if (rises.size() != PULSES || falls.size() != PULSES)
+        fail($sformatf("HR_PRESCALE %0d: pin %0d rose %0d and fell %0d times, expected %0d pulses", hr, PULSE_PIN,
+                       rises.size(), falls.size(), PULSES));
+      wrong = 0;
+      for (int i = 0; i < falls.size() && i < rises.size(); i++)
+        if (falls[i] - rises[i] != high_expected) begin
+          if (wrong == 0)
+            example = falls[i] - rises[i];
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: pin %0d high for %0d clocks in %0d of %0d pulses, expected %0d",
+                       hr, PULSE_PIN, example, wrong, falls.size(), high_expected));
+      wrong = 0;
+      for (int i = 1; i < rises.size(); i++)
+        if (rises[i] - rises[i - 1] != period_expected) begin
+          if (wrong == 0)
+            example = rises[i] - rises[i - 1];
+          wrong++;
+        end
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: pin %0d period %0d clocks in %0d of %0d periods, expected %0d",
+                       hr, PULSE_PIN, example, wrong, rises.size() - 1, period_expected));
+
+      // The first loop follows the RUN write, not a tick.
+      wrong = 0;
+      for (int i = 2; i < marks.size(); i++)
+        if (marks[i] - marks[i - 1] != hr + 1) begin
+          if (wrong == 0)
+            example = marks[i] - marks[i - 1];
+          wrong++;
+        end
+      if (marks.size() < 3)
+        fail($sformatf("HR_PRESCALE %0d: marker pin %0d toggled only %0d times", hr, PULSE_MARKER, marks.size()));
+      if (wrong > 0)
+        fail($sformatf("HR_PRESCALE %0d with host program reads: marker pin %0d toggled %0d clocks after the previous loop in %0d of %0d loops, expected %0d",
+                       hr, PULSE_MARKER, example, wrong, marks.size() - 2, hr + 1));
+    end
+  endtask
+
   task automatic test_program();
     check_register_map();
     instruction_program();
     slide_tests();
     overrun_test();
     flag_race_test();
+    halt_sweep();
+    start_sweep();
   endtask
 
   // CAPTURE BUFFERS
@@ -2380,9 +2612,91 @@ module riom_tpu_tb;
     load_nops(0, 20, 20, 1);
   endtask
 
+  // ONE-DIRECTION CAPTURES
+  // A CAPTURE of falling edges only, then one of rising edges only, runs
+  // every 20 clocks on a pin whose input rises and falls six times, at
+  // least 60 clocks apart. The other direction's flag stays set from its
+  // first edge on, and the stamps must still lie as far apart as the edges
+  // that they capture. Pin 8 toggles in every loop 16 clocks before the
+  // CAPTURE clears its flag, and each captured edge sets the flag from two
+  // edges before that clear to three edges after it.
+  localparam int STAMP_EDGES = 6;
+
+  task automatic stamp_directions();
+    int e;
+    int directions [2] = '{EDGE_FALLING, EDGE_RISING};
+    e = 1;
+    for (int select = 0; select < 2; select++) begin
+      int          pin;
+      bit          rising;
+      string       name;
+      longint      edges [$];
+      logic [31:0] stamps [$];
+      realtime     sampled [$];
+      realtime     acked [$];
+      pin = 6 + select;
+      rising = directions[select] == EDGE_RISING;
+      name = rising ? "rising" : "falling";
+      load_word(e, 0, word_p0(OPCODE_COMPARE, 1, 1, 0), word_p1(8, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), {PAST, 8'h00},
+                32'h0);
+      load_word(e, 1, word_p0(OPCODE_CAPTURE, 0, 0, 0), word_p1(pin, ACTION_NONE, 0, 0, 1, 1, directions[select], 0),
+                32'h0, 32'h0);
+      configure_pins(e, 32'h1 << 8, 32'h0, 32'h0);
+      start_engine(e, 0, 0, 19);
+      timer_cycles(40);
+
+      // A level applied after edge E sets the flag and loads the stamp at E+2.
+      for (int n = 0; n < 2 * STAMP_EDGES; n++) begin
+        bit captured;
+        captured = (stimulus[32 * e + pin] == 1'b0) == rising;
+        timer_cycles(60);
+        if (captured) begin
+          logic marker;
+          marker = pin_out[32 * e + 8];
+          while (pin_out[32 * e + 8] === marker)
+            @(negedge clk_timer);
+          repeat (18 + n / 2 - 2)
+            @(posedge clk_timer);
+        end else begin
+          @(posedge clk_timer);
+        end
+        #1.0;
+        stimulus[32 * e + pin] = ~stimulus[32 * e + pin];
+        if (captured)
+          edges.push_back(timer_edge);
+      end
+      timer_cycles(60);
+      write_register(e, OFFSET_CTRL, 32'h0);
+      timer_cycles(20);
+      check_register(e, OFFSET_TIME);
+
+      // The pops are judged by the model after the spacing check.
+      for (int n = 0; n <= STAMP_EDGES; n++) begin
+        logic [31:0] value;
+        sampled.push_back($realtime);
+        pop(e, value, NO_CHECK);
+        acked.push_back(last_ack_ns);
+        stamps.push_back(value);
+      end
+      if (stamps[STAMP_EDGES - 1] === 32'h0 || stamps[STAMP_EDGES] !== 32'h0)
+        fail($sformatf("%s-edge CAPTURE on pin %0d did not push one stamp for each of %0d edges", name, pin,
+                       STAMP_EDGES));
+      for (int n = 1; n < STAMP_EDGES; n++) begin
+        int apart;
+        apart = int'(24'(stamps[n][31:8] - stamps[n - 1][31:8]));
+        if (apart != edges[n] - edges[n - 1] || stamps[n][7:0] !== 8'h00)
+          fail($sformatf("%s-edge CAPTURE on pin %0d: stamp %0d is %08h, %0d clocks after stamp %0d, but the edges were %0d clocks apart",
+                         name, pin, n, stamps[n], apart, n - 1, edges[n] - edges[n - 1]));
+      end
+      foreach (stamps[n])
+        judge_pop(e, stamps[n], sampled[n], acked[n]);
+    end
+  endtask
+
   task automatic test_pins();
     int popped;
     int outcome [int];
+    stamp_directions();
     load_pin_program();
     write_register(0, OFFSET_IRQ_ENABLE, 32'h8);
     configure_pins(0, ~(32'h1 << 11 | 32'h1 << 12 | 32'h1 << 14 | 32'h1 << 31 | 32'h3 << 18), 32'h000F_0000, 32'h0);
@@ -2463,8 +2777,8 @@ module riom_tpu_tb;
     end
   endtask
 
-  // The halt comes after the last delay, because the outcome of a delay due
-  // on the edge that clears RUN is not specified.
+  // The halt comes after the last delay, because a halt drops the delays
+  // still pending two edges after the CTRL write.
   task automatic wait_delays(int e);
     int waited;
     waited = 0;
