@@ -2619,8 +2619,12 @@ module riom_tpu_tb;
   // first edge on, and the stamps must still lie as far apart as the edges
   // that they capture. Pin 8 toggles in every loop 16 clocks before the
   // CAPTURE clears its flag, and each captured edge sets the flag from two
-  // edges before that clear to three edges after it.
+  // edges before that clear to three edges after it. A last pair of
+  // captured edges, with an edge of the other direction between them, sets
+  // the flag six edges before a clear and again on the clearing edge, where
+  // the flag is still set from the first and the second stamp must load.
   localparam int STAMP_EDGES = 6;
+  localparam int STAMP_CAPTURES = STAMP_EDGES + 2;
 
   task automatic stamp_directions();
     int e;
@@ -2665,23 +2669,49 @@ module riom_tpu_tb;
         if (captured)
           edges.push_back(timer_edge);
       end
+
+      // Same-direction pair
+      if ((stimulus[32 * e + pin] == 1'b0) != rising) begin
+        timer_cycles(60);
+        @(posedge clk_timer);
+        #1.0;
+        stimulus[32 * e + pin] = ~stimulus[32 * e + pin];
+      end
+      timer_cycles(60);
+      begin
+        logic marker;
+        marker = pin_out[32 * e + 8];
+        while (pin_out[32 * e + 8] === marker)
+          @(negedge clk_timer);
+      end
+      repeat (12)
+        @(posedge clk_timer);
+      for (int step = 0; step < 3; step++) begin
+        if (step > 0)
+          repeat (3)
+            @(posedge clk_timer);
+        #1.0;
+        stimulus[32 * e + pin] = ~stimulus[32 * e + pin];
+        if (step != 1)
+          edges.push_back(timer_edge);
+      end
       timer_cycles(60);
       write_register(e, OFFSET_CTRL, 32'h0);
       timer_cycles(20);
       check_register(e, OFFSET_TIME);
 
       // The pops are judged by the model after the spacing check.
-      for (int n = 0; n <= STAMP_EDGES; n++) begin
+      for (int n = 0; n <= STAMP_CAPTURES; n++) begin
         logic [31:0] value;
         sampled.push_back($realtime);
         pop(e, value, NO_CHECK);
         acked.push_back(last_ack_ns);
         stamps.push_back(value);
       end
-      if (stamps[STAMP_EDGES - 1] === 32'h0 || stamps[STAMP_EDGES] !== 32'h0)
+      if (stamps[STAMP_CAPTURES - 1] === 32'h0 || stamps[STAMP_CAPTURES] !== 32'h0)
         fail($sformatf("%s-edge CAPTURE on pin %0d did not push one stamp for each of %0d edges", name, pin,
-                       STAMP_EDGES));
-      for (int n = 1; n < STAMP_EDGES; n++) begin
+                       STAMP_CAPTURES));
+      for (int n = 1; n < STAMP_CAPTURES; n++) begin
         int apart;
         apart = int'(24'(stamps[n][31:8] - stamps[n - 1][31:8]));
         if (apart != edges[n] - edges[n - 1] || stamps[n][7:0] !== 8'h00)
