@@ -291,7 +291,8 @@ Clearing RUN halts the engine on one edge, the edge after the CTRL write.
 On that edge the sequencer can still read (START of a loop that was pending
 at the write, or the next word of the loop in progress), TIME and the
 prescalers still count, and a high-resolution delay due on it still applies.
-From the second edge after the write nothing is read or counted. The
+A loop tick on that edge marks no loop pending, and sets OVERRUN if a loop is
+executing. From the second edge after the write nothing is read or counted. The
 instruction in flight completes its write-back, action, push and flags, and
 pending high-resolution delays are dropped. The delayed action of the
 instruction in flight is dropped like a pending one; an action without delay
@@ -325,7 +326,8 @@ input level first shows in the input register, when that edge's own flag
 (rising or falling) is clear before the edge or is cleared by an instruction
 on that edge. The other direction's flag does not matter, so a CAPTURE of one
 direction takes the first edge of that direction since it last cleared the
-flag. The phase is the
+flag, and a CAPTURE of both directions the later of the first rising and the
+first falling edge since then. The phase is the
 high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
 single-clock resolution.
 
