@@ -448,3 +448,83 @@ These faults in the plan were found by runs, not by a review.
        trees").
      - sign-off clocks check, runs E11, E12, E20, E23, E24 and E30 (E30:
        0.360 ns at slow, none of 200 over)
+
+Found at the ports
+------------------
+
+These faults were found by simulating ``riom_tpu`` at its ports at the rated
+clocks and at ``HR_UNITS`` 32 and 16, after the layout of E30. Each fix
+changed the RTL and the specification, and each test fails on the RTL
+before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A host reset 10 to 35 ns into an engine write, with the next write
+       held through the release, wrote the next write's data also into the
+       engine or offset that the first write addressed (12 to 16 of 64
+       cases). The host side loaded its access registers, which have no
+       reset, while the bridge still made the abandoned access from them.
+     - serious
+     - The bridge raises a busy flag for each engine access. The host side
+       takes no access while its host reset is asserted or while the
+       synchronized flag is high.
+     - ``resets``: 64 abandoned writes (register and program writes, next
+       write raised in the reset or after it, reset 10 to 64 ns into the
+       first); 13 fail before the fix
+   * - D2
+     - An engine write or a pop that ended within about 20 ns before a
+       timer reset was acknowledged up to 25 ns into that reset, and the
+       write was lost to the reset (35 of 120 accesses). The host side saw
+       the timer reset through a two-flop synchronizer.
+     - serious
+     - The host side's view of the timer reset is a reset synchronizer that
+       falls with the reset, and it gates the engine and capture answers.
+       An access answered in the reset is made again after the release.
+     - ``resets``: 90 PIN_OUT writes and 30 pops against a 60 ns timer
+       reset; the host driver fails any ``host_ack`` that rises in a timer
+       reset
+   * - D3
+     - A CAPTURE of falling edges only pushed the stamp of the first rising
+       edge every time, because the rising flag, never cleared, kept the
+       stamp from loading.
+     - serious
+     - An edge loads the stamp when its own direction's flag is clear or
+       cleared on that edge.
+     - ``pins``: falling-only and rising-only CAPTUREs over six edges and a
+       same-direction pair on the clearing edge
+   * - D4
+     - A CTRL write that cleared RUN on the edge after a loop tick stopped
+       TIME on that edge, while the sequencer still read START on the next
+       one (about one halt in twenty), and a delay due on the sequencer's
+       last read edge was dropped.
+     - minor
+     - TIME, the prescalers and the high-resolution delays follow RUN one
+       clock late, as the sequencer's registered copy does.
+     - ``program``: RUN cleared at each of the 40 phases of a loop, loops,
+       reads and pins checked against the final TIME
+   * - D5
+     - REQUEST and the instruction register updated on the rising ``tck``
+       edge after Update-DR and Update-IR, half a period later than IEEE
+       1149.1 requires, which moved the BIST entry.
+     - minor
+     - Both update on the falling ``tck`` edge in their update states.
+     - ``bist``: ``dma_req[2e]`` checked on each of the seven ``clk_timer``
+       edges after the falling edge that sets REQUEST
+   * - D6
+     - Back-to-back host program reads opened the sequencer gate in the wait
+       for a tick and moved the read of START by one clock, so edges placed
+       by the high-resolution units moved with host traffic.
+     - minor
+     - The first edge that sees a pending loop while the sequencer is idle
+       clears the phase register, so START is read two clocks after the
+       tick or the CTRL write.
+     - ``program``: pin high time, period and loop marker at HR_PRESCALE 9
+       to 12 with host program reads back to back
