@@ -469,8 +469,8 @@ before the fix.
    * - D1
      - A host reset 10 to 35 ns into an engine write, with the next write
        held through the release, wrote the next write's data also into the
-       engine or offset that the first write addressed (12 to 16 of 64
-       cases). The host side loaded its access registers, which have no
+       engine or offset that the first write addressed (13 of 64 cases of
+       the bench's sweep). The host side loaded its access registers, which have no
        reset, while the bridge still made the abandoned access from them.
      - serious
      - The bridge raises a busy flag for each engine access. The host side
@@ -478,11 +478,11 @@ before the fix.
        synchronized flag is high.
      - ``resets``: 64 abandoned writes (register and program writes, next
        write raised in the reset or after it, reset 10 to 64 ns into the
-       first); 13 fail before the fix
+       first)
    * - D2
-     - An engine write or a pop that ended within about 20 ns before a
-       timer reset was acknowledged up to 25 ns into that reset, and the
-       write was lost to the reset (35 of 120 accesses). The host side saw
+     - An engine write or a pop that ended shortly before a timer reset was
+       acknowledged up to 30 ns into that reset in the bench's sweep, and
+       the write was lost to the reset. The host side saw
        the timer reset through a two-flop synchronizer.
      - serious
      - The host side's view of the timer reset is a reset synchronizer that
@@ -503,8 +503,8 @@ before the fix.
    * - D4
      - A CTRL write that cleared RUN on the edge after a loop tick stopped
        TIME on that edge, while the sequencer still read START on the next
-       one (about one halt in twenty), and a delay due on the sequencer's
-       last read edge was dropped.
+       one (7 of 144 halts in the bench's sweep), and a delay due on the
+       sequencer's last read edge was dropped.
      - minor
      - TIME, the prescalers and the high-resolution delays follow RUN one
        clock late, as the sequencer's registered copy does.
