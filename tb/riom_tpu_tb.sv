@@ -2638,7 +2638,7 @@ module riom_tpu_tb;
       logic [31:0] stamps [$];
       realtime     sampled [$];
       realtime     acked [$];
-      pin = 6 + select;
+      pin = hr_units - 1 - select;
       rising = directions[select] == EDGE_RISING;
       name = rising ? "rising" : "falling";
       load_word(e, 0, word_p0(OPCODE_COMPARE, 1, 1, 0), word_p1(8, ACTION_TOGGLE, 0, 0, 0, 0, 0, 0), {PAST, 8'h00},
