@@ -287,8 +287,8 @@ loop restart adds no clock. The bench's figure ``loop_cycles`` is measured
 between successive loop starts of a 256-instruction program at the shortest
 loop period that gives no overrun. The limit is 520.
 
-Clearing RUN halts the engine on one edge, the edge after the CTRL write.
-On that edge the sequencer can still read (START of a loop that was pending
+Clearing RUN halts the whole engine at once: the edge after the CTRL write
+is the last on which any part of it acts. On that edge the sequencer can still read (START of a loop that was pending
 at the write, or the next word of the loop in progress), TIME and the
 prescalers still count, and a high-resolution delay due on it still applies.
 A loop tick on that edge marks no loop pending, and sets OVERRUN if a loop is
@@ -586,9 +586,10 @@ The host interface answers an engine or capture-buffer access only while
 low. An access whose answer comes in the timer reset is made again after
 the release and acknowledged then. A host reset in the middle of an engine
 access lets the timer side finish that access without an acknowledge. The
-bridge holds a busy flag while it makes an engine access, and the host side
-takes no new access while the synchronized flag is high, so the address and
-data registers stay stable under the abandoned access.
+bridge holds a busy flag while it makes an engine access. The host side
+takes no access while its own reset is asserted, and no new access while the
+synchronized flag is high, so its address and data registers, which have no
+reset, stay stable under the abandoned access.
 
 Test
 ----
