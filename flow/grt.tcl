@@ -55,12 +55,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence $::env(GRT_REPAIR_SEQUENCE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_setup.rpt
+write_db $out/riom_tpu_setup.odb
 
 # HOLD REPAIR
 # Global-route parasitics moved hold from gated registers to the ungated
 # ones at the root by up to 0.4 ns, so hold is repaired again in every mode,
-# func last.
+# func last. The repair runs on one thread and each mode's result is saved,
+# because the router's pin access crashed in a worker thread during the bist
+# repair (signal 11, runs E26 and E31).
 source flow/scan_hold.tcl
+set_thread_count 1
 foreach mode {shift bist func} {
   read_mode $mode
   estimate_parasitics -global_routing
@@ -72,7 +76,9 @@ foreach mode {shift bist func} {
   if {$mode eq "shift"} {
     puts [scan_hold_branches $block $existing]
   }
+  write_db $out/riom_tpu_hold_$mode.odb
 }
+set_thread_count $::env(THREADS)
 
 # Setup repair's clones and the hold buffers left fanouts of up to 16 on the
 # limit of 8, so the electrical repair runs once more.
