@@ -10,7 +10,15 @@ two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
 ![Routed layout, run E30 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-Sign-off passes: `signoff run signoff/riom_tpu.toml` from the checkout on
+The RTL changed after E30, for six faults found at the ports (design review
+D1 to D6): the host side's handling of host and timer resets, the stamp
+rule of one-direction captures, the halt edge, the START read after a tick
+and the TAP's update edge. The bench tests each of them. The layout of the
+new RTL is not yet signed off: its first run, E31 (commit 3eca451), stopped
+at global route with signal 11 in the hold repair's pin access, and the
+figures below are of E30, the layout of the RTL before these changes.
+
+On that RTL, sign-off passed: `signoff run signoff/riom_tpu.toml` from the checkout on
 the build of E30 (commit f9c9550, `make signoff` in one piece from a clean
 checkout at eight threads) reads **SIGNOFF PASS**, with the locked limits
 compared. Setup is met by 0.046 ns and hold by 0.050 ns over every mode
