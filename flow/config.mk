@@ -108,6 +108,11 @@ export GRT_ADJUST_GAP    = 0.15
 export GRT_ANTENNA_ITERATIONS = 5
 export GRT_ANTENNA_MARGIN = 10
 export GRT_HOLD_MARGIN   = 0.05
+# Hold is left to the ECO on the extracted routed database: the repair here
+# crashed in the router's pin access in bist (E26, E31), where the host
+# bridge's read registers, at the end of a long balancing chain, took
+# 0.9 ns more clock delay with global-route parasitics.
+export GRT_HOLD_MODES    =
 export GRT_SETUP_MARGIN  = 0.05
 export GRT_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 

@@ -59,13 +59,13 @@ write_db $out/riom_tpu_setup.odb
 
 # HOLD REPAIR
 # Global-route parasitics moved hold from gated registers to the ungated
-# ones at the root by up to 0.4 ns, so hold is repaired again in every mode,
-# func last. The repair runs on one thread and each mode's result is saved,
-# because the router's pin access crashed in a worker thread during the bist
-# repair (signal 11, runs E26 and E31).
+# ones at the root by up to 0.4 ns, so hold is repaired again in the modes
+# of GRT_HOLD_MODES, func last. The repair runs on one thread and each
+# mode's result is saved, because the router's pin access crashed in a
+# worker thread during the bist repair (signal 11, runs E26 and E31).
 source flow/scan_hold.tcl
 set_thread_count 1
-foreach mode {shift bist func} {
+foreach mode $::env(GRT_HOLD_MODES) {
   read_mode $mode
   estimate_parasitics -global_routing
   set existing [dict create]
