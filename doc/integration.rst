@@ -1,21 +1,21 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,211.84 um by
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,212.80 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E30 (commit f9c9550, one run of ``make signoff`` from a clean checkout)
-unless a line says otherwise.
+run E33 (commit e005ae7, ``make gds views`` at eight threads from the
+databases of run E31 up to the clock tree) unless a line says otherwise.
 
-Sign-off of run E30's build reads SIGNOFF PASS. The block does not yet meet
-all its requirements: the shared power budget and the clock tree's targets
-miss in the project's own checks (see "Open items").
+Sign-off of run E33's build reads SIGNOFF PASS. The block does not yet meet
+all its requirements: idle power, the shared power budget and the clock
+tree's targets miss in the project's own checks (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E30 by
+The table is printed from the routed DEF of run E33 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -48,7 +48,7 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 326.88 to 352.80
+     - 327.36 to 353.28
      - 3.36 to 3.84
      - west to east: irq[0:3], dma_req[0:3]
    * - clocks, resets
@@ -56,15 +56,15 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 356.64 to 367.68
-     - 3.36 to 3.84
+     - 357.12 to 368.64
+     - 3.84
      - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
    * - host port
      - 79
      - north
      - Metal2
      - 0.3 x 1
-     - 371.52 to 662.40
+     - 372.00 to 663.36
      - 3.36 to 3.84
      - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
    * - JTAG
@@ -72,7 +72,7 @@ The ports of each group are listed in their order along the edge.
      - south
      - Metal2
      - 0.3 x 1
-     - 331.20 to 381.60
+     - 331.68 to 382.08
      - 12.48 to 12.96
      - west to east: tck, trst_n, tms, tdi, tdo
    * - scan
@@ -80,7 +80,7 @@ The ports of each group are listed in their order along the edge.
      - south
      - Metal2
      - 0.3 x 1
-     - 394.08 to 658.08
+     - 394.56 to 659.04
      - 12.48 to 12.96
      - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
    * - VDD
@@ -88,34 +88,33 @@ The ports of each group are listed in their order along the edge.
      - north
      - TopMetal1
      - 4 x 4
-     - 221.19 to 1,990.70
-     - 442.38
+     - 221.28 to 1,991.52
+     - 442.56
      - west to east: VDD (5)
    * - VDD
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 221.19 to 1,990.70
-     - 442.38
+     - 221.28 to 1,991.52
+     - 442.56
      - west to east: VDD (5)
    * - VSS
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 258.05 to 2,027.57
-     - 442.38
+     - 258.16 to 2,028.40
+     - 442.56
      - west to east: VSS (5)
    * - VSS
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 258.05 to 2,027.57
-     - 442.38
+     - 258.16 to 2,028.40
+     - 442.56
      - west to east: VSS (5)
-
 
 Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
 pins are described under "Power".
@@ -136,26 +135,53 @@ Clocks
      - 7.142 (140 MHz)
      - 40.0
      - 0.2
-     - 3.46 to 5.65
+     - 3.58 to 6.67
      - engines, write side of the capture buffers, timer side of the host
        bridge, BIST
    * - ``clk_host``
      - 10.0 (100 MHz)
      - 40.0
      - 0.3
-     - 1.36 to 2.08
+     - 1.57 to 2.50
      - host interface, read side of the capture buffers
    * - ``tck``
      - 40.0 (25 MHz)
      - 40.0
      - 0.8
-     - 0.58 to 1.01
+     - 0.56 to 0.97
      - TAP
 
 In ``shift`` the setup uncertainty is 0.8 ns on all three clocks. The hold
 uncertainty is 0.05 ns on each clock in all modes. The insertion delays are
 the earliest and latest clock arrivals at the register and macro clock pins
-at the slow corner, from the final clock-tree report. The three clocks are
+at the slow corner, from the final clock-tree report.
+
+The port budgets (see "Port budgets") count from each clock's mean arrival
+at the block's registers. The views stage measures it from the clock pin at
+each corner, with one corner loaded and without the assumed clock driver
+(``views/mean_arrival.txt``). Sign-off, which counts the assumed
+``sg13g2_buf_8`` driver in, reads 4.678, 1.979 and 0.786 ns at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_timer``
+     - 4.576
+     - 2.862
+     - 1.904
+   * - ``clk_host``
+     - 1.851
+     - 1.172
+     - 0.788
+   * - ``tck``
+     - 0.665
+     - 0.429
+     - 0.293 The three clocks are
 asynchronous to each other. Each crossing inside the block passes a
 two-flop synchronizer, a Gray pointer or data held under a synchronized
 request, and its paths are bounded by a maximum delay of 7.0 ns without a
@@ -323,9 +349,10 @@ only in ``shift``.
      - 16.0 and 0.0
 
 Note that the delays count from the clock as it arrives at the block's
-registers (a register clock pin at the mean arrival of the tree), not from
-the clock pin. The registers in the chip on these paths must be clocked at
-about the same time, or the difference comes out of the chip's part.
+registers (a register clock pin at the mean arrival of the tree, given per
+corner under "Clocks"), not from the clock pin. The registers in the chip on
+these paths must be clocked at about the same time, or the difference comes
+out of the chip's part.
 ``tdo`` is launched on the falling edge of ``tck``. In ``func`` and ``bist``
 the scan inputs are held at 0 and the scan outputs are not timed.
 ``scan_en`` and ``test_mode`` are static in all modes.
@@ -354,11 +381,11 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E30 measured 0.39% (4.2 mV) in
+pins of each rail as the sources. Run E33 measured 0.37% (4.0 mV) in
 sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
-ten pins a rail) reads 0.70% on ``VSS`` at full load and 0.88% at 1.25
-times full load (0.75% on ``VDD``), which leaves the chip at least 1.12%
-from its supply to the taps. Partial load reads 0.60% and idle 0.35%.
+ten pins a rail) reads 0.83% on ``VSS`` at full load and 1.03% at 1.25
+times full load (0.80% on ``VDD``), which leaves the chip at least 0.97%
+from its supply to the taps. Partial load reads 0.52% and idle 0.44%.
 
 Hand-off views
 --------------
@@ -399,7 +426,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E30 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E33 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -433,4 +460,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. We do not copy them
 here because they change with each run. The views above are made from run
-E30 without the assumed input drivers.
+E33 without the assumed input drivers.

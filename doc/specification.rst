@@ -738,8 +738,8 @@ Timing closure at placement then changed synthesis and the RTL (see the run
 records): the hierarchy is kept through mapping, so that the floorplan can
 find whole units by name, and carries use a Kogge-Stone structure. With the
 per-field read registers and the stamp multiplexer as its own unit, the
-synthesized netlist has 24,815 logic cells by the sign-off count (26,082
-cells in all) and 5,634 flops.
+synthesized netlist has 24,794 logic cells by the sign-off count (26,067
+cells in all) and 5,663 flops (run E33).
 
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. The scan
 netlist has 0.532 mm2 of standard cells. The routed block E6 grew that 1.40
@@ -759,7 +759,9 @@ compare and two macro rows of wire did not fit in one clock, so the
 capture-level request is now registered beside each capture buffer. It
 changed again at commit 4891821, where the capture buffers' pointer
 synchronizers were put behind clock gates of their own, because idle power
-missed its limit (run E24: 17.5% against 15%). At 56% utilization and 1.6:1
+missed its limit (run E24: 17.5% against 15%). It changed a third time at
+commits 1f52a9e to 3eca451, for six faults found at the ports (see the
+design review, cases D1 to D6). At 56% utilization and 1.6:1
 the design gives this outline. The frozen outline (2,259.36 um by
 1,413.72 um, 3.194 mm2, for 1.46 times the scan netlist's cell area) is the
 ceiling.
@@ -770,11 +772,11 @@ ceiling.
    * - figure
      - value
    * - die
-     - 2,211.84 um by 1,383.48 um, 3.060 mm2
+     - 2,212.80 um by 1,383.48 um, 3.061 mm2
    * - core
-     - 2,187.84 um by 1,360.80 um, 2.977 mm2
+     - 2,188.80 um by 1,360.80 um, 2.979 mm2
    * - standard cells, scan netlist
-     - 0.533 mm2, 1.34 times that after routing (run E30)
+     - 0.534 mm2, 1.33 times that after routing (run E33)
    * - macros
      - 0.963 mm2
 

@@ -699,4 +699,34 @@ that stopped before global or detailed routing.
      - 0
      - 0
      - 39,814 cells without fill, 711,753
-     - closure after E24: idle 14.80%, 148 ungated flops; the README's figures
+     - closure after E24: idle 14.80%, 148 ungated flops
+   * - E31
+     - 3eca451
+     - ``make gds views`` from a clean checkout, eight threads (the RTL after the port repairs); global route stopped by a crash (signal 11) in the bist hold repair
+     - +0.098 placed, -0.241 at the tree, -1.022 at global route before hold repair
+     -
+     - -0.975 in bist at global route after the shift repair
+     -
+     -
+     -
+     - port repairs: global-route crash
+   * - E32
+     - f7f9201
+     - global route again from E31's tree database, hold repair on one thread, each mode's database saved; stopped by the same crash at the same pass
+     - -1.022 at global route before hold repair
+     -
+     -
+     -
+     -
+     -
+     - port repairs: global-route crash
+   * - E33
+     - e005ae7
+     - ``make gds views`` from E31's databases up to the tree (same inputs), eight threads, no hold repair at global route; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS; own checks failed idle power, the shared power and the clock-tree targets
+     - -0.241 at the tree, -1.014 at global route, -0.974 routed, +0.029 after the ECO (two corners), +0.029 at sign-off
+     - 0.0
+     - -0.590 slow routed; +0.051 fast, +0.075 typical, +0.080 slow at sign-off
+     - 0
+     - 0
+     - 39,662 cells without fill, 708,391
+     - port repairs: idle 15.23%, 155 ungated flops; the README's figures

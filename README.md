@@ -8,88 +8,88 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E30 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E33 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-The RTL changed after E30, for six faults found at the ports (design review
-D1 to D6): the host side's handling of host and timer resets, the stamp
-rule of one-direction captures, the halt edge, the START read after a tick
-and the TAP's update edge. The bench tests each of them. The layout of the
-new RTL is not yet signed off: its first run, E31 (commit 3eca451), stopped
-at global route with signal 11 in the hold repair's pin access, and the
-figures below are of E30, the layout of the RTL before these changes.
+Sign-off passes: `signoff run signoff/riom_tpu.toml` from the checkout on
+the build of E33 (commit e005ae7) reads **SIGNOFF PASS** (29 passed), with
+the locked limits compared. Setup is met by 0.029 ns and hold by 0.051 ns
+over every mode and corner; DRC, LVS, antennas, electrical limits, port
+skew, clock-pin slew, IR, crossings and equivalence pass, and the bench
+passes on the RTL, the synthesized and the final netlist. That run wrote
+`runs/signoff.csv` with `--record`; the same sign-off from the head,
+comparing the recorded figures, is given in `runs/e31_e33_port_repairs.rst`.
 
-On that RTL, sign-off passed: `signoff run signoff/riom_tpu.toml` from the checkout on
-the build of E30 (commit f9c9550, `make signoff` in one piece from a clean
-checkout at eight threads) reads **SIGNOFF PASS**, with the locked limits
-compared. Setup is met by 0.046 ns and hold by 0.050 ns over every mode
-and corner; DRC, LVS, antennas, electrical limits, port skew, clock-pin
-slew, IR, crossings and equivalence pass, and the bench passes on the RTL,
-the synthesized and the final netlist. E30's own `make signoff` read
-SIGNOFF FAIL on `record` alone, which compared its figures with E24's in
-`runs/signoff.csv` (power and the count of excepted endpoints had moved
-with the design). The figures were then recorded from E30's build with
-`--record` (SIGNOFF PASS, 29 passed), and the same sign-off from the head,
-comparing them, read SIGNOFF PASS with 30 passed.
+E33 is the layout of the RTL after six faults found at the ports were
+mended (design review D1 to D6): the host side's handling of host and
+timer resets, the stamp rule of one-direction captures, the halt edge, the
+START read after a tick and the TAP's update edge. The bench tests each of
+them. E31 (commit 3eca451, `make gds views` from a clean checkout) built
+the databases up to the clock tree and stopped at global route with
+signal 11 in the hold repair's pin access; E32 stopped at the same point
+with the repair on one thread; E33 (commit e005ae7) takes E31's databases
+up to the tree, whose inputs are the same, and leaves hold to the ECO on
+the routed parasitics (`runs/e31_e33_port_repairs.rst`).
 
-The design is **not signed off** against the requirements as a whole: two
-of the project's own checks miss, and `make signoff` ends in an error for
-them. The shared power C is 14.8% of full load against the 10% of design
-review case R6, and the `clk_timer` clock tree is over the specification's
-insertion and spread targets (6.37 ns and 2.76 ns against 6.0 ns and
-2.5 ns). Each stands in `signoff/pending` with its figure, its cause and
-the attempts that missed it (see "Open items"). Idle power, 17.5% on E24,
-is 14.8% of full load against 15%: the capture buffers' pointer
-synchronizers are gated, and the ECO rebuilds the free-running balancing
-chains of the clock tree with delay cells (`runs/e29_closure.rst`).
+The design is **not signed off** against the requirements as a whole: three
+of the project's own checks miss, and `make final-checks` ends in an error
+for them. Idle power is 15.2% of full load against 15% (E30, the layout of
+the RTL before the port repairs, read 14.8%), the shared power C is 15.2%
+against the 10% of design review case R6, and the clock trees are over the
+specification's targets (`clk_timer` 6.67 ns and a spread of 3.10 ns
+against 6.0 ns and 2.5 ns, `clk_host` 2.501 ns against 2.5 ns). Each stands
+in `signoff/pending` with its figure, its cause and the attempts that
+missed it (see "Open items").
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml` in `make signoff` on E30, own checks from its `make
-final-checks`. Runs are named as in `runs/runs.rst`.
+signoff/riom_tpu.toml --record` from the checkout on E33's build, own
+checks from `make final-checks` in E33's build folder. Runs are named as in
+`runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | +0.046 ns | f9c9550, E30 sign-off |
-| `shift` setup | >= 0 | +0.140 ns | f9c9550, E30 sign-off |
-| hold, every mode and corner | >= 0 | +0.072 ns slow, +0.068 ns typical, +0.050 ns fast | f9c9550, E30 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 294 fF against 300 fF) | f9c9550, E30 sign-off |
-| clock-pin slew at typical | <= 150 ps | 121 ps | f9c9550, E30 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.360 ns at slow, 0.216 ns typical, 0.124 ns fast, 0 of 200 over; `clk_host`, `tck` pass | f9c9550, E30 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.61 to 6.37 ns (spread 2.76 ns), over the 6.0 ns and 2.5 ns targets, with 395 useful-skew delay cells; `clk_host` 1.48 to 2.41 ns and `tck` 0.61 to 1.00 ns within target | f9c9550, E30 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | f9c9550, E30 sign-off |
-| antenna | no violation | pass | f9c9550, E30 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | f9c9550, E30 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.39% (4.2 mV) | f9c9550, E30 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 0.88% VSS, 0.75% VDD at 1.25 times; full load 0.70%, partial 0.60%, idle 0.35% (VSS) | f9c9550, E30 (`scripts/ir.sh`) |
-| full-load power | reported | 31.30 mW, 11.0 mW of it in the clock trees (sign-off); 31.27 mW, 20.62 mW standard cells (`scripts/power.sh`) | f9c9550, E30 |
-| idle standard-cell power | <= 15% of full load | 14.8% (3.05 mW) | f9c9550, E30 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 51.4% (10.60 mW) | f9c9550, E30 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 14.8% | f9c9550, E30 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 97.4% (5,510 of 5,658; 148 ungated) | f9c9550, E30 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,211.84 x 1,383.48 um, 3.060 mm2, 1.599:1; 56.24% without fill | f9c9550, E30 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | f9c9550, E30 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,753 synthesized logic cells by sign-off's count; 39,814 routed without fill against 26,048 synthesized (R13) | f9c9550, E30 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | f9c9550, E30 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and f9c9550, E30 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and f9c9550, E30 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | f9c9550, E30 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | f9c9550, E30 sign-off |
-| loop of 256 instructions | <= 520 clocks | 516 clocks (`FIGURE loop_cycles`) | f9c9550, E30 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | f9c9550, E30 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | f9c9550, E30 sign-off |
-| coverage | 90% of lines and branches | 98.5% of lines, 95.1% of branches | f9c9550, E30 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | f9c9550, E30 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | +0.029 ns | e005ae7, E33 sign-off |
+| `shift` setup | >= 0 | +0.233 ns | e005ae7, E33 sign-off |
+| hold, every mode and corner | >= 0 | +0.080 ns slow, +0.075 ns typical, +0.051 ns fast | e005ae7, E33 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 288 fF against 300 fF) | e005ae7, E33 sign-off |
+| clock-pin slew at typical | <= 150 ps | 106 ps | e005ae7, E33 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.386 ns at slow, 0.231 ns typical, 0.176 ns fast, 0 of 200 over; `clk_host`, `tck` pass | e005ae7, E33 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.58 to 6.67 ns (spread 3.10 ns), over the 6.0 ns and 2.5 ns targets, with 147 useful-skew delay cells; `clk_host` 1.57 to 2.501 ns, over the 2.5 ns target by 1 ps; `tck` 0.56 to 0.97 ns within target | e005ae7, E33 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | e005ae7, E33 sign-off |
+| antenna | no violation | pass | e005ae7, E33 sign-off |
+| routing | no marker, Metal1 to Metal5 | pass | e005ae7, E33 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.37% (4.0 mV) | e005ae7, E33 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.03% VSS, 0.80% VDD at 1.25 times; full load 0.83%, partial 0.52%, idle 0.41% (VSS) | e005ae7, E33 (`scripts/ir.sh`) |
+| full-load power | reported | 31.69 mW, 11.3 mW of it in the clock trees (sign-off); 31.65 mW, 20.97 mW standard cells (`scripts/power.sh`) | e005ae7, E33 |
+| idle standard-cell power | <= 15% of full load | 15.2% (3.19 mW), over the limit | e005ae7, E33 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 47.2% (9.90 mW) | e005ae7, E33 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 15.2% | e005ae7, E33 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 97.3% (5,508 of 5,663; 155 ungated) | e005ae7, E33 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,212.80 x 1,383.48 um, 3.061 mm2, 1.599:1; 56.10% without fill | e005ae7, E33 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | e005ae7, E33 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,794 synthesized logic cells by sign-off's count; 39,672 routed without fill against 26,077 synthesized (R13) | e005ae7, E33 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | e005ae7, E33 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and e005ae7, E33 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and e005ae7, E33 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | e005ae7, E33 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | e005ae7, E33 sign-off |
+| loop of 256 instructions | <= 520 clocks | 515 clocks (`FIGURE loop_cycles`) | e005ae7, E33 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | e005ae7, E33 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | e005ae7, E33 sign-off |
+| coverage | 90% of lines and branches | 98.3% of lines, 94.9% of branches | e005ae7, E33 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | e005ae7, E33 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`, and the
 closure runs after release 1.0 in `runs/e10_e15_closure.rst`,
 `runs/e16_e20_closure.rst`, `runs/e22_closure.rst`,
-`runs/e25_closure.rst` and `runs/e29_closure.rst`. The main figures of E30
-are in `runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml
---record -D build=...` on E30's build folder from the checkout; that run
-ended in SIGNOFF PASS (`record` not compared, since it was writing).
+`runs/e25_closure.rst`, `runs/e29_closure.rst` and
+`runs/e31_e33_port_repairs.rst`. The main figures of E33 are in
+`runs/signoff.csv`, written by `signoff run signoff/riom_tpu.toml --record
+-D build=...` on E33's build folder from the checkout; that run ended in
+SIGNOFF PASS (`record` not compared, since it was writing).
 
 ## Runs since release 1.0
 
@@ -192,6 +192,23 @@ synchronizers with two ECO steps:
   ECO database and DEF as E29, byte for byte. Its global route database
   differed in its bytes, with the same reports.
 
+E31 to E33 (`runs/e31_e33_port_repairs.rst`) are the layout of the RTL
+after the six faults found at the ports (design review D1 to D6) were
+mended:
+
+- E31 (commit 3eca451, `make gds views` from a clean checkout) reached the
+  tree at -0.241 ns and stopped in global route: the bist hold repair
+  crashed with signal 11 in the router's pin access, as E26 had. With
+  global-route parasitics the host bridge's read registers, at the end of
+  a long balancing chain, were clocked 0.9 ns later than with placement
+  parasitics.
+- E32 (commit f7f9201) ran global route again with the repair on one
+  thread, and stopped at the same pass.
+- E33 (commit e005ae7) leaves hold to the ECO's rounds on the routed
+  parasitics: global route at -1.014 ns, routed at -0.974 ns with hold at
+  -0.590 ns, and +0.029 ns of setup with +0.051 ns of hold after the ECO,
+  which routed its 894 new cells without a crash.
+
 ## Using it
 
 The test command, which CI runs:
@@ -266,52 +283,65 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E30's own checks stand in `signoff/pending`, each with its
+The misses of E33's own checks stand in `signoff/pending`, each with its
 figure, its cause and the attempts that missed it. In short:
 
-- The shared power C is 14.8% of full load against the 10% of design
-  review case R6. What idle still runs is mostly the free-running clock
-  trees: the `clk_timer` root and the ungated registers' tree, the
-  `clk_host` tree, and about 40 balancing stages in runs too short or too
-  spread to rebuild. Idle power itself passes, at 14.8% against 15%, by
-  0.2 points.
+- Idle power is 15.2% of full load against 15% (3.19 mW, 2.24 mW of it in
+  the clock trees that keep running), and the shared power C 15.2% against
+  the 10% of design review case R6. E30, the layout of the RTL before the
+  port repairs, read 14.8% for both. The repaired RTL gave a different
+  tree and 155 ungated flops against 148, among them the bridge's busy
+  flag and its synchronizer and the TAP registers that now update on the
+  falling `tck` edge; how the 0.13 mW more of idle clock power divides
+  between these and the tree was not measured.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  of the specification (6.37 ns and 2.76 ns on E30, with 395 useful-skew
-  delay cells), after three attempts (XB, XC, XD with E26). The latest
-  pins are registers behind useful-skew cells that setup needs and
-  registers at the ends of delay chains that their own setup keeps late.
-  Setup is met by 0.046 ns.
+  of the specification (6.67 ns and 3.10 ns on E33, with 147 useful-skew
+  delay cells), after three attempts (XB, XC, XD with E26), and `clk_host`
+  reaches 2.501 ns against 2.5 ns. The latest pins are registers behind
+  useful-skew cells that setup needs and registers at the ends of delay
+  chains that their own setup keeps late. Setup is met by 0.029 ns.
+- Global route no longer repairs hold: its repair crashed in the router's
+  pin access in E26, E31 and E32 (also on one thread), so hold is left to
+  the ECO. In E31 and E32 the shift hold repair at global route also took
+  210 passes, about 70 minutes, for one scan input. The one-thread setting
+  and the saved databases of each mode stay in `flow/grt.tcl` and have no
+  effect with no hold modes.
 - The ECO's macro clock delay step writes no line for a port where no
   delay cell fits, so its record reads "0 buffers" whether or not it found
   a port (E28, `runs/e29_closure.rst`).
 - The rebuilt chains are matched at the slow corner. The delay cells are
   about 4% slower at the fast corner than the stages they replace, and the
-  hold repair after them covers it (fast-corner hold +0.050 ns at
+  hold repair after them covers it (fast-corner hold +0.051 ns at
   sign-off); their change at each corner was not tabulated.
 - Repeatability rests on stage-level checks: two tree stages at four
   threads, the tree stage of 1fe54a1 at six and eight threads, the ECO
   stage of E25 and E27 at eight threads, and the whole of E30, which wrote
-  E25's routed database and E29's ECO database and final DEF (see "Runs
-  since release 1.0").
+  E25's routed database and E29's ECO database and final DEF. E33 was not
+  repeated; its databases up to the tree were built twice at eight threads
+  (the placed database byte for byte the same).
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
   sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
-  proves that every chain shifts, but the lengths that it measures (299
-  to 587 cycles on E29, 5,496 in all) fall short of the 5,587 flops on
-  the chains, so bits race through about 90 flops in that simulation.
-  The chains' flop counts one by one were not compared.
+  proves that every chain shifts, but the lengths that it measures (550
+  to 583 and 301 cycles on E33, 5,422 in all) fall short of the 5,592
+  flops on the chains. The chains' flop counts one by one were not
+  compared.
 - A mutant written by hand for the gated synchronizers, the write-pointer
   gate without its clear term, survives the bench. After a timer reset the
   write side's reset-hold activity reopens the gate within about one
-  `clk_host` cycle of the read side leaving its clear, and the host
-  interface's own timer-ready synchronizer holds capture reads for that
-  long, so no port may show it; that was reasoned, not proven
-  (`runs/e25_closure.rst`).
+  `clk_host` cycle of the read side leaving its clear, and the host side's
+  timer-reset synchronizer holds capture reads for that long, so no port
+  may show it; that was reasoned, not proven (`runs/e25_closure.rst`).
 - One mutant of sign-off's set survives: an early clear of the capture
   buffer's write pointer at BIST entry. No port shows the pointer while BIST holds the buffer, and
   sign-off's bounded proof did not settle it, so it may be equivalent.
+- The write side's view of a host reset still comes through a two-flop
+  synchronizer, so pushes are accepted for up to two `clk_timer` edges
+  into a host reset and then dropped with the buffer's contents, and
+  `dma_req[2e]` can stay high that long. No port acknowledges a transfer
+  there, and this was reasoned, not tested.
 - The LEF abstract's obstructions end 2.3 um short of the east die edge
   (E9), outside the core.
