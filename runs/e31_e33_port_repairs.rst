@@ -124,7 +124,8 @@ E33's ECO took setup from -0.974 ns routed to +0.029 ns and hold from
    after    slow setup   0.029 tns     0.000 hold   0.080  fast setup   2.824 tns     0.000 hold   0.051
 
 Sign-off of E33's build from the checkout with ``--record`` read SIGNOFF
-PASS (29 passed, the lock compared). The own checks of ``make
+PASS (29 passed, the lock compared), and a second run comparing the
+recorded figures read SIGNOFF PASS (30 passed). The own checks of ``make
 final-checks`` in E33's build folder passed except power and the
 clock-tree targets:
 

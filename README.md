@@ -16,8 +16,9 @@ the locked limits compared. Setup is met by 0.029 ns and hold by 0.051 ns
 over every mode and corner; DRC, LVS, antennas, electrical limits, port
 skew, clock-pin slew, IR, crossings and equivalence pass, and the bench
 passes on the RTL, the synthesized and the final netlist. That run wrote
-`runs/signoff.csv` with `--record`; the same sign-off from the head,
-comparing the recorded figures, is given in `runs/e31_e33_port_repairs.rst`.
+`runs/signoff.csv` with `--record`, and the same sign-off from the
+checkout, comparing the recorded figures, read SIGNOFF PASS with 30
+passed.
 
 E33 is the layout of the RTL after six faults found at the ports were
 mended (design review D1 to D6): the host side's handling of host and
