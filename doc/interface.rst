@@ -339,8 +339,8 @@ Update-IR and Update-DR.
      - 32 bits, 0x17A0_1001
    * - 0b1000
      - BIST_CTRL
-     - 2 bits, [0] REQUEST, [1] CLKSEL; captures its value, updates on the
-       falling ``tck`` edge in Update-DR
+     - 2 bits, [0] REQUEST, [1] CLKSEL; captures its value, updates at
+       Update-DR
    * - 0b1001
      - BIST_STATUS
      - 5 bits as BIST_STATUS above, captured at Capture-DR
