@@ -19,13 +19,14 @@ export CTS_DB = $(BUILD)/cts/riom_tpu.odb
 export GRT_DB = $(BUILD)/grt/riom_tpu.odb
 export ROUTE_DB = $(BUILD)/route/riom_tpu.odb
 export ECO_DB = $(BUILD)/eco/riom_tpu.odb
+export TRIM_DB = $(BUILD)/trim/riom_tpu.odb
 export FINAL_DB = $(BUILD)/final/riom_tpu.odb
 export FINAL_DEF = $(BUILD)/final/riom_tpu.def
 export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route eco finish gds views signoff final-checks check-layout power ir ir-stage views-check bist-fault ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco trim finish gds views signoff final-checks check-layout power ir ir-stage views-check bist-fault ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -74,12 +75,16 @@ route: grt
 # Repair on the routed database, as a stage of its own so that a change to
 # it leaves the routed database in place.
 eco: route
-	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(ROUTE_DB) flow/eco.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/eco.tcl)
+
+# Clock-tree trims on the ECO's routed database, with their repairs
+trim: eco
+	$(call stage,trim,$(ECO_DB) flow/trim.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),TRIM ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/trim.tcl)
 
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.
-finish: eco
-	$(call stage,final,$(ECO_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
+finish: trim
+	$(call stage,final,$(TRIM_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
 	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/final/riom_tpu.png klayout -zz -r flow/picture.py)
 
 gds: finish

@@ -142,6 +142,15 @@ export ECO_CHAIN_HOP     = 60
 export ECO_REPAIR_SEQUENCE = $(PLACE_REPAIR_SEQUENCE)
 export ECO_PORT_BUFFER   = sg13g2_buf_4
 
+# TRIM
+# Clock-tree trims on the ECO's routed database (flow/trim.tcl): the margin
+# below each clock's insertion target (CTS_INSERTION_TARGET) to which the
+# latest pins are brought, the cell of the quiet trees and of the tree
+# buffers below a target, and the cell that those tree buffers become.
+export TRIM_TREE_MARGIN  = 0.05
+export TRIM_TREE_CELL    = sg13g2_buf_4
+export TRIM_UPSIZE_CELL  = sg13g2_buf_8
+
 # FINISH
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export CELL_GDS          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
