@@ -93,11 +93,14 @@ proc latest_pin {clock} {
 
 # Worst slacks of the cells clocked below a net, in the given modes: setup
 # and hold at their data inputs, and setup and hold of the paths from their
-# outputs
+# outputs. The session stays in func between the steps, and another mode is
+# read only for its turn (read_mode reads the whole SDC again).
 proc slacks_below {net modes} {
   set result {10.0 10.0 10.0 10.0}
   foreach mode $modes {
-    read_mode $mode
+    if {$mode ne "func"} {
+      read_mode $mode
+    }
     foreach sink [clocked_below $net] {
       set inst [lindex $sink 0]
       foreach iterm [$inst getITerms] {
@@ -118,8 +121,10 @@ proc slacks_below {net modes} {
         }
       }
     }
+    if {$mode ne "func"} {
+      read_mode func
+    }
   }
-  read_mode func
   return $result
 }
 
