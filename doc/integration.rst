@@ -181,8 +181,9 @@ corner.
    * - ``tck``
      - 0.665
      - 0.429
-     - 0.293 The three clocks are
-asynchronous to each other. Each crossing inside the block passes a
+     - 0.293
+
+The three clocks are asynchronous to each other. Each crossing inside the block passes a
 two-flop synchronizer, a Gray pointer or data held under a synchronized
 request, and its paths are bounded by a maximum delay of 7.0 ns without a
 hold check.
