@@ -729,4 +729,24 @@ that stopped before global or detailed routing.
      - 0
      - 0
      - 39,662 cells without fill, 708,391
-     - port repairs: idle 15.23%, 155 ungated flops; the README's figures
+     - port repairs: idle 15.23%, 155 ungated flops
+   * - E30 again
+     - f9c9550
+     - ``make gds`` and ``make power`` from a clean checkout, eight threads, to measure E33's idle power against E30's
+     - as E30
+     -
+     -
+     -
+     -
+     -
+     - E34's record: clock trees 6.373 ns and 2.763 ns, idle 14.80%, as E30
+   * - E34
+     - 6d52e49
+     - ``make gds views`` on E33's databases up to routing; the ECO stage again (same database), then the trim stage, finish and views; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS; own checks failed the shared power and the ``clk_timer`` tree targets
+     - +0.029 before the trims, +0.033 after them, +0.033 at sign-off
+     - 0.0
+     - -0.067 slow with the trims routed; +0.050 fast, +0.069 typical, +0.080 slow at sign-off
+     - 0
+     - 0
+     - 39,692 cells without fill, 708,351
+     - clock-tree trims: idle 14.60%, clk_timer 6.24 ns and 2.66 ns, clk_host 2.40 ns; the README's figures
