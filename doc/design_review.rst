@@ -6,10 +6,9 @@ second time after the specification was written, and a third time for the
 changes made during timing closure (the registered capture-level request,
 the clock-tree plan, the scan chain order and the core size), and a fourth
 time for the port-register and macro-clock steps added to the clock-tree
-plan after run E12, by one reviewer given only the requirements and the
-changed section. Each row gives the failing
-case that was shown, its severity, the fix now in the specification, and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+plan after run E12, from the requirements and the changed section alone.
+Each row gives the failing case that was shown, its severity, the fix now
+in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -255,7 +254,7 @@ Closure review
 Review of the clock-tree change
 -------------------------------
 
-The reviewer read the requirements and the section "Clock trees" of the
+The review read the requirements and the section "Clock trees" of the
 specification with the two steps added after E12 (port registers brought
 to the mean at the tree stage; macro clocks advanced and far clock pins
 buffered in the ECO). The runs named below were made before the review;
@@ -329,8 +328,8 @@ each row says what they show and what was not run.
      - The section now says where the ECO clocks a macro ahead.
      - ``flow/clock_report.tcl`` on the final database, runs E20
        (``clk_timer`` 3.40 to 6.13 ns), E23 (3.40 to 6.25 ns), E24
-       (3.41 to 6.24 ns) and E30 (3.61 to 6.37 ns), over the 6.0 ns and
-       2.5 ns targets, in
+       (3.41 to 6.24 ns), E30 (3.61 to 6.37 ns), E33 (3.58 to 6.67 ns) and
+       E34 (3.58 to 6.24 ns), over the 6.0 ns and 2.5 ns targets, in
        ``signoff/pending``
    * - G6
      - A two-port macro's advance does not name the port or the corner
@@ -354,7 +353,7 @@ Review of the gated pointer synchronizers
 
 The capture buffers' pointer synchronizers were given clock gates of their
 own, opened by the other side's activity flag, to bring idle power down
-(specification, "Capture buffer"). The reviewer read the requirements and
+(specification, "Capture buffer"). The review read the requirements and
 the changed sections of the specification (capture buffer, clock gating and
 resets), not the RTL.
 

@@ -72,7 +72,7 @@ over a ``clk_timer`` period); both were worded on the branch. Sign-off's
 mutation run left one new survivor, engine 0's ``write_active``
 synchronizer inverted, which keeps the host side's copy of the level still
 during a push burst. A status check during a 240-push burst kills it (level
-1 read 368 ns into the burst, against 14 to 29). Two mutants that we wrote
+1 read 368 ns into the burst, against 14 to 29). Two mutants written
 by hand failed the bench as it was: the gate without its two hold edges and
 the read-pointer gate without its host-reset term. A third, the
 write-pointer gate without its clear term, survives the bench: after a timer

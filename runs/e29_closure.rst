@@ -13,9 +13,9 @@ Idle power: the chains ahead of the gates
 -----------------------------------------
 
 After the synchronizers were gated, the clock trees that keep running in
-idle took 2.41 of E25's 3.35 mW. We walked those trees on E28's final
+idle took 2.41 of E25's 3.35 mW. Those trees were walked on E28's final
 database (the same routed design as E25) from ``clk_timer`` and
-``clk_host`` down to the first clock gate, and read each cell's idle power
+``clk_host`` down to the first clock gate, with each cell's idle power read
 with the bench's idle activity. The tree builder balances each gated branch
 with a chain of its root cell, ``sg13g2_buf_4``, at about 0.13 ns a stage,
 and the chains ahead of the gates and of the ungated registers' tree are
@@ -78,7 +78,7 @@ Setup: the next-address loop of E25 to E28
 ------------------------------------------
 
 E28's hold round had a macro clock delay step, which found no port to
-delay, and the cause was not traced then. We read it again on E28's ECO
+delay, and the cause was not traced then. It was read again on E28's ECO
 database with the parasitics of its last extraction. The step did find
 engine 1's field 0, with port A at -0.039 ns on its inputs, +0.183 ns on
 its outputs and +0.137 ns of input hold. Every cell that it tried cost too

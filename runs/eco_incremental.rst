@@ -7,7 +7,7 @@ The stage took about 46 minutes, and the new routes found new detours.
 Setup repair ended at -0.373 ns on placement estimates behind the extracted
 nets, and the stage measured -1.443 ns once the whole design had been routed
 again. Incremental routing had been tried before and had stopped with
-GRT-0703 and DRT-1010. We reproduced both messages on a copy of the R6
+GRT-0703 and DRT-1010. Both messages were reproduced on a copy of the R6
 routed database.
 
 GRT-0703
@@ -157,7 +157,7 @@ overflow stays 0.
 Sign-off
 --------
 
-We ran ``signoff run signoff/riom_tpu.toml --only timing,routing,antenna``
+``signoff run signoff/riom_tpu.toml --only timing,routing,antenna`` ran
 on the finish stage's result of the new stage:
 
 .. code-block:: text

@@ -21,7 +21,7 @@ mode, but global route did not converge.
 to R4. The macros block Metal2 and Metal4, the only vertical signal layers,
 and the two abutted columns spanned the whole macro field, so 113 nets
 between a channel and its band (BIST compare bits, pushes, the BIST address,
-the BIST clock) were drawn straight over a macro. We opened a gap between the
+the BIST clock) were drawn straight over a macro. A gap was opened between the
 columns and compared two widths from the same RTL:
 
 .. list-table::

@@ -21,7 +21,7 @@ The worst paths were of two kinds:
 * ``A_DOUT`` to the fetch register through the forwarding multiplexer, with
   unsized gates driving 0.15 pF (1.9 ns slew), -2.49 ns.
 
-We concluded that the registers that sample ``DOUT`` must be held beside the
+The conclusion was that the registers that sample ``DOUT`` must be held beside the
 macros, and that timing repair was needed at placement. The scan check also
 failed here: nine chains of 555 flops against the 500 planned. With ten scan
 ports fixed, the limit was raised to the measured length and the

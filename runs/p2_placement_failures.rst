@@ -20,7 +20,7 @@ legalizer:
    Total Placement Failures:        643
    [ERROR DPL-0036] Detailed placement failed.
 
-We saved the unlegalized database and listed the failing cells by place and
+The unlegalized database was saved and its failing cells listed by place and
 group. All 509 to 643 of them were repair buffers and shared gates with no
 group, lying in the sequencer channels and capture bands. The legalizer keeps
 every cell that is not a member out of a region, so these cells had to leave
