@@ -5,17 +5,18 @@ Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,212.80 um by
 1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E33 (commit e005ae7, ``make gds views`` at eight threads from the
-databases of run E31 up to the clock tree) unless a line says otherwise.
+run E34 (commit 6d52e49, ``make gds views`` at eight threads on the
+databases of run E33 up to routing, with the clock-tree trims) unless a
+line says otherwise.
 
-Sign-off of run E33's build reads SIGNOFF PASS. The block does not yet meet
-all its requirements: idle power, the shared power budget and the clock
-tree's targets miss in the project's own checks (see "Open items").
+Sign-off of run E34's build reads SIGNOFF PASS. The block does not yet meet
+all its requirements: the shared power budget and the ``clk_timer`` tree's
+targets miss in the project's own checks (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E33 by
+The table is printed from the routed DEF of run E34 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -135,14 +136,14 @@ Clocks
      - 7.142 (140 MHz)
      - 40.0
      - 0.2
-     - 3.58 to 6.67
+     - 3.58 to 6.24
      - engines, write side of the capture buffers, timer side of the host
        bridge, BIST
    * - ``clk_host``
      - 10.0 (100 MHz)
      - 40.0
      - 0.3
-     - 1.57 to 2.50
+     - 1.56 to 2.40
      - host interface, read side of the capture buffers
    * - ``tck``
      - 40.0 (25 MHz)
@@ -160,7 +161,7 @@ The port budgets (see "Port budgets") count from each clock's mean arrival
 at the block's registers. The views stage measures it from the clock pin at
 each corner, with one corner loaded and without the assumed clock driver
 (``views/mean_arrival.txt``). Sign-off, which counts the assumed
-``sg13g2_buf_8`` driver in, reads 4.678, 1.979 and 0.786 ns at the slow
+``sg13g2_buf_8`` driver in, reads 4.678, 1.991 and 0.786 ns at the slow
 corner.
 
 .. list-table::
@@ -175,9 +176,9 @@ corner.
      - 2.862
      - 1.904
    * - ``clk_host``
-     - 1.851
-     - 1.172
-     - 0.788
+     - 1.863
+     - 1.179
+     - 0.792
    * - ``tck``
      - 0.665
      - 0.429
@@ -382,11 +383,13 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E33 measured 0.37% (4.0 mV) in
-sign-off. The project's own solve per workload (``scripts/ir.sh``, the same
-ten pins a rail) reads 0.83% on ``VSS`` at full load and 1.03% at 1.25
-times full load (0.80% on ``VDD``), which leaves the chip at least 0.97%
-from its supply to the taps. Partial load reads 0.52% and idle 0.44%.
+pins of each rail as the sources. Run E34 measured 0.37% (4.0 mV) on
+``VSS`` and 0.36% on ``VDD`` in sign-off. The project's own solve per
+workload (``scripts/ir.sh``, the same ten pins a rail) reads 0.82% on
+``VSS`` and 0.62% on ``VDD`` at full load, and 1.03% on ``VSS`` and 0.78%
+on ``VDD`` at 1.25 times full load, which leaves the chip at least 0.97%
+from its supply to the taps. Partial load reads 0.52% on ``VSS`` and 0.47%
+on ``VDD``, idle 0.41% on ``VSS`` and 0.43% on ``VDD``.
 
 Hand-off views
 --------------
@@ -427,7 +430,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E33 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E34 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -459,6 +462,6 @@ Open items
 ----------
 
 The README's table of targets and measured results gives the latest figures,
-and ``signoff/pending`` lists each miss with its cause. We do not copy them
-here because they change with each run. The views above are made from run
-E33 without the assumed input drivers.
+and ``signoff/pending`` lists each miss with its cause. They are not
+repeated here, since they change with each run. The views above are made
+from run E34 without the assumed input drivers.

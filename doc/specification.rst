@@ -16,8 +16,8 @@ of the main sizes.
 Units
 -----
 
-We use these modules. Names start with ``tpu_`` and each module has its own
-file under ``rtl/``.
+The design has these modules. Names start with ``tpu_`` and each module has
+its own file under ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -731,8 +731,8 @@ clock.
 
 The first synthesis (Yosys, slow-corner library, delay-mapping ABC script)
 gave 17,204 logic cells at ``HR_UNITS`` 24 and 19,312 at 32, without buffers
-and ties, against the 29,000 that the requirements estimate. We set
-``HR_UNITS`` to 32, the value nearest the estimate. The remaining gap comes
+and ties, against the 29,000 that the requirements estimate. ``HR_UNITS`` is 32, the
+value nearest the estimate. The remaining gap comes
 from leaner units than the plan's estimate (pin units of 24 cells instead of
 50, a 1,000-cell BIST controller per engine, a 2,800-cell sequencer), and no
 logic is added to reach a size. Flops are 5,352 of the cells and about two
@@ -743,7 +743,7 @@ records): the hierarchy is kept through mapping, so that the floorplan can
 find whole units by name, and carries use a Kogge-Stone structure. With the
 per-field read registers and the stamp multiplexer as its own unit, the
 synthesized netlist has 24,794 logic cells by the sign-off count (26,067
-cells in all) and 5,663 flops (run E33).
+cells in all) and 5,663 flops (run E34).
 
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. The scan
 netlist has 0.532 mm2 of standard cells. The routed block E6 grew that 1.40
@@ -780,7 +780,7 @@ ceiling.
    * - core
      - 2,188.80 um by 1,360.80 um, 2.979 mm2
    * - standard cells, scan netlist
-     - 0.534 mm2, 1.33 times that after routing (run E33)
+     - 0.534 mm2, 1.33 times that after routing (run E34)
    * - macros
      - 0.963 mm2
 
