@@ -4,8 +4,8 @@ set_thread_count $::env(THREADS)
 # CLOCK-TREE TRIMS
 # On the ECO's routed database: delay stages ahead of a clock gate whose
 # registers come later than a clock's insertion target are removed, the
-# free-running trees of ungated registers are built of smaller buffers and
-# rebalanced, and tree buffers on the latest remaining paths are made
+# free-running trees of ungated registers get smaller buffers where their
+# registers allow, and tree buffers on the latest remaining paths are made
 # larger. Setup sizing and hold repair follow, and only the changed nets
 # are routed again.
 read_db $::env(ECO_DB)
@@ -91,6 +91,17 @@ proc latest_pin {clock} {
   return [list [get_pins $latest] $time]
 }
 
+# The latest pin of a clock, its arrival and its clock net, where it lies
+# above the clock's insertion target less the margin; empty otherwise
+proc over_target {clock target} {
+  lassign [latest_pin $clock] pin time
+  if {$time <= $target - $::env(TRIM_TREE_MARGIN)} {
+    return {}
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [list $pin $time [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+}
+
 # Worst slacks of the cells clocked below a net, in the given modes: setup
 # and hold at their data inputs, and setup and hold of the paths from their
 # outputs. The session stays in func between the steps, and another mode is
@@ -149,26 +160,19 @@ proc slack_text {slacks} {
 
 # LATE GATE CHAINS
 # The tree builder balances each clock gate's branch with a chain of delay
-# stages ahead of the gate. On E33 the host bridge's read data registers,
-# below a gate and a tree of five levels, were the latest clock pins of
-# clk_timer at 6.67 ns, behind three stages that ran 200 um away from the
-# gate and back (0.98 ns). Their own clock paths had 3.8 ns of setup to
-# spare (their worst input, 0.245 ns, is a max-delay path from the host
-# side that the clock does not move), and their hold delay cells lengthened
-# that path. While a clock's latest pin lies above its insertion target
-# less the margin, the stage nearest to that pin's gate is removed, if it
-# clocks nothing but the gate; it is put back where the cells below the gate
-# would lose setup that they had in func or bist.
+# stages ahead of the gate, and a chain can keep the gate's registers later
+# than their own paths need (runs/e34_clock_trims.rst). While a clock's
+# latest pin lies above its insertion target less the margin, the stage
+# nearest to that pin's gate is removed, if it clocks nothing but the gate;
+# it is put back where the cells below the gate would lose setup that they
+# had in func or bist. A max-delay path from another clock, which the clock
+# does not move, keeps its slack.
 proc late_gate_chains {block} {
   set lines {}
   set removed 0
   foreach {clock target} $::env(CTS_INSERTION_TARGET) {
-    set ceiling [expr {$target - $::env(TRIM_TREE_MARGIN)}]
-    while {1} {
-      lassign [latest_pin $clock] pin time
-      if {$time <= $ceiling} break
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {[llength [set late [over_target $clock $target]]]} {
+      lassign $late pin time net
       set gate NULL
       while {1} {
         set driver [net_driver $net]
@@ -212,10 +216,9 @@ proc late_gate_chains {block} {
 
 # QUIET TREES
 # While the engines are halted, the clock runs on through the trees of the
-# ungated registers: synchronizers, reset holds, request registers. On E33
-# the tree builder made them of sg13g2_buf_8, 37 cells under clk_timer and
-# 17 under clk_host, which drew 0.83 mW of the 3.19 mW in idle, where
-# sg13g2_buf_4 drives each of those nets within the clock-pin slew bound.
+# ungated registers: synchronizers, reset holds, request registers. The tree
+# builder makes them of its largest buffer, where a smaller one drives most
+# of those nets within the clock-pin slew bound.
 # Tree buffers whose loads are all ungated registers, none of them a port
 # register (sign-off bounds those against the mean arrival), are made
 # smaller from the leaves up, where the clock pins below keep their slew
@@ -344,11 +347,10 @@ proc quiet_trees {block} {
 }
 
 # LATE TREE BUFFERS
-# On E33 the latest clk_host pin, 2.501 ns against the 2.5 ns target, was
-# engine 0's capture macro port B, where an sg13g2_buf_4 below the port's
-# clock mux drove 350 um of wire into an sg13g2_buf_16 (0.29 ns). While a
-# clock's latest pin lies above its insertion target less the margin, the
-# tree buffers of the smaller cell on its path up to its gate or mux are
+# A tree buffer of the smaller cell can drive a long wire into a large
+# buffer on the path of a clock's latest pin. While a clock's latest pin
+# lies above its insertion target less the margin, the tree buffers of the
+# smaller cell on its path up to its gate or mux are
 # made larger, the slowest first, where that moves the pin earlier and the
 # cells below keep their clock-pin slew and their setup in func and bist.
 proc late_tree_buffers {block} {
@@ -358,12 +360,8 @@ proc late_tree_buffers {block} {
   set made 0
   set tried [dict create]
   foreach {clock target} $::env(CTS_INSERTION_TARGET) {
-    set ceiling [expr {$target - $::env(TRIM_TREE_MARGIN)}]
-    while {1} {
-      lassign [latest_pin $clock] pin time
-      if {$time <= $ceiling} break
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    while {[llength [set late [over_target $clock $target]]]} {
+      lassign $late pin time net
       set candidates {}
       while {1} {
         set driver [net_driver $net]
