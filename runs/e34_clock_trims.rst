@@ -197,4 +197,7 @@ What is still open
   registers keep their ``sg13g2_buf_8``.
 - E34 was not built from a clean checkout in one piece. Its stages up to
   the ECO are E33's (E31's up to the tree), and the ECO stage was repeated
-  byte for byte; the trim stage ran once.
+  byte for byte. The trim stage ran a second time with the next commit's
+  ``flow/trim.tcl``, whose comments state the steps without E33's figures
+  and whose two late-pin loops share one procedure, and wrote the same
+  database byte for byte (922 s).
