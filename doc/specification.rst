@@ -328,10 +328,7 @@ on that edge. The other direction's flag does not matter, so a CAPTURE of one
 direction takes the first edge of that direction since it last cleared the
 flag, unless a later edge of the other direction finds its own flag clear and
 loads the stamp again, and a CAPTURE of both directions the later of the first
-rising and the first falling edge since then. So where another instruction
-clears the other direction's flag in every loop, as an ANGLE counting rising
-edges on the pin of a falling-only CAPTURE does, a fall followed by a rise
-within one loop leaves the stamp of the rise. The phase is the
+rising and the first falling edge since then. The phase is the
 high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
 single-clock resolution.
 
