@@ -540,6 +540,17 @@ cells, +0.040 to +0.046 ns). Clock pins that stay
 over the slew bound after routing get a clock buffer of their own among
 them.
 
+After the ECO, a trim stage works on the routed tree. While a clock's
+latest pin is later than its target less 0.05 ns, the delay stage ahead of
+that pin's clock gate is removed where it clocks nothing but the gate and
+the gate's registers keep their setup, and the ``sg13g2_buf_4`` tree
+buffers on the pin's path become ``sg13g2_buf_8`` where that moves the pin
+earlier. The ungated registers' trees, which run while the engines are
+halted, get ``sg13g2_buf_4`` in place of ``sg13g2_buf_8`` from the leaves
+up, where clock-pin slew, the registers' setup and the target allow; the
+port registers' trees keep theirs. Hold is then repaired on the trims'
+routed wires.
+
 Resets
 ------
 
