@@ -326,9 +326,9 @@ input level first shows in the input register, when that edge's own flag
 (rising or falling) is clear before the edge or is cleared by an instruction
 on that edge. The other direction's flag does not matter, so a CAPTURE of one
 direction takes the first edge of that direction since it last cleared the
-flag, unless a later edge of the other direction finds its own flag clear and
-loads the stamp again, and a CAPTURE of both directions the later of the first
-rising and the first falling edge since then. The phase is the
+flag, and a CAPTURE of both directions the later of the first rising and the
+first falling edge since then, unless a later edge of either direction finds
+its own flag clear and loads the stamp again. The phase is the
 high-resolution prescaler's count, so with HR_PRESCALE 0 the stamp has
 single-clock resolution.
 
