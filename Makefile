@@ -20,13 +20,14 @@ export GRT_DB = $(BUILD)/grt/riom_tpu.odb
 export ROUTE_DB = $(BUILD)/route/riom_tpu.odb
 export ECO_DB = $(BUILD)/eco/riom_tpu.odb
 export TRIM_DB = $(BUILD)/trim/riom_tpu.odb
+export DIODE_DB = $(BUILD)/diodes/riom_tpu.odb
 export FINAL_DB = $(BUILD)/final/riom_tpu.odb
 export FINAL_DEF = $(BUILD)/final/riom_tpu.def
 export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route eco trim finish gds views signoff final-checks check-layout power ir ir-stage views-check bist-fault ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco trim diodes finish gds views signoff final-checks check-layout power ir ir-stage views-check antenna-strict antenna-cases bist-fault ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -61,13 +62,13 @@ pdn: floorplan
 	$(call stage,pdn,$(FLOORPLAN_DB) flow/pdn.tcl,PDN,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,$(PDN_DB) flow/place.tcl flow/timing.tcl flow/picture.py $(SDC) $(RC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
+	$(call stage,place,$(PDN_DB) flow/place.tcl flow/macro_diodes.tcl flow/timing.tcl flow/picture.py $(SDC) $(RC),PLACE,$(OPENROAD) flow/place.tcl && $(call reports,$(PLACE_DB)))
 
 cts: place
 	$(call stage,cts,$(PLACE_DB) flow/cts.tcl flow/clock_report.tcl flow/scan_hold.tcl $(SDC) $(RC),CTS,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,$(CTS_DB) flow/grt.tcl flow/scan_hold.tcl $(SDC) $(RC),GRT,$(OPENROAD) flow/grt.tcl)
+	$(call stage,grt,$(CTS_DB) flow/grt.tcl flow/macro_diodes.tcl flow/scan_hold.tcl $(SDC) $(RC),GRT,$(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,route,$(GRT_DB) flow/route.tcl $(SDC),ROUTE,$(OPENROAD) flow/route.tcl)
@@ -81,10 +82,15 @@ eco: route
 trim: eco
 	$(call stage,trim,$(ECO_DB) flow/trim.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),TRIM ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/trim.tcl)
 
+# Diodes at the macros' pins whose nets the repairs changed, on the trimmed
+# routed database
+diodes: trim
+	$(call stage,diodes,$(TRIM_DB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco_lib.tcl flow/gaps.tcl $(SDC) $(RC),PLACE GRT ROUTE FINISH CTS,$(OPENROAD) flow/diodes.tcl)
+
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.
-finish: trim
-	$(call stage,final,$(TRIM_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
+finish: diodes
+	$(call stage,final,$(DIODE_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
 	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/final/riom_tpu.png klayout -zz -r flow/picture.py)
 
 gds: finish
@@ -127,7 +133,21 @@ final-checks:
 	$(MAKE) --no-print-directory power || status=1; \
 	$(MAKE) --no-print-directory ir-stage || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# Antenna ratios of the final GDS with the macros' own metal and gates, by
+# the kit's deck made strict (scripts/antenna_strict.sh), and the check
+# itself on two small layouts: a long wire on a gate must fail, the same
+# wire with a diode beside the gate must pass.
+antenna-strict: gds
+	$(call stage,antenna,$(FINAL_GDS) scripts/antenna_strict.sh,,ANTENNA_WORK=$$STAGE_DIR scripts/antenna_strict.sh $(FINAL_GDS) riom_tpu)
+
+antenna-cases:
+	@mkdir -p $(BUILD)/antenna_cases
+	ANTENNA_CASES=$(BUILD)/antenna_cases klayout -zz -r tests/cases/antenna_cases.py
+	! ANTENNA_THREADS=2 ANTENNA_WORK=$(BUILD)/antenna_cases/long_wire scripts/antenna_strict.sh $(BUILD)/antenna_cases/long_wire.gds antenna_case
+	ANTENNA_THREADS=2 ANTENNA_WORK=$(BUILD)/antenna_cases/with_diode scripts/antenna_strict.sh $(BUILD)/antenna_cases/with_diode.gds antenna_case
 
 # Memory BIST with a planted stuck bit and address alias, on the RTL and the
 # final netlist. A case that plants nothing must fail.
@@ -185,4 +205,4 @@ early: place
 	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/trim $(BUILD)/diodes $(BUILD)/final

@@ -68,6 +68,11 @@ export PLACE_SETUP_MARGIN = 0.1
 # Downsizing is left out: on the legal placement it traded the slack of the
 # sequencer's adders for area that the core does not need.
 export PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,clone,split
+# A diode at each macro input and at each cell input that a macro output
+# drives, on the free site nearest the pin and within this distance of it
+# in um (flow/macro_diodes.tcl): the halo's 10 um and the spread of a
+# macro's pins along the row below it.
+export DIODE_REACH       = 25
 export SCAN_TIMER_CHAINS = 9
 export SCAN_MAX_LENGTH   = 600
 export TIE_SEPARATION    = 5

@@ -33,6 +33,16 @@ foreach gap [macro_column_gaps $block] {
   set_global_routing_region_adjustment $gap -layer Metal2 -adjustment $::env(GRT_ADJUST_GAP)
 }
 
+# MACRO PIN DIODES
+# Pins that the tree stage's repairs moved to new nets are served again
+# before the first route (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+set diode_record [open $out/macro_diodes.rpt w]
+lassign [add_macro_diodes $block $::env(DIODE_REACH) macro_diode] new reused
+puts $diode_record "after the tree: $reused diodes connected again, $new new"
+global_connect
+report_macro_diodes $block $::env(DIODE_REACH) $diode_record "after the tree" 1
+
 # GLOBAL ROUTE
 # Overflow stops the stage here, before detailed routing.
 pin_access
@@ -87,6 +97,16 @@ repair_design -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
+
+# Pins that the repairs here moved to new nets are served again.
+lassign [add_macro_diodes $block $::env(DIODE_REACH) macro_diode] new reused
+puts $diode_record "after repair: $reused diodes connected again, $new new"
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/congestion_diodes.rpt
+report_macro_diodes $block $::env(DIODE_REACH) $diode_record "after repair" 1
+close $diode_record
+puts [exec cat $out/macro_diodes.rpt]
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) -ratio_margin $::env(GRT_ANTENNA_MARGIN)

@@ -11,6 +11,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
 
+# MACRO PIN DIODES
+# Each macro input reserves a diode beside it before the cells are placed,
+# and the cells that the macros drive keep room for one (flow/macro_diodes.tcl).
+source flow/macro_diodes.tcl
+set diode_record [open $out/macro_diodes.rpt w]
+puts $diode_record "reserved: [reserve_macro_diodes $block $::env(DIODE_REACH) macro_diode] diodes"
+set padded [pad_macro_loads $block 3]
+puts $diode_record "padded: [llength $padded] cells"
+global_connect
+
 # GLOBAL PLACEMENT
 # Timing-driven placement repairs virtually to weight nets. Its changes are
 # not kept, because they strung long chains of small buffers onto the
@@ -236,6 +246,16 @@ if {[catch {detailed_placement} message]} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -sequence $::env(PLACE_REPAIR_SEQUENCE)
 detailed_placement
+
+# MACRO PIN DIODES
+# Each pin but the clock pins takes its diode once the cells are legal.
+unpad $padded
+lassign [add_macro_diodes $block $::env(DIODE_REACH) macro_diode] new reused
+puts $diode_record "served: $reused reserved diodes connected, $new new"
+global_connect
+report_macro_diodes $block $::env(DIODE_REACH) $diode_record "placed" 1
+close $diode_record
+puts [exec cat $out/macro_diodes.rpt]
 check_placement -verbose
 
 # REPORTS

@@ -36,6 +36,9 @@ step scan scripts/scan_shift.sh build/riom_tpu/place/riom_tpu.odb
 # CLOCK GATING
 step gating make check-gating
 
+# STRICT ANTENNA CHECK ON ITS TWO SMALL LAYOUTS
+step antenna-cases make antenna-cases
+
 # CONSTRAINTS ON THE PLACED DATABASE
 step early signoff run signoff/riom_tpu.toml --early build/riom_tpu/place/riom_tpu.odb --out build/signoff/ci-early
 
