@@ -85,7 +85,7 @@ trim: eco
 # Diodes at the macros' pins whose nets the repairs changed, on the trimmed
 # routed database
 diodes: trim
-	$(call stage,diodes,$(TRIM_DB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco_lib.tcl flow/gaps.tcl $(SDC) $(RC),PLACE GRT ROUTE FINISH CTS,$(OPENROAD) flow/diodes.tcl)
+	$(call stage,diodes,$(TRIM_DB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),PLACE ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/diodes.tcl)
 
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.

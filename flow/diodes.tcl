@@ -28,23 +28,57 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 source flow/gaps.tcl
 source flow/eco_lib.tcl
+source flow/scan_hold.tcl
 source flow/macro_diodes.tcl
 
 set record [open $out/diodes.rpt w]
 fconfigure $record -buffering line
 report_macro_diodes $block $::env(DIODE_REACH) $record "before"
 set before [connections $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [masters $block]
 lassign [add_macro_diodes $block $::env(DIODE_REACH) macro_diode 0] new reused
 set removed [remove_free_diodes $block macro_diode]
 puts $record "served: $reused diodes connected again, $new new, $removed free diodes removed"
 set changed [expr {$new + $reused + $removed}]
 if {$changed} {
   global_connect
-  route_changed $block $record diodes diodes $masters $before
+  set before [route_changed $block $record diodes diodes $masters $before]
+}
+
+# REPAIR
+# The diodes' load and the rerouted nets are timed on extracted parasitics,
+# and a setup or hold miss in any mode gets the trim stage's repair round.
+proc worst_slacks {} {
+  set worst INF
+  foreach mode {func bist shift} {
+    read_mode $mode
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+  }
+  read_mode func
+  return $worst
+}
+if {$changed} {
+  write_db $out/routed.odb
+  extract $out/routed.odb $out
+  file delete $out/routed.odb
+  puts $record [summary "routed"]
+  set worst [worst_slacks]
+  puts $record [format "worst slack over the modes: %.3f ns" $worst]
+  if {$worst < 0} {
+    set before [repair_round $block $record diodes $before]
+    set missing_after_repair [report_macro_diodes $block $::env(DIODE_REACH) $record "after repair"]
+    if {$missing_after_repair} {
+      lassign [add_macro_diodes $block $::env(DIODE_REACH) macro_diode 0] new reused
+      puts $record "served after repair: $reused diodes connected again, $new new"
+      set masters [masters $block]
+      global_connect
+      set before [route_changed $block $record "diodes after repair" diodes_repair $masters $before]
+    }
+  }
 }
 set missing [report_macro_diodes $block $::env(DIODE_REACH) $record "after"]
 check_antennas -report_file $out/antenna.rpt
@@ -56,11 +90,10 @@ write_db $out/riom_tpu.odb
 # REPORTS
 if {$changed} {
   extract $out/riom_tpu.odb $out
-  puts $record [summary "after"]
-  read_mode bist
-  puts $record [summary "bist"]
-  read_mode shift
-  puts $record [summary "shift"]
+  foreach mode {func bist shift} {
+    read_mode $mode
+    puts $record [summary $mode]
+  }
   read_mode func
 }
 close $record

@@ -81,6 +81,14 @@ proc db_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+proc masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 # HOLD LEFTOVERS
 # repair_timing -hold leaves some endpoints in every round (RSZ-0064), on
 # E9 the scan inputs' first flops in shift (-0.717 ns) and a BIST enable
@@ -228,4 +236,46 @@ proc route_changed {block record label suffix masters before} {
     }
   }
   return [connections $block]
+}
+
+# SETUP AND HOLD ROUND
+# As in the ECO's hold round: cells of paths short of the setup margin are
+# resized, then hold is repaired in each mode, and each endpoint still short
+# gets a delay cell of its own, named after ROUND. Only the changed nets are
+# routed again. BEFORE holds the connections before the repair, and the
+# connections after it are returned.
+proc repair_round {block record round before} {
+  set masters [masters $block]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
+  read_mode bist
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
+  foreach mode {shift bist func} {
+    read_mode $mode
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    if {$mode eq "shift"} {
+      puts $record "repair: [scan_hold_branches $block $existing]"
+    }
+    puts $record "repair: [hold_leftovers $block $record $round $mode]"
+  }
+  read_mode func
+  puts $record [summary "repaired"]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  puts $record "repair: $resized cells resized, $added cells added"
+  if {$resized || $added} {
+    set before [route_changed $block $record repair repair $masters $before]
+  } else {
+    puts $record "repair: nothing changed, not routed"
+  }
+  return $before
 }

@@ -402,14 +402,6 @@ proc late_tree_buffers {block} {
   return "late tree buffers: $made made larger\n  [join $lines "\n  "]"
 }
 
-proc masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
 proc latest_pins {record label} {
   foreach clock [dict keys $::env(CTS_INSERTION_TARGET)] {
     lassign [latest_pin $clock] pin time
@@ -433,41 +425,8 @@ latest_pins $record "trims routed"
 puts $record [summary "routed"]
 
 # REPAIR
-# As in the ECO's hold round: cells of paths short of the setup margin are
-# resized, then hold is repaired in each mode, and each endpoint still short
-# gets a delay cell of its own.
-set masters [masters $block]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
-read_mode bist
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -verbose
-foreach mode {shift bist func} {
-  read_mode $mode
-  set existing [dict create]
-  foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  if {$mode eq "shift"} {
-    puts $record "repair: [scan_hold_branches $block $existing]"
-  }
-  puts $record "repair: [hold_leftovers $block $record trim $mode]"
-}
-read_mode func
-puts $record [summary "repaired"]
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts $record "repair: $resized cells resized, $added cells added"
-if {$resized || $added} {
-  set before [route_changed $block $record repair repair $masters $before]
-} else {
-  puts $record "repair: nothing changed, not routed"
-}
+# As in the ECO's hold round (repair_round in flow/eco_lib.tcl).
+set before [repair_round $block $record trim $before]
 check_antennas -report_file $out/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
