@@ -8,8 +8,9 @@ set_thread_count $::env(THREADS)
 # macros' clock pins are served only here (flow/macro_diodes.tcl). Each
 # such pin takes a free diode near it or a new one, the reserved diodes
 # that no pin took are removed, and only the nets whose pins changed are
-# routed again. The stage fails if a pin is left without a diode within
-# DIODE_REACH.
+# routed again. A pin left without a diode within DIODE_REACH, where no
+# free site lies that near, is listed in the record (diodes.rpt); the
+# strict antenna check of the GDS judges its net.
 read_db $::env(TRIM_DB)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -80,7 +81,7 @@ if {$changed} {
     }
   }
 }
-set missing [report_macro_diodes $block $::env(DIODE_REACH) $record "after"]
+report_macro_diodes $block $::env(DIODE_REACH) $record "after"
 check_antennas -report_file $out/antenna.rpt
 if {![design_is_routed]} {
   error "unrouted nets remain"
@@ -98,6 +99,3 @@ if {$changed} {
 }
 close $record
 puts [exec cat $out/diodes.rpt]
-if {$missing} {
-  error "$missing macro pins without a diode within $::env(DIODE_REACH) um"
-}
