@@ -725,6 +725,18 @@ TopMetal1 stacks through the Metal5 straps). Each rail is fed from five TopMetal
 edge and five on the south edge, at x = (2k+1)W/10, landing on TopMetal1
 pins.
 
+Every signal input of a macro, and every cell input that a macro output
+drives, has an ``sg13g2_antennanp`` diode on its net within 25 um of the pin.
+The macros' abstract states each pin's own wire and gate area but not how
+the metal inside the macro joins its gates and drivers, and the kit's rule
+counts a diode or driver only from the metal layer that joins it, so a net
+across a macro's edge can break the antenna ratio in the GDS while
+``check_antennas`` passes it. The input diodes stand in the rows just
+outside each macro's halo on its pin side, placed before the cells
+(``flow/macro_diodes.tcl``). The final GDS is checked with the kit's KLayout
+antenna deck made strict in that way, macros included
+(``scripts/antenna_strict.sh``).
+
 Main sizes
 ----------
 

@@ -750,3 +750,23 @@ that stopped before global or detailed routing.
      - 0
      - 39,692 cells without fill, 708,351
      - clock-tree trims: idle 14.60%, clk_timer 6.24 ns and 2.66 ns, clk_host 2.40 ns; the README's figures
+   * - E34 again
+     - 5823e20
+     - ``make gds`` from a clean checkout at eight threads, and the strict antenna check on its routed database and its final GDS
+     - as E34 (ECO +0.029, trims +0.033)
+     - 0.0
+     - as E34
+     - 0
+     - 0
+     - 39,692 cells without fill, 708,351
+     - E35: the check on E34's layout (229.0, 210.5, 203.7 and 200.6 against 200)
+   * - E35
+     - 4cfa245
+     - ``make gds views`` from synthesis at eight threads with the macro pin diodes (the diode stage run again after its first run stopped on two pins over 25 um); sign-off of its build from the checkout with ``--record`` read SIGNOFF FAIL on setup; the strict antenna check found no macro net over the limit and one cell net at 200.4
+     - -1.004 at global route, -0.149 after the ECO and the trims, -0.126 after the diode stage and at sign-off
+     - -0.285
+     - -0.709 slow at the ECO's start; +0.050 fast, +0.084 slow after the diode stage
+     - 0
+     - 0
+     - 45,645 cells without fill, 750,525
+     - E35: diodes at the macros' pins; utilization 57.52%

@@ -8,78 +8,80 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E34 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E35 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-Sign-off passes: `signoff run signoff/riom_tpu.toml` from the checkout on
-the build of E34 (commit 6d52e49) reads **SIGNOFF PASS** (29 passed), with
-the locked limits compared. Setup is met by 0.033 ns and hold by 0.050 ns
-over every mode and corner; DRC, LVS, antennas, electrical limits, port
-skew, clock-pin slew, IR, crossings and equivalence pass, and the bench
-passes on the RTL, the synthesized and the final netlist. That run wrote
-`runs/signoff.csv` with `--record`, and the same sign-off from the
-checkout, comparing the recorded figures, read SIGNOFF PASS with 30
-passed.
+The layout of the head is **E35** (flow of commit 4cfa245, `make gds
+views` from synthesis at eight threads): E34's design and floorplan with an
+`sg13g2_antennanp` diode beside every macro input and every cell input that
+a macro output drives (`flow/macro_diodes.tcl`, `runs/e35_macro_diodes.rst`).
+E34's GDS broke the kit's antenna rule at four nets once the macros' own
+metal and gates are counted and a diode or driver counts only from the
+metal that joins it (229.0, 210.5, 203.7 and 200.6 against 200), which
+sign-off's antenna check, reading the macros' abstracts, passed.
 
-E34 is the layout of the RTL after the six port repairs of design review
-D1 to D6: E33's routed and repaired database with the clock-tree trims of
-`make trim` (`runs/e34_clock_trims.rst`).
-
-The design is **not signed off** against the requirements as a whole: two
-of the project's own checks miss, and `make final-checks` ends in an error
-for them. The shared power C is 14.6% of full load against the 10% of
-design review case R6, and the `clk_timer` tree is over the specification's
-targets (3.58 to 6.24 ns, a spread of 2.66 ns, against 6.0 ns and 2.5 ns).
-Idle power (14.6% against 15%) and the `clk_host` tree (2.40 ns against
-2.5 ns) pass. Each miss stands in `signoff/pending` with its figure, its
-cause and the attempts that missed it (see "Open items").
+E35 is **not signed off**: `signoff run signoff/riom_tpu.toml --record`
+from the checkout on E35's build reads SIGNOFF FAIL (27 passed; failed:
+slack, clocks). Setup misses by 0.126 ns in `func` and `bist` at the slow
+corner (E34: met by 0.033 ns), and the `clk_timer` port registers lie
+0.597 ns from the mean arrival against 0.5 ns. Both stand in
+`signoff/pending`, so a run with the pending list reads SIGNOFF OPEN.
+The strict antenna check (`make antenna-strict`) finds no macro net over
+the limit and fails one cell net at 200.4. The project's own checks also
+miss the shared power C (14.99% against 10%), the `clk_timer` tree targets
+(6.376 ns and 2.908 ns against 6.0 ns and 2.5 ns) and utilization (57.52%
+against 56% within one point); `make final-checks` ends in an error for
+them. E34 (commit 6d52e49) read SIGNOFF PASS; its figures are in
+`runs/e34_clock_trims.rst`.
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml --record` from the checkout on E34's build, own
-checks from `make final-checks` in E34's build folder. Runs are named as in
+signoff/riom_tpu.toml --record` from the checkout on E35's build, own
+checks from `make final-checks` in E35's build folder. Runs are named as in
 `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | +0.033 ns | 6d52e49, E34 sign-off |
-| `shift` setup | >= 0 | +0.222 ns | 6d52e49, E34 sign-off |
-| hold, every mode and corner | >= 0 | +0.080 ns slow, +0.069 ns typical, +0.050 ns fast | 6d52e49, E34 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (worst capacitance 288 fF against 300 fF) | 6d52e49, E34 sign-off |
-| clock-pin slew at typical | <= 150 ps | 107 ps | 6d52e49, E34 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.419 ns at slow, 0.252 ns typical, 0.188 ns fast, 0 of 200 over; `clk_host` 0.144 ns and `tck` 0.135 ns at slow | 6d52e49, E34 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.58 to 6.24 ns (spread 2.66 ns), over the 6.0 ns and 2.5 ns targets, with 147 useful-skew delay cells; `clk_host` 1.56 to 2.40 ns within the 2.5 ns target; `tck` 0.56 to 0.97 ns within target | 6d52e49, E34 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 6d52e49, E34 sign-off |
-| antenna | no violation | pass | 6d52e49, E34 sign-off |
-| routing | no marker, Metal1 to Metal5 | pass | 6d52e49, E34 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.37% (4.0 mV, `VSS`), 0.36% `VDD` | 6d52e49, E34 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.03% `VSS`, 0.78% `VDD` at 1.25 times; full load 0.82% `VSS`, 0.62% `VDD`; partial 0.52% `VSS`, 0.47% `VDD`; idle 0.41% `VSS`, 0.43% `VDD` | 6d52e49, E34 (`scripts/ir.sh`) |
-| full-load power | reported | 31.54 mW (sign-off); 31.50 mW, 20.82 mW of it in standard cells and 11.19 mW in the clock trees (`scripts/power.sh`) | 6d52e49, E34 |
-| idle standard-cell power | <= 15% of full load | 14.6% (3.04 mW) | 6d52e49, E34 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 46.8% (9.75 mW) | 6d52e49, E34 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 14.6%, over the budget | 6d52e49, E34 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 97.3% (5,508 of 5,663; 155 ungated) | 6d52e49, E34 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,212.80 x 1,383.48 um, 3.061 mm2, 1.599:1; 56.10% without fill | 6d52e49, E34 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 6d52e49, E34 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,794 synthesized logic cells by sign-off's count; 39,692 routed without fill against 26,077 synthesized (R13) | 6d52e49, E34 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 6d52e49, E34 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 6d52e49, E34 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 6d52e49, E34 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 6d52e49, E34 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | 6d52e49, E34 sign-off |
-| loop of 256 instructions | <= 520 clocks | 515 clocks (`FIGURE loop_cycles`) | 6d52e49, E34 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 6d52e49, E34 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 6d52e49, E34 sign-off |
-| coverage | 90% of lines and branches | 98.3% of lines, 94.9% of branches | 6d52e49, E34 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 6d52e49, E34 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | -0.126 ns, over the limit (E34: +0.033 ns) | 4cfa245, E35 sign-off |
+| `shift` setup | >= 0 | +0.109 ns | 4cfa245, E35 sign-off |
+| hold, every mode and corner | >= 0 | +0.084 ns slow, +0.071 ns typical, +0.050 ns fast | 4cfa245, E35 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | 4cfa245, E35 sign-off |
+| clock-pin slew at typical | <= 150 ps | 128 ps | 4cfa245, E35 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.597 ns at slow, 8 of 200 over, over the limit (E34: 0.419 ns) | 4cfa245, E35 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.468 to 6.376 ns (spread 2.908 ns), over the 6.0 ns and 2.5 ns targets, with 177 useful-skew delay cells; `clk_host` 1.488 to 2.396 ns within the 2.5 ns target; `tck` 0.590 to 0.966 ns within target | 4cfa245, E35 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 4cfa245, E35 sign-off |
+| antenna, sign-off | no violation | pass (`check_antennas`, macros as their abstracts state them) | 4cfa245, E35 sign-off |
+| antenna, GDS with the macros' metal and gates | no ratio at or over the kit's 200 | no macro net over; one cell net at 200.4 (Metal3 197.7), over the limit (E34: 229.0, 210.5, 203.7 and 200.6) | 4cfa245, E35 (`make antenna-strict`) |
+| diode beside each macro pin | every macro input and every cell input that a macro drives, within 25 um | 4,280 of 4,282; two cell inputs at 26.5 and 27.7 um, with no free site nearer | 4cfa245, E35 (`diodes/diodes.rpt`) |
+| routing | no marker, Metal1 to Metal5 | pass | 4cfa245, E35 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.38% (4.1 mV) | 4cfa245, E35 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 0.921% `VSS`, 0.792% `VDD` at 1.25 times; full load 0.737% `VSS`, 0.633% `VDD` | 4cfa245, E35 (`scripts/ir.sh`) |
+| full-load power | reported | 32.07 mW (sign-off); 32.03 mW, 21.34 mW of it in standard cells and 11.62 mW in the clock trees (`scripts/power.sh`) | 4cfa245, E35 |
+| idle standard-cell power | <= 15% of full load | 14.99% (3.20 mW) | 4cfa245, E35 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 47.53% | 4cfa245, E35 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 14.99%, over the budget | 4cfa245, E35 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 97.3% (5,508 of 5,663; 155 ungated) | 4cfa245, E35 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,212.80 x 1,383.48 um, 3.061 mm2, 1.599:1; 57.52% without fill, over 56% by more than one point | 4cfa245, E35 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 4cfa245, E35 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,794 synthesized logic cells by sign-off's count; 45,645 routed without fill against 26,077 synthesized (R13), 4,084 of them antenna diodes | 4cfa245, E35 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 4cfa245, E35 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 4cfa245, E35 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 4cfa245, E35 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 4cfa245, E35 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | 4cfa245, E35 sign-off |
+| loop of 256 instructions | <= 520 clocks | 515 clocks (`FIGURE loop_cycles`) | 4cfa245, E35 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 4cfa245, E35 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 4cfa245, E35 sign-off |
+| coverage | 90% of lines and branches | 98.3% of lines, 94.9% of branches | 4cfa245, E35 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 4cfa245, E35 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`. The main
-figures of E34 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record -D build=...` on E34's build folder from the
-checkout; that run ended in SIGNOFF PASS (`record` not compared, since it
-was writing).
+figures of E35 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record -D build=...` on E35's build folder from the
+checkout; that run ended in SIGNOFF FAIL (`record` not compared, since it
+was writing). No second sign-off run comparing the record was made on E35.
 
 ## Run records
 
@@ -95,6 +97,7 @@ flow is as it is; the README gives only the present state.
 | `runs/e10_e15_closure.rst`, `runs/e16_e20_closure.rst`, `runs/e22_closure.rst`, `runs/e25_closure.rst`, `runs/e29_closure.rst` | closure after release 1.0 (commit a3dee1d): useful skew, macro clocks, hold cells, gated synchronizers, quiet balancing chains (E10 to E30) |
 | `runs/e31_e33_port_repairs.rst` | the layout of the port repairs (E31 to E33) |
 | `runs/e34_clock_trims.rst` | where E33's idle power went, measured against E30, and the clock-tree trims (E34) |
+| `runs/e35_macro_diodes.rst` | the strict antenna check on E34 built again from a clean checkout, and the diodes at the macros' pins (E35) |
 
 ## Using it
 
@@ -106,8 +109,9 @@ It runs `signoff run signoff/riom_tpu.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through
 placement with the floorplan and scan check, the four-state reset check on
 the RTL and the synthesized netlist, memory BIST with planted faults on the
-RTL, the scan shift simulation, the clock-gating share, and `signoff run
---early` on the placed database, and ends with a line of passed and failed
+RTL, the scan shift simulation, the clock-gating share, the strict
+antenna check on its two small layouts, and `signoff run --early` on the
+placed database, and ends with a line of passed and failed
 steps. It takes about six minutes. Stages of the flow:
 
 | target | writes |
@@ -115,15 +119,17 @@ steps. It takes about six minutes. Stages of the flow:
 | `make synth` | `build/riom_tpu/synth/riom_tpu.v` and the cell count |
 | `make floorplan` | outline, macro rows, empty column gaps, pins, scan flops |
 | `make pdn` | Metal5 and TopMetal1 grid, ten TopMetal1 pins per rail |
-| `make place` | placed database with scan chains ordered from their ports, timing of the three modes, picture |
+| `make place` | a diode reserved beside each macro input before global placement, placed database with scan chains ordered from their ports, the diodes of the macros' pins (`place/macro_diodes.rpt`), timing of the three modes, picture |
 | `make cts` | clock trees, port registers brought to the mean arrival, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
-| `make grt`, `route` | global routing with repair and antennas, detailed routing |
+| `make grt`, `route` | global routing with repair, diodes for the macro pins that the tree stage and the repairs moved to new nets (`grt/macro_diodes.rpt`) and antennas, detailed routing |
 | `make eco` | two rounds of repair on the extracted routed database (port buffers, free-running balancing chains rebuilt of delay cells, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func, bist and shift, faster hold cells on late paths, macro clocks, hold) and a hold round (cell sizing on setup paths, hold), routing only the changed nets |
 | `make trim` | clock-tree trims on the ECO's database (delay stages ahead of the gate of a clock's latest pins, smaller buffers in the ungated registers' trees, larger tree buffers on the latest paths), then cell sizing on setup paths and hold repair, routing only the changed nets |
+| `make diodes` | diodes for the macro pins that the ECO and the trims moved to new nets and for the macros' clock pins, the unused reserved diodes removed, only the changed nets routed again, and a repair round if setup or hold then misses (`diodes/diodes.rpt`, which lists any pin without a diode within 25 um) |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
-| `make final-checks` | `check-layout`, scan shift, four-state check and planted-fault BIST on the final netlist, gating share, clock-tree targets, `power`, IR and the views read back |
+| `make final-checks` | `check-layout`, scan shift, four-state check and planted-fault BIST on the final netlist, gating share, clock-tree targets, `power`, IR, the views read back and the strict antenna check of the GDS (`make antenna-strict`) |
+| `make antenna-cases` | the strict antenna check on its two small layouts: a long wire on a gate must fail, the same wire with a diode must pass |
 | `make power`, `make ir` | power of the three workloads and static IR of each rail, each workload and 1.25 times full load |
 | `make bist-fault` | memory BIST with a planted stuck bit and address alias, on the RTL and the final netlist |
 
@@ -150,9 +156,13 @@ input:
 | `scripts/power.sh` | power of the full, partial and idle workloads on the routed netlist with maximum-RC parasitics, their ratios and the shared power |
 | `scripts/ir.sh` | static IR of each rail for each workload and at 1.25 times full load, fed at the ten TopMetal1 pins per rail |
 | `scripts/views_check.sh` | each hand-off view read back by OpenROAD or OpenSTA |
+| `scripts/antenna_strict.sh` | antenna ratios of the final GDS, the macros' own metal and gates included, by the kit's KLayout antenna deck with a diode or driver counted only from the metal that joins it to the gate |
 
 The SDC sets no slew limit on clock paths, so no own clock-slew check is
-needed.
+needed. Sign-off's antenna check runs `check_antennas`, which sees a macro
+only as its LEF abstract states it; `scripts/antenna_strict.sh` stands in
+for the macros' own metal and gates, and the item stays open in
+`signoff/pending` with a reason that starts with `tool:`.
 
 ## Tools
 
@@ -171,18 +181,33 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-The misses of E34's own checks stand in `signoff/pending`, each with its
-figure, its cause and the attempts that missed it. In short:
+E35's misses stand in `signoff/pending`, each with its figure, its cause
+and the attempts that missed it. In short:
 
-- The shared power C is 14.6% of full load against the 10% of design review
-  case R6. Of the 3.04 mW in idle, 2.09 mW is in the clock trees that keep
-  running: the roots' trunks, the delay stages ahead of the gates and the
-  trees of the ungated registers.
+- Setup misses by 0.126 ns in `func` and `bist` (E35, with the macro pin
+  diodes; E34 met it by 0.033 ns). Engine 0's field 2 macro reaches the
+  fetch register through an `sg13g2_a221oi_1` at 0.37 ns of slew, and its
+  next-address loop has 0.067 ns over both halves, with no delay buffer of
+  under 0.14 ns in the macro's clock chain to move; engine 0's capture
+  macro reaches a host read register across 420 um at -0.061 ns under
+  bist's 7.0 ns bound. A third ECO round stopped on GRT-0703.
+- The `clk_timer` port registers lie 0.597 ns from the mean arrival
+  against sign-off's 0.5 ns (8 of 200); not yet examined.
+- Utilization without fill is 57.52% against 56% within one point: the
+  core was sized before the 3,712 macro pin diodes.
+- The strict antenna check fails one cell net at 200.4 (Metal3 197.7,
+  `g_engine[1].u_engine.pin_out[19]` near the west edge), which
+  `check_antennas` passes by its driver's diffusion; no flow step repairs
+  from the strict deck's ratios. Two cell inputs that a macro drives have
+  their diodes at 26.5 and 27.7 um, over the flow's 25 um, with no free
+  site nearer.
+- Sign-off's antenna check reads the macros' abstracts only; it stays open
+  as a `tool:` row, and `scripts/antenna_strict.sh` stands in.
+- The shared power C is 14.99% of full load against the 10% of design
+  review case R6 (E34: 14.6%), and idle power is 14.99% against 15%.
+  Of the 3.20 mW in idle, 2.24 mW is in the clock trees that keep running.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  of the specification (6.24 ns and 2.66 ns on E34, with 147 useful-skew
-  delay cells). The latest pins are BIST compare registers behind
-  useful-skew cells that their setup needs, with no delay stage of their
-  own ahead of their gate.
+  (6.376 ns and 2.908 ns on E35, 6.24 ns and 2.66 ns on E34).
 - The trim stage keeps `sg13g2_buf_8` in the ungated trees of the port
   registers and wherever a smaller buffer would cost setup, among them the
   tree of the timer reset synchronizer.
@@ -203,11 +228,10 @@ figure, its cause and the attempts that missed it. In short:
   stage of E25 and E27 at eight threads, the whole of E30 (built again
   from a clean checkout for E34's record, with the same clock-tree and
   power figures), and E33's ECO stage,
-  which wrote the same database twice from E31's routed database. E34 was
-  not built from a clean checkout in one piece. Its trim stage ran twice at
-  eight threads, with the flow of 6d52e49 and with the head's
-  `flow/trim.tcl` (comments and one shared procedure), and wrote the same
-  database byte for byte.
+  which wrote the same database twice from E31's routed database, and
+  E34, built again from a clean checkout of 5823e20 at eight threads with
+  the same ECO and trim summary figures (`runs/e35_macro_diodes.rst`).
+  E35 was built once, its diode stage twice.
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
@@ -233,6 +257,8 @@ figure, its cause and the attempts that missed it. In short:
   into a host reset and then dropped with the buffer's contents, and
   `dma_req[2e]` can stay high that long. No port acknowledges a transfer
   there, and this was reasoned, not tested.
+- `doc/integration.rst` still gives E34's figures (pins, views, clock
+  latencies); it was not updated for E35.
 - `net_driver` is defined in both `flow/cts.tcl` and `flow/eco_lib.tcl`.
 - The LEF abstract's obstructions end 2.3 um short of the east die edge
   (E9), outside the core.
