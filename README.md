@@ -24,7 +24,7 @@ from the checkout on E35's build reads SIGNOFF FAIL (27 passed; failed:
 slack, clocks). Setup misses by 0.126 ns in `func` and `bist` at the slow
 corner (E34: met by 0.033 ns), and the `clk_timer` port registers lie
 0.597 ns from the mean arrival against 0.5 ns. Both stand in
-`signoff/pending`, so a run with the pending list reads SIGNOFF OPEN.
+`signoff/pending`, added after that run.
 The strict antenna check (`make antenna-strict`) finds no macro net over
 the limit and fails one cell net at 200.4. The project's own checks also
 miss the shared power C (14.99% against 10%), the `clk_timer` tree targets
