@@ -21,13 +21,14 @@ export ROUTE_DB = $(BUILD)/route/riom_tpu.odb
 export ECO_DB = $(BUILD)/eco/riom_tpu.odb
 export TRIM_DB = $(BUILD)/trim/riom_tpu.odb
 export DIODE_DB = $(BUILD)/diodes/riom_tpu.odb
+export BALANCE_DB = $(BUILD)/balance/riom_tpu.odb
 export FINAL_DB = $(BUILD)/final/riom_tpu.odb
 export FINAL_DEF = $(BUILD)/final/riom_tpu.def
 export FINAL_GDS = $(BUILD)/final/riom_tpu.gds
 export FINAL_SPEF = $(BUILD)/final/riom_tpu.spef
 export DESIGN_JSON
 
-.PHONY: all synth floorplan pdn place cts grt route eco trim diodes finish gds views signoff final-checks check-layout power ir ir-stage views-check antenna-strict antenna-cases bist-fault ci ci-flow check-floorplan check-gating early clean-flow
+.PHONY: all synth floorplan pdn place cts grt route eco trim diodes balance finish gds views signoff final-checks check-layout power ir ir-stage views-check antenna-strict antenna-cases bist-fault ci ci-flow check-floorplan check-gating early clean-flow
 
 all: place
 
@@ -87,10 +88,15 @@ trim: eco
 diodes: trim
 	$(call stage,diodes,$(TRIM_DB) flow/diodes.tcl flow/macro_diodes.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),PLACE ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/diodes.tcl)
 
+# Macro clocks balanced on the last routed parasitics, then setup and hold
+# repair where any mode still misses
+balance: diodes
+	$(call stage,balance,$(DIODE_DB) flow/balance.tcl flow/macro_diodes.tcl flow/eco_lib.tcl flow/gaps.tcl flow/scan_hold.tcl $(SDC) $(RC),BALANCE PLACE ECO CTS GRT ROUTE FINISH,$(OPENROAD) flow/balance.tcl)
+
 # The final folder holds the database, DEF and netlist of finish and the GDS,
 # so the GDS is streamed in the same stage directory after the database.
-finish: diodes
-	$(call stage,final,$(DIODE_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
+finish: balance
+	$(call stage,final,$(BALANCE_DB) flow/finish.tcl flow/clock_report.tcl flow/gds.py flow/picture.py $(SDC),FINISH CTS,$(OPENROAD) flow/finish.tcl && klayout -zz -r flow/gds.py && \
 	  PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/final/riom_tpu.png klayout -zz -r flow/picture.py)
 
 gds: finish
@@ -205,4 +211,4 @@ early: place
 	signoff run signoff/riom_tpu.toml --early $(PLACE_DB)
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/trim $(BUILD)/diodes $(BUILD)/final
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/trim $(BUILD)/diodes $(BUILD)/balance $(BUILD)/final

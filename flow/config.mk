@@ -29,11 +29,11 @@ export SYNTH_DONT_USE    = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_df
 export CORE_UTILIZATION  = 56
 export DIE_ASPECT        = 1.6
 export CORE_MARGIN       = 12
-# Standard-cell area grew 1.40 times from the scan netlist to the routed
-# block E6 (ties, fanout and repair buffers, hold delay cells, the tree).
-# The buf_4 tree takes about 40,500 um2 off at the clock-tree stage, so the
-# core is sized for 1.32 times.
-export AREA_GROWTH       = 1.32
+# Standard-cell area grows about 1.4 times from the scan netlist to the
+# routed block: ties, fanout and repair buffers, hold delay cells, the tree
+# and the diodes at the macros' pins (E35: 1.41 in a core sized for 1.32,
+# 57.52% without fill).
+export AREA_GROWTH       = 1.40
 export MACRO_HALO        = 10
 export MACRO_COLUMN_GAP  = 120
 export CHANNEL_SHARE     = 0.53
@@ -90,6 +90,11 @@ export CTS_PIN_SLEW      = 0.15
 # Distance from the mean register arrival beyond which a port register
 # moves to an earlier tap (flow/cts.tcl, port registers)
 export CTS_PORT_WINDOW   = 0.25
+# Such registers within this reach (um) of each other share a group buffer,
+# fed by a trunk buffer at the tap; the two stages' delay (ns) counts in the
+# choice of the tap.
+export CTS_PORT_GROUP_REACH = 100
+export CTS_PORT_STAGES_DELAY = 0.45
 # Insertion and spread over register and macro clock pins at the slow corner
 export CTS_INSERTION_TARGET = clk_timer 6.0 clk_host 2.5 tck 1.5
 export CTS_SPREAD_TARGET = clk_timer 2.5 clk_host 1.0 tck 0.5
@@ -155,6 +160,18 @@ export ECO_PORT_BUFFER   = sg13g2_buf_4
 export TRIM_TREE_MARGIN  = 0.05
 export TRIM_TREE_CELL    = sg13g2_buf_4
 export TRIM_UPSIZE_CELL  = sg13g2_buf_8
+
+# BALANCE
+# Each program macro's clock chain is sized or shortened on the routed
+# parasitics until the worse of its port A output and input setup is at
+# least this margin (ns), or no move gains.
+export BALANCE_SETUP_MARGIN = 0.02
+# Rounds of moves, each routed and extracted before the next
+export BALANCE_ROUNDS    = 3
+# Gates on failing paths that drive their net at more than this slew (ns) get
+# a buffer
+export BALANCE_WIRE_SLEW = 0.5
+export BALANCE_BUFFERS   = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # FINISH
 export FILL_CELLS        = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

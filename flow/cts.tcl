@@ -119,8 +119,13 @@ puts "capture clock mux inputs moved to an earlier tap: $moved"
 # which moves the whole pin tree, port and other registers together. Port
 # registers still later than the mean allows, the request and interrupt
 # registers behind the ungated chain, move to an earlier net of their own
-# clock path, below their last clock gate, through a clock buffer of their
-# own at the tap.
+# clock path, below their last clock gate. The request and interrupt
+# registers lie beside their pins, up to 1,000 um from that net, so the net
+# feeds one trunk buffer beside its driver, and the trunk a group buffer at
+# the middle of each group of those registers within CTS_PORT_GROUP_REACH
+# of each other. A single buffer at the tap (E35) drove all eight over
+# 750 um of wire, and the repair of its clock-pin slew after routing put
+# dma_req[1] 0.6 ns after the mean.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -232,7 +237,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode func
 set window $::env(CTS_PORT_WINDOW)
-set buffer_delay 0.25
+# Trunk and group buffer, at the slow corner, on placement estimates
+set buffer_delay $::env(CTS_PORT_STAGES_DELAY)
 set late [dict create]
 set mean [mean_clock_arrival clk_timer slow]
 set over 0
@@ -264,31 +270,73 @@ foreach inst [port_registers $block] {
     dict lappend late [$best getName] $inst
   }
 }
+# Groups of registers, each within reach (Manhattan, um) of its first
+# register and at most eight, in name order
+proc port_groups {members reach} {
+  set groups {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y group
+      if {[llength $group] < 8 && abs($group_x - $x) + abs($group_y - $y) <= $reach} {
+        lset groups $i 2 [concat $group [list $inst]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $inst]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
+
+proc clock_buffer {block name net_name input x y} {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $net
+}
+
 set moved 0
 set buffers 0
+set groups 0
 set left {}
+set reach [expr {round($::env(CTS_PORT_GROUP_REACH) * [$block getDbUnitsPerMicron])}]
 dict for {tap members} $late {
   set tap_net [$block findNet $tap]
   lassign [[net_driver $tap_net] getLocation] tap_x tap_y
-  for {set first 0} {$first < [llength $members]} {incr first 8} {
-    # The net's name differs from the buffer's: a SPEF node of a net named
+  set tap_groups [port_groups $members $reach]
+  for {set first 0} {$first < [llength $tap_groups]} {incr first 8} {
+    # The nets' names differ from the buffers': a SPEF node of a net named
     # like an instance reads as that instance's pin (STA-1652, run E18).
-    set buffer port_tap_$buffers
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer]
-    set net [odb::dbNet_create $block port_clock_$buffers]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $tap_net
-    [$cell findITerm X] connect $net
-    foreach inst [lrange $members $first [expr {$first + 7}]] {
-      set iterm [$inst findITerm CLK]
-      lappend left [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      incr moved
-    }
-    $cell setLocation $tap_x $tap_y
-    $cell setPlacementStatus PLACED
+    set trunk [clock_buffer $block port_tap_$buffers port_clock_$buffers $tap_net $tap_x $tap_y]
     incr buffers
+    foreach group [lrange $tap_groups $first [expr {$first + 7}]] {
+      set x 0
+      set y 0
+      foreach inst $group {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set net [clock_buffer $block port_group_$groups port_group_clock_$groups $trunk $x $y]
+      incr groups
+      foreach inst $group {
+        set iterm [$inst findITerm CLK]
+        lappend left [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+    }
   }
 }
 set left_nets [dict create]
@@ -302,8 +350,68 @@ foreach name [lsort [dict keys $left_nets]] {
     odb::dbNet_destroy $net
   }
 }
-puts [format "port registers: mean %.3f ns, %d later than %.2f ns after it, %d moved through %d buffers" $mean $over $window $moved $buffers]
+puts [format "port registers: mean %.3f ns, %d later than %.2f ns after it, %d moved through %d trunk and %d group buffers" $mean $over $window $moved $buffers $groups]
 
+# TRUNK TAPS
+# The estimate of the two stages misses by up to 0.4 ns where the trunk
+# runs 1,000 um, so each trunk is tried on every net of its clock path from
+# the tap up to the last gate, and stays on the one that brings its
+# registers' mean arrival nearest the mean of the clock.
+proc trunk_offset {trunk mean} {
+  set sum 0.0
+  set count 0
+  foreach group [[[$trunk findITerm X] getNet] getITerms] {
+    if {![$group isInputSignal]} continue
+    foreach iterm [[[[$group getInst] findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [string map {\\ ""} [[$iterm getInst] getName]]
+      set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - $mean}]
+}
+
+for {set index 0} {$index < $buffers} {incr index} {
+  set trunk [$block findInst port_tap_$index]
+  set input [$trunk findITerm A]
+  set candidates {}
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    lappend candidates $net
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set best ""
+  set best_offset 0.0
+  set first_offset ""
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [trunk_offset $trunk $mean]
+    if {$first_offset eq ""} {
+      set first_offset $offset
+    }
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "port_tap_%d: %+.3f ns from the mean at its tap, %+.3f ns on %s, %d nets tried" \
+    $index $first_offset $best_offset [$best getName] [llength $candidates]]
+}
+estimate_parasitics -placement
+foreach inst [port_registers $block] {
+  set net [[$inst findITerm CLK] getNet]
+  if {![string match port_group_clock_* [$net getName]]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  puts [format "  %s on %s at %.3f ns, %+.3f ns from the mean" $name [$net getName] \
+    [get_property [get_pins $name/CLK] arrival_max_rise] [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]]
+}
 estimate_parasitics -placement
 detailed_placement
 

@@ -49,19 +49,6 @@ if {$changed} {
 # REPAIR
 # The diodes' load and the rerouted nets are timed on extracted parasitics,
 # and a setup or hold miss in any mode gets the trim stage's repair round.
-proc worst_slacks {} {
-  set worst INF
-  foreach mode {func bist shift} {
-    read_mode $mode
-    foreach corner {slow fast} {
-      set scene [sta::find_scene $corner]
-      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
-      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-    }
-  }
-  read_mode func
-  return $worst
-}
 if {$changed} {
   write_db $out/routed.odb
   extract $out/routed.odb $out

@@ -157,55 +157,6 @@ proc useful_skew {block record round} {
 # removed, bottom up, as far as half the difference between its input and
 # output setup, and as far as the input setup and output hold of every
 # macro behind them allow, in func and bist.
-proc macro_slacks {macro} {
-  # Worst output setup, input setup and output hold over func and bist
-  set out INF
-  set in INF
-  set hold INF
-  foreach mode {bist func} {
-    read_mode $mode
-    foreach pin [get_pins -of_objects [get_cells $macro]] {
-      if {[get_property $pin is_clock]} continue
-      set direction [get_property $pin direction]
-      if {$direction eq "output"} {
-        set out [worst $out [get_property $pin slack_max]]
-        set hold [worst $hold [get_property $pin slack_min]]
-      } elseif {$direction eq "input"} {
-        set in [worst $in [get_property $pin slack_max]]
-      }
-    }
-  }
-  read_mode func
-  foreach name {out in hold} {
-    if {[set $name] eq "INF"} {
-      set $name 10.0
-    }
-  }
-  return [list $out $in $hold]
-}
-
-
-# Macros clocked by a buffer, or "" where it clocks anything else
-proc buffer_macros {inst} {
-  set macros {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[[$load getMaster] isBlock] && [$iterm isClocked]} {
-      lappend macros [db_name $load]
-    } elseif {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
-      set below [buffer_macros $load]
-      if {$below eq ""} {
-        return ""
-      }
-      lappend macros {*}$below
-    } else {
-      return ""
-    }
-  }
-  return [lsort -unique $macros]
-}
-
 proc macro_clocks {block} {
   set margin $::env(ECO_SETUP_MARGIN)
   set hold_margin $::env(ECO_HOLD_MARGIN)

@@ -279,3 +279,70 @@ proc repair_round {block record round before} {
   }
   return $before
 }
+
+# MACRO SLACKS
+proc macro_slacks {macro} {
+  # Worst output setup, input setup and output hold over func and bist
+  set out INF
+  set in INF
+  set hold INF
+  foreach mode {bist func} {
+    read_mode $mode
+    foreach pin [get_pins -of_objects [get_cells $macro]] {
+      if {[get_property $pin is_clock]} continue
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set out [worst $out [get_property $pin slack_max]]
+        set hold [worst $hold [get_property $pin slack_min]]
+      } elseif {$direction eq "input"} {
+        set in [worst $in [get_property $pin slack_max]]
+      }
+    }
+  }
+  read_mode func
+  foreach name {out in hold} {
+    if {[set $name] eq "INF"} {
+      set $name 10.0
+    }
+  }
+  return [list $out $in $hold]
+}
+
+
+# Macros clocked by a buffer, or "" where it clocks anything else but
+# diodes
+proc buffer_macros {inst} {
+  set macros {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    if {[[$load getMaster] isBlock] && [$iterm isClocked]} {
+      lappend macros [db_name $load]
+    } elseif {[regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+      set below [buffer_macros $load]
+      if {$below eq ""} {
+        return ""
+      }
+      lappend macros {*}$below
+    } else {
+      return ""
+    }
+  }
+  return [lsort -unique $macros]
+}
+
+# Worst setup and hold over the modes and corners
+proc worst_slacks {} {
+  set worst INF
+  foreach mode {func bist shift} {
+    read_mode $mode
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+      set worst [worst $worst [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+  }
+  read_mode func
+  return $worst
+}

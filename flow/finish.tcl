@@ -1,7 +1,7 @@
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
-read_db $::env(DIODE_DB)
+read_db $::env(BALANCE_DB)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
