@@ -504,8 +504,12 @@ registers reaches the mean; the whole pin tree moves, so the pin units'
 own paths keep their skew. Port registers still more than 0.25 ns after the
 mean, the request and interrupt registers at the end of the ungated
 registers' delay chain, move to an earlier net of their own clock path,
-below their last gate, through a clock buffer of their own. Output ports
-then hold by their clock-to-output (run E20: +0.094 ns or more at sign-off).
+below their last gate. They lie beside their pins, far from that net, so
+each group of them within 100 um has a clock buffer at its middle, fed by a
+trunk buffer beside the tap. The trunk is tried on every net of the clock
+path up to the gate and stays where its registers' mean arrival comes
+nearest the clock's mean. Output ports then hold by their clock-to-output
+(run E20: +0.094 ns or more at sign-off).
 
 After routing, the ECO delays the clock of a register that misses setup by
 delay cells at its clock pin, as far as the paths that the register
@@ -548,8 +552,21 @@ buffers on the pin's path become ``sg13g2_buf_8`` where that moves the pin
 earlier. The ungated registers' trees, which run while the engines are
 halted, get ``sg13g2_buf_4`` in place of ``sg13g2_buf_8`` from the leaves
 up, where clock-pin slew, the registers' setup and the target allow; the
-port registers' trees keep theirs. Hold is then repaired on the trims'
-routed wires.
+port registers' trees keep theirs. The trims judge the nets that they
+change on placement estimates, and the routed wires put the latest pin up
+to 0.08 ns later, so the gate chains and tree buffers are trimmed a second
+time on the extracted parasitics of the routed trims. Hold is then repaired
+on the trims' routed wires.
+
+The last stage before the fill balances the program macros' clocks on the
+extracted parasitics of the finished routing, diodes included. Where the
+worse of a macro's port A output and input setup is under 0.02 ns, each
+buffer of its own clock chain is tried at every size, and taking out a
+delay buffer is judged by its delay, and the move that most raises that
+worse slack is made where the port's hold keeps its margin. A gate on a
+failing path that drives its net at more than 0.5 ns of slew gets a buffer
+beside it. Each round of such moves is routed and extracted before the
+next.
 
 Resets
 ------
@@ -726,7 +743,9 @@ edge and five on the south edge, at x = (2k+1)W/10, landing on TopMetal1
 pins.
 
 Every signal input of a macro, and every cell input that a macro output
-drives, has an ``sg13g2_antennanp`` diode on its net within 25 um of the pin.
+drives, has an ``sg13g2_antennanp`` diode on its net within 25 um of the pin,
+where a free site is that near; otherwise the pin is served by the nearest
+diode on its net.
 The macros' abstract states each pin's own wire and gate area but not how
 the metal inside the macro joins its gates and drivers, and the kit's rule
 counts a diode or driver only from the metal layer that joins it, so a net

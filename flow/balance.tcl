@@ -235,14 +235,35 @@ proc slow_wires {block record round} {
   return $inserted
 }
 
+# ROUNDS
 set far [report_macro_diodes $block $::env(DIODE_REACH) $record "before"]
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set masters [masters $block]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$electrical} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  }
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr repaired
+    }
+  }
+  puts $record "round $round: $electrical slew and capacitance violations, $repaired cells added or resized"
   set moves [balance_macros $block $record]
   puts $record "round $round: macro clocks, $moves moves"
+  # Cells resized in the database leave the estimator's state behind the
+  # parasitics, and insert_buffer then stops (EST-0104)
+  if {$moves} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/eco_$corner.spef
+    }
+  }
   set buffered [slow_wires $block $record $round]
   puts $record "round $round: slow wires, $buffered buffers"
-  if {$moves + $buffered == 0} break
+  if {$repaired + $moves + $buffered == 0} break
   set before [route_changed $block $record "round $round" round_$round $masters $before]
   write_db $out/routed.odb
   extract $out/routed.odb $out

@@ -424,6 +424,26 @@ file delete $out/trims.odb
 latest_pins $record "trims routed"
 puts $record [summary "routed"]
 
+# SECOND PASS
+# The trims judge the nets that they change on placement estimates, and the
+# routed wires put the latest pin up to 0.08 ns later (E35 and E36: the
+# host bridge's read registers, below the gate whose delay stages the first
+# pass took off). The gate chains and tree buffers are trimmed once more on
+# the extracted parasitics.
+set masters [masters $block]
+set chains [late_gate_chains $block]
+set buffers [late_tree_buffers $block]
+puts $record "second pass: $chains"
+puts $record "second pass: $buffers"
+if {[regexp {: (\d+) stages removed} $chains -> removed] && [regexp {: (\d+) made larger} $buffers -> made] && $removed + $made > 0} {
+  set before [route_changed $block $record "second pass" second $masters $before]
+  write_db $out/trims.odb
+  extract $out/trims.odb $out
+  file delete $out/trims.odb
+  latest_pins $record "second pass routed"
+  puts $record [summary "routed"]
+}
+
 # REPAIR
 # As in the ECO's hold round (repair_round in flow/eco_lib.tcl).
 set before [repair_round $block $record trim $before]
