@@ -162,7 +162,9 @@ proc balance_macros {block record} {
 
 # SLOW WIRES
 # A gate on a path that misses setup and drives its net at more than
-# BALANCE_WIRE_SLEW gets a buffer beside it ahead of all its loads. The
+# BALANCE_WIRE_SLEW, and a gate over its capacitance limit, gets a buffer
+# beside it ahead of all its loads (E36: two drivers at 0.303 pF against
+# 0.3 pF, which repair_design left). The
 # sizing repair has no larger cell for some of them (E35: an
 # sg13g2_o21ai_1 across 420 um to a host read register at 0.88 ns, whose
 # slew alone cost 0.2 ns of setup time, -0.061 ns in bist).
@@ -199,7 +201,7 @@ proc slow_wires {block record round} {
         set pin [get_pins "[db_name $driver]/[[$output getMTerm] getName]"]
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew > $limit && ![regexp {^sg13g2_(buf|dlygate|antenna)} $master]} {
-          dict set drivers [db_name $driver] [list $driver $output $slew]
+          dict set drivers [db_name $driver] [list $driver $output [format "%.3f ns of slew" $slew]]
         }
         set input [worst_input $driver]
         if {$input eq ""} break
@@ -208,9 +210,21 @@ proc slow_wires {block record round} {
     }
   }
   read_mode func
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit load]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set output [sta::sta_to_db_pin $pin]
+    set driver [$output getInst]
+    if {[[$driver getMaster] isBlock]} continue
+    dict set drivers [db_name $driver] [list $driver $output [format "%.4f pF against %.4f pF" $load $limit]]
+  }
   set inserted 0
   dict for {name item} $drivers {
-    lassign $item driver output slew
+    lassign $item driver output reason
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -229,7 +243,7 @@ proc slow_wires {block record round} {
     }
     lassign [$driver getLocation] x y
     [lindex $loads 0] setLocation $x $y
-    puts $record [format "%s: %s drove %s at %.3f ns of slew, buffer %s" "round $round" $name [$net getName] $slew $buffer]
+    puts $record [format "round %d: %s drove %s at %s, buffer %s" $round $name [$net getName] $reason $buffer]
     incr inserted
   }
   return $inserted
@@ -239,18 +253,6 @@ proc slow_wires {block record round} {
 set far [report_macro_diodes $block $::env(DIODE_REACH) $record "before"]
 for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   set masters [masters $block]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$electrical} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  }
-  set repaired 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr repaired
-    }
-  }
-  puts $record "round $round: $electrical slew and capacitance violations, $repaired cells added or resized"
   set moves [balance_macros $block $record]
   puts $record "round $round: macro clocks, $moves moves"
   # Cells resized in the database leave the estimator's state behind the
@@ -263,7 +265,7 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   }
   set buffered [slow_wires $block $record $round]
   puts $record "round $round: slow wires, $buffered buffers"
-  if {$repaired + $moves + $buffered == 0} break
+  if {$moves + $buffered == 0} break
   set before [route_changed $block $record "round $round" round_$round $masters $before]
   write_db $out/routed.odb
   extract $out/routed.odb $out
