@@ -1,22 +1,21 @@
 Integration notes
 =================
 
-Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,212.80 um by
-1,383.48 um, with signals on Metal1 to Metal5 and its power grid on Metal5
+Riom-TPU is delivered as one flat hard block in IHP SG13G2, 2,240.64 um by
+1,402.38 um, with signals on Metal1 to Metal5 and its power grid on Metal5
 and TopMetal1. It has one supply pair (``VDD`` and ``VSS``, 1.2 V nominal),
 three asynchronous clocks and one reset per clock. Figures below are from
-run E34 (commit 6d52e49, ``make gds views`` at eight threads on the
-databases of run E33 up to routing, with the clock-tree trims) unless a
-line says otherwise.
+run E36 (commit fab9654, ``make gds views`` from synthesis at eight
+threads) unless a line says otherwise.
 
-Sign-off of run E34's build reads SIGNOFF PASS. The block does not yet meet
+Sign-off of run E36's build reads SIGNOFF PASS. The block does not yet meet
 all its requirements: the shared power budget and the ``clk_timer`` tree's
 targets miss in the project's own checks (see "Open items").
 
 Pins
 ----
 
-The table is printed from the routed DEF of run E34 by
+The table is printed from the routed DEF of run E36 by
 ``scripts/pin_table.py``::
 
     python3 scripts/pin_table.py build/riom_tpu/final/riom_tpu.def
@@ -41,23 +40,23 @@ The ports of each group are listed in their order along the edge.
      - west
      - Metal3
      - 1 x 0.3
-     - 1,368.78 to 14.70
-     - 6.72 to 7.14
+     - 1,387.26 to 15.12
+     - 7.14 to 7.56
      - north to south: pin_in[k], pin_out[k], pin_oe[k] for k = 0 to 63
    * - interrupts, DMA
      - 8
      - north
      - Metal2
      - 0.3 x 1
-     - 327.36 to 353.28
-     - 3.36 to 3.84
+     - 340.80 to 368.16
+     - 3.84 to 4.32
      - west to east: irq[0:3], dma_req[0:3]
    * - clocks, resets
      - 4
      - north
      - Metal2
      - 0.3 x 1
-     - 357.12 to 368.64
+     - 372.00 to 383.52
      - 3.84
      - west to east: clk_timer, rst_timer_n, clk_host, rst_host_n
    * - host port
@@ -65,56 +64,56 @@ The ports of each group are listed in their order along the edge.
      - north
      - Metal2
      - 0.3 x 1
-     - 372.00 to 663.36
-     - 3.36 to 3.84
+     - 387.36 to 691.20
+     - 3.84 to 4.32
      - west to east: host_req, host_we, host_addr[0:11], host_wdata[0:31], host_ack, host_rdata[0:31]
    * - JTAG
      - 5
      - south
      - Metal2
      - 0.3 x 1
-     - 331.68 to 382.08
-     - 12.48 to 12.96
+     - 345.60 to 397.92
+     - 12.96 to 13.44
      - west to east: tck, trst_n, tms, tdi, tdo
    * - scan
      - 22
      - south
      - Metal2
      - 0.3 x 1
-     - 394.56 to 659.04
-     - 12.48 to 12.96
+     - 410.88 to 686.40
+     - 12.96 to 13.44
      - west to east: scan_en, test_mode, scan_in[0:9], scan_out[0:9]
    * - VDD
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 221.28 to 1,991.52
-     - 442.56
+     - 224.06 to 2,016.62
+     - 448.14
      - west to east: VDD (5)
    * - VDD
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 221.28 to 1,991.52
-     - 442.56
+     - 224.06 to 2,016.62
+     - 448.14
      - west to east: VDD (5)
    * - VSS
      - 5
      - north
      - TopMetal1
      - 4 x 4
-     - 258.16 to 2,028.40
-     - 442.56
+     - 261.41 to 2,053.97
+     - 448.14
      - west to east: VSS (5)
    * - VSS
      - 5
      - south
      - TopMetal1
      - 4 x 4
-     - 258.16 to 2,028.40
-     - 442.56
+     - 261.41 to 2,053.97
+     - 448.14
      - west to east: VSS (5)
 
 Each timer pin keeps its input, output and enable side by side, so pin k lies between pins k-1 and k+1. The supply
@@ -136,20 +135,20 @@ Clocks
      - 7.142 (140 MHz)
      - 40.0
      - 0.2
-     - 3.58 to 6.24
+     - 3.67 to 6.33
      - engines, write side of the capture buffers, timer side of the host
        bridge, BIST
    * - ``clk_host``
      - 10.0 (100 MHz)
      - 40.0
      - 0.3
-     - 1.56 to 2.40
+     - 1.55 to 2.43
      - host interface, read side of the capture buffers
    * - ``tck``
      - 40.0 (25 MHz)
      - 40.0
      - 0.8
-     - 0.56 to 0.97
+     - 0.62 to 0.97
      - TAP
 
 In ``shift`` the setup uncertainty is 0.8 ns on all three clocks. The hold
@@ -161,7 +160,7 @@ The port budgets (see "Port budgets") count from each clock's mean arrival
 at the block's registers. The views stage measures it from the clock pin at
 each corner, with one corner loaded and without the assumed clock driver
 (``views/mean_arrival.txt``). Sign-off, which counts the assumed
-``sg13g2_buf_8`` driver in, reads 4.678, 1.991 and 0.786 ns at the slow
+``sg13g2_buf_8`` driver in, reads 4.615, 2.008 and 0.819 ns at the slow
 corner.
 
 .. list-table::
@@ -172,17 +171,17 @@ corner.
      - typical (ns)
      - fast (ns)
    * - ``clk_timer``
-     - 4.576
-     - 2.862
-     - 1.904
+     - 4.503
+     - 2.842
+     - 1.908
    * - ``clk_host``
-     - 1.863
-     - 1.179
-     - 0.792
+     - 1.890
+     - 1.204
+     - 0.816
    * - ``tck``
-     - 0.665
-     - 0.429
-     - 0.293
+     - 0.695
+     - 0.449
+     - 0.310
 
 The three clocks are asynchronous to each other. Each crossing inside the block passes a
 two-flop synchronizer, a Gray pointer or data held under a synchronized
@@ -369,7 +368,7 @@ Power
 -----
 
 The block grid is Metal5 (horizontal) and TopMetal1 (vertical), with
-TopMetal1 straps 4 um wide at a pitch of 73.71 um. The macros' array supply
+TopMetal1 straps 4 um wide at a pitch of 74.69 um. The macros' array supply
 is joined to ``VDD`` inside the block. Each rail has five TopMetal1 pins on
 the north edge and five on the south edge, 4 um by 4 um at the ends of its
 straps. ``VDD`` pins lie at x = (2k+1)W/10 for k = 0 to 4, where W is the die
@@ -383,13 +382,13 @@ TopMetal2 over the block belongs to the chip.
 The requirement allows a static drop of 2% of the supply per rail at 1.25
 times full-load power, for the chip's grid and the block's together. The
 block's limit is 1.6% at full-load power, measured by sign-off with the ten
-pins of each rail as the sources. Run E34 measured 0.37% (4.0 mV) on
+pins of each rail as the sources. Run E36 measured 0.42% (4.5 mV) on
 ``VSS`` and 0.36% on ``VDD`` in sign-off. The project's own solve per
-workload (``scripts/ir.sh``, the same ten pins a rail) reads 0.82% on
-``VSS`` and 0.62% on ``VDD`` at full load, and 1.03% on ``VSS`` and 0.78%
-on ``VDD`` at 1.25 times full load, which leaves the chip at least 0.97%
-from its supply to the taps. Partial load reads 0.52% on ``VSS`` and 0.47%
-on ``VDD``, idle 0.41% on ``VSS`` and 0.43% on ``VDD``.
+workload (``scripts/ir.sh``, the same ten pins a rail) reads 1.11% on
+``VSS`` and 0.60% on ``VDD`` at full load, and 1.39% on ``VSS`` and 0.75%
+on ``VDD`` at 1.25 times full load, which leaves the chip at least 0.61%
+from its supply to the taps. Partial load reads 0.95% on ``VSS`` and 0.38%
+on ``VDD``, idle 0.51% on ``VSS`` and 0.29% on ``VDD``.
 
 Hand-off views
 --------------
@@ -430,7 +429,7 @@ registers of the block. The mode files in ``constraints/`` source the
 sign-off command's SDC helper (``/opt/signoff/sdc.tcl``) instead, so they
 read only where that command is installed.
 
-The views of run E34 were read back by ``scripts/views_check.sh`` (OpenROAD
+The views of run E36 were read back by ``scripts/views_check.sh`` (OpenROAD
 for the abstract, OpenSTA for the models, the SDC files and the SPEF) with
 no error.
 
@@ -464,4 +463,4 @@ Open items
 The README's table of targets and measured results gives the latest figures,
 and ``signoff/pending`` lists each miss with its cause. They are not
 repeated here, since they change with each run. The views above are made
-from run E34 without the assumed input drivers.
+from run E36 without the assumed input drivers.

@@ -785,11 +785,11 @@ synthesized netlist has 24,794 logic cells by the sign-off count (26,067
 cells in all) and 5,663 flops (run E34).
 
 The ten macros are 702.8 um by 137.0 um, 0.963 mm2 in all. The scan
-netlist has 0.532 mm2 of standard cells. The routed block E6 grew that 1.40
-times, with ties on every flop without a reset, fanout and repair buffers,
-hold delay cells and the clock tree. The buf_4 clock tree (see "Clock
-trees") takes about 0.041 mm2 off at the clock-tree stage, so the core holds
-1.32 times the scan netlist's cell area and the macros at 56%.
+netlist has 0.534 mm2 of standard cells. Routing grows that about 1.4 times,
+with ties on every flop without a reset, fanout and repair buffers, hold
+delay cells, the clock tree and about 4,100 antenna diodes, 3,700 of them at
+the macros' pins (run E36: 1.41 times). The core holds 1.40 times the scan
+netlist's cell area and the macros at 56%.
 
 RTL freeze
 ----------
@@ -815,11 +815,11 @@ ceiling.
    * - figure
      - value
    * - die
-     - 2,212.80 um by 1,383.48 um, 3.061 mm2
+     - 2,240.64 um by 1,402.38 um, 3.142 mm2
    * - core
-     - 2,188.80 um by 1,360.80 um, 2.979 mm2
+     - 2,216.64 um by 1,379.70 um, 3.058 mm2
    * - standard cells, scan netlist
-     - 0.534 mm2, 1.33 times that after routing (run E34)
+     - 0.534 mm2, 1.41 times that after routing (run E36)
    * - macros
      - 0.963 mm2
 

@@ -770,3 +770,23 @@ that stopped before global or detailed routing.
      - 0
      - 45,645 cells without fill, 750,525
      - E35: diodes at the macros' pins; utilization 57.52%
+   * - E35 balance probe
+     - 4459e5f and the parasitics read again after resizing
+     - the balance stage on E35's diode database, three rounds, not kept
+     - -0.126 before, -0.046, +0.002 and +0.023 after its rounds
+     - -0.285 before, 0.0 after
+     - +0.084 slow, +0.050 fast
+     - 0
+     - 0
+     - 2 cells added
+     - E36: macro clock chain sizing and slow-wire buffers close E35's two paths
+   * - E36
+     - fab9654
+     - ``make gds views`` from synthesis at eight threads, the trim, diode and balance stages started again after changes to their scripts; sign-off of its build from the checkout with ``--record`` read SIGNOFF PASS; the strict antenna check found no macro net over the limit and one cell net at 200.6
+     - +0.003 after the ECO, +0.026 after the diode and balance stages and at sign-off
+     - 0.0
+     - -0.733 slow at the ECO's start; +0.039 fast, +0.070 typical, +0.084 slow at sign-off
+     - 0
+     - 0
+     - 45,749 cells without fill, 751,365
+     - E36: the diode layout closed again; utilization 56.05%, clk_timer 6.333 ns and 2.667 ns, idle 14.75%

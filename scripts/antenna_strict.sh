@@ -37,7 +37,7 @@ grep -q "put('has_diode', 0)" $work/strict.drc || fail "the deck's diode flag ed
 grep -q "script_dir = '$deck_dir'" $work/strict.drc || fail "the deck's rule folder edit did not apply"
 
 timeout 7200 klayout -b -r $work/strict.drc -rd input="$gds" -rd topcell=$top -rd report=$work/antenna.lyrdb \
-  -rd threads=$threads > $work/antenna.log 2>&1 || { tail -20 $work/antenna.log; fail "klayout stopped, see $work/antenna.log"; }
+  -rd threads=$threads > $work/klayout.log 2>&1 || { tail -20 $work/klayout.log; fail "klayout stopped, see $work/klayout.log"; }
 [ -s $work/antenna.lyrdb ] || fail "klayout wrote no report"
 
 python3 - $work/antenna.lyrdb <<'PY'

@@ -8,80 +8,78 @@ its own clock reaches the registers, the program memories and the capture
 buffers, and an IEEE 1149.1 TAP runs the memory BIST of the ten 256x32
 two-port SRAMs. The block is implemented flat in IHP SG13G2 at 140 MHz.
 
-![Routed layout, run E35 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
+![Routed layout, run E36 (Metal1 cells, Metal4 wires, TopMetal1 grid)](runs/routed.png)
 
-The layout of the head is **E35** (flow of commit 4cfa245, `make gds
-views` from synthesis at eight threads): E34's design and floorplan with an
-`sg13g2_antennanp` diode beside every macro input and every cell input that
-a macro output drives (`flow/macro_diodes.tcl`, `runs/e35_macro_diodes.rst`).
-E34's GDS broke the kit's antenna rule at four nets once the macros' own
-metal and gates are counted and a diode or driver counts only from the
-metal that joins it (229.0, 210.5, 203.7 and 200.6 against 200), which
-sign-off's antenna check, reading the macros' abstracts, passed.
+The layout of the head is **E36** (flow of commit fab9654, `make gds
+views` from synthesis at eight threads): an `sg13g2_antennanp` diode
+beside every macro input and every cell input that a macro output drives
+(`flow/macro_diodes.tcl`), in a core sized for them, with the request and
+interrupt registers clocked through group buffers near them, a second
+pass of the clock-tree trims on routed parasitics, and a balance stage that
+moves macro clocks and buffers slow or overloaded drivers on the last
+routed parasitics (`runs/e36_balance.rst`).
 
-E35 is **not signed off**: `signoff run signoff/riom_tpu.toml --record`
-from the checkout on E35's build reads SIGNOFF FAIL (27 passed; failed:
-slack, clocks). Setup misses by 0.126 ns in `func` and `bist` at the slow
-corner (E34: met by 0.033 ns), and the `clk_timer` port registers lie
-0.597 ns from the mean arrival against 0.5 ns. Both stand in
-`signoff/pending`, added after that run.
-The strict antenna check (`make antenna-strict`) finds no macro net over
-the limit and fails one cell net at 200.4. The project's own checks also
-miss the shared power C (14.99% against 10%), the `clk_timer` tree targets
-(6.376 ns and 2.908 ns against 6.0 ns and 2.5 ns) and utilization (57.52%
-against 56% within one point); `make final-checks` ends in an error for
-them. E34 (commit 6d52e49) read SIGNOFF PASS; its figures are in
-`runs/e34_clock_trims.rst`.
+`signoff run signoff/riom_tpu.toml --record` from the checkout on E36's
+build reads SIGNOFF PASS (29 passed). `signoff/pending` holds no row under
+a sign-off check; its `tool:` row on sign-off's antenna check stays (see
+"Open items").
+The strict antenna check of the GDS (`make antenna-strict`) finds no macro
+net over the kit's limit of 200 and fails one cell net at 200.6, within
+the 220 that may stand. The project's own checks miss the shared power C
+(14.75% against 10%) and the `clk_timer` tree targets (6.333 ns and
+2.667 ns against 6.0 ns and 2.5 ns); `make final-checks` ends in an error
+for them.
 
 ## Targets and measured results
 
 Timing and power are at the slow corner (1.08 V, 125 C) with 5% OCV and
 the kit's extraction rules scaled to maximum RC, hold also at the typical
 and fast corners. Sign-off figures are from `signoff run
-signoff/riom_tpu.toml --record` from the checkout on E35's build, own
-checks from `make final-checks` in E35's build folder. Runs are named as in
+signoff/riom_tpu.toml --record` from the checkout on E36's build, own
+checks from `make final-checks` in E36's build folder. Runs are named as in
 `runs/runs.rst`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| `func` and `bist` setup | >= 0 at 7.142 ns | -0.126 ns, over the limit (E34: +0.033 ns) | 4cfa245, E35 sign-off |
-| `shift` setup | >= 0 | +0.109 ns | 4cfa245, E35 sign-off |
-| hold, every mode and corner | >= 0 | +0.084 ns slow, +0.071 ns typical, +0.050 ns fast | 4cfa245, E35 sign-off |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | 4cfa245, E35 sign-off |
-| clock-pin slew at typical | <= 150 ps | 128 ps | 4cfa245, E35 sign-off |
-| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.597 ns at slow, 8 of 200 over, over the limit (E34: 0.419 ns) | 4cfa245, E35 sign-off |
-| clock trees | specification, "Clock trees" | `clk_timer` 3.468 to 6.376 ns (spread 2.908 ns), over the 6.0 ns and 2.5 ns targets, with 177 useful-skew delay cells; `clk_host` 1.488 to 2.396 ns within the 2.5 ns target; `tck` 0.590 to 0.966 ns within target | 4cfa245, E35 (`final/clock_tree.rpt`) |
-| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | 4cfa245, E35 sign-off |
-| antenna, sign-off | no violation | pass (`check_antennas`, macros as their abstracts state them) | 4cfa245, E35 sign-off |
-| antenna, GDS with the macros' metal and gates | no ratio at or over the kit's 200 | no macro net over; one cell net at 200.4 (Metal3 197.7), over the limit (E34: 229.0, 210.5, 203.7 and 200.6) | 4cfa245, E35 (`make antenna-strict`) |
-| diode beside each macro pin | every macro input and every cell input that a macro drives, within 25 um | 4,280 of 4,282; two cell inputs at 26.5 and 27.7 um, with no free site nearer | 4cfa245, E35 (`diodes/diodes.rpt`) |
-| routing | no marker, Metal1 to Metal5 | pass | 4cfa245, E35 sign-off |
-| static IR drop, sign-off | <= 1.6% per rail at full load | 0.38% (4.1 mV) | 4cfa245, E35 sign-off |
-| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 0.921% `VSS`, 0.792% `VDD` at 1.25 times; full load 0.737% `VSS`, 0.633% `VDD` | 4cfa245, E35 (`scripts/ir.sh`) |
-| full-load power | reported | 32.07 mW (sign-off); 32.03 mW, 21.34 mW of it in standard cells and 11.62 mW in the clock trees (`scripts/power.sh`) | 4cfa245, E35 |
-| idle standard-cell power | <= 15% of full load | 14.99% (3.20 mW) | 4cfa245, E35 (`scripts/power.sh`) |
-| partial-load standard-cell power | <= 55% of full load | 47.53% | 4cfa245, E35 (`scripts/power.sh`) |
-| shared power C (design review R6) | <= 10% of full load | 14.99%, over the budget | 4cfa245, E35 (`scripts/power.sh`) |
-| flops behind clock gates | >= 90% | 97.3% (5,508 of 5,663; 155 ungated) | 4cfa245, E35 (`scripts/check_gating.tcl`) |
-| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,212.80 x 1,383.48 um, 3.061 mm2, 1.599:1; 57.52% without fill, over 56% by more than one point | 4cfa245, E35 (`make check-layout`, sign-off) |
-| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | 4cfa245, E35 (`make check-layout`, `scripts/check_floorplan.tcl`) |
-| size | about 29,000 logic cells | 24,794 synthesized logic cells by sign-off's count; 45,645 routed without fill against 26,077 synthesized (R13), 4,084 of them antenna diodes | 4cfa245, E35 |
-| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | 4cfa245, E35 (`scripts/scan_shift.sh`) |
-| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and 4cfa245, E35 (`scripts/xcheck.sh`) |
-| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and 4cfa245, E35 (`scripts/bist_fault.sh`) |
-| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | 4cfa245, E35 (`scripts/views_check.sh`) |
-| crossings, equivalence, RTL match, structure | sign-off | pass | 4cfa245, E35 sign-off |
-| loop of 256 instructions | <= 520 clocks | 515 clocks (`FIGURE loop_cycles`) | 4cfa245, E35 sign-off bench |
-| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | 4cfa245, E35 sign-off bench |
-| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | 4cfa245, E35 sign-off |
-| coverage | 90% of lines and branches | 98.3% of lines, 94.9% of branches | 4cfa245, E35 sign-off |
-| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | 4cfa245, E35 sign-off |
+| `func` and `bist` setup | >= 0 at 7.142 ns | +0.026 ns (E35: -0.126 ns) | fab9654, E36 sign-off |
+| `shift` setup | >= 0 | +0.113 ns | fab9654, E36 sign-off |
+| hold, every mode and corner | >= 0 | +0.084 ns slow, +0.070 ns typical, +0.039 ns fast | fab9654, E36 sign-off |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | fab9654, E36 sign-off |
+| clock-pin slew at typical | <= 150 ps | 128 ps | fab9654, E36 sign-off |
+| port registers near the mean clock arrival | <= 0.5 ns | `clk_timer` 0.337 ns at slow, 0.148 ns at fast; `clk_host` 0.263 ns (E35: `clk_timer` 0.597 ns) | fab9654, E36 sign-off |
+| clock trees | specification, "Clock trees" | `clk_timer` 3.666 to 6.333 ns (spread 2.667 ns), over the 6.0 ns and 2.5 ns targets, with 222 useful-skew delay cells (E35: 6.376 ns, 2.908 ns); `clk_host` 1.554 to 2.433 ns within the 2.5 ns target; `tck` 0.621 to 0.974 ns within target | fab9654, E36 (`final/clock_tree.rpt`) |
+| DRC, LVS | clean, no waiver | clean, clean (the kit's density rules not run by sign-off) | fab9654, E36 sign-off |
+| antenna, sign-off | no violation | pass (`check_antennas`, macros as their abstracts state them) | fab9654, E36 sign-off |
+| antenna, GDS with the macros' metal and gates | no ratio at or over the kit's 200 | no macro net over; one cell net at 200.6 (Metal2 196.7), over the limit and within the 220 that may stand (E35: 200.4) | fab9654, E36 (`make antenna-strict`) |
+| diode beside each macro pin | every macro input and every cell input that a macro drives, within 25 um | 4,282 of 4,282, the farthest at 24.9 um | fab9654, E36 (`balance/balance.rpt`) |
+| routing | no marker, Metal1 to Metal5 | pass | fab9654, E36 sign-off |
+| static IR drop, sign-off | <= 1.6% per rail at full load | 0.42% (4.5 mV) | fab9654, E36 sign-off |
+| static IR drop, each workload | <= 2% per rail at 1.25 times full load | 1.393% `VSS`, 0.745% `VDD` at 1.25 times; full load 1.114% `VSS`, 0.596% `VDD` | fab9654, E36 (`scripts/ir.sh`) |
+| full-load power | reported | 32.03 mW (sign-off); 31.99 mW, 21.31 mW of it in standard cells and 11.62 mW in the clock trees (`scripts/power.sh`) | fab9654, E36 |
+| idle standard-cell power | <= 15% of full load | 14.75% (3.14 mW) | fab9654, E36 (`scripts/power.sh`) |
+| partial-load standard-cell power | <= 55% of full load | 46.92% | fab9654, E36 (`scripts/power.sh`) |
+| shared power C (design review R6) | <= 10% of full load | 14.75%, over the budget (E35: 14.99%) | fab9654, E36 (`scripts/power.sh`) |
+| flops behind clock gates | >= 90% | 97.3% (5,508 of 5,663; 155 ungated) | fab9654, E36 (`scripts/check_gating.tcl`) |
+| outline | 1.6:1 at 56%, die at most 3.194 mm2 | 2,240.64 x 1,402.38 um, 3.142 mm2, 1.598:1; 56.05% without fill (E35: 57.52%) | fab9654, E36 (`make check-layout`, sign-off) |
+| pin sides, layers, macro rows, no TopMetal2 | requirements | pass, GDS holds nothing on TopMetal2 | fab9654, E36 (`make check-layout`, `scripts/check_floorplan.tcl`) |
+| size | about 29,000 logic cells | 24,794 synthesized logic cells by sign-off's count; 45,749 routed without fill against 26,077 synthesized (R13), 4,102 of them antenna diodes | fab9654, E36 |
+| scan chains shift | every chain | 10 of 10 on the final netlist (see "Open items" on the measured lengths) | fab9654, E36 (`scripts/scan_shift.sh`) |
+| no control output unknown after reset | four-state simulation | pass on the RTL, the synthesized and the final netlist | CI and fab9654, E36 (`scripts/xcheck.sh`) |
+| memory BIST with a planted fault | the faulty engine fails, the other passes | pass for a stuck data bit and an address alias, on the RTL and the final netlist | CI and fab9654, E36 (`scripts/bist_fault.sh`) |
+| hand-off views read back | no error | pass (LEF in OpenROAD; Liberty, SDC and SPEF in OpenSTA) | fab9654, E36 (`scripts/views_check.sh`) |
+| crossings, equivalence, RTL match, structure | sign-off | pass | fab9654, E36 sign-off |
+| loop of 256 instructions | <= 520 clocks | 515 clocks (`FIGURE loop_cycles`) | fab9654, E36 sign-off bench |
+| compare match to pin | <= 5 clocks | 4 clocks (`FIGURE match_latency_cycles`) | fab9654, E36 sign-off bench |
+| bench, gate level | every run | 16 of 16 items on the synthesized and the final netlist, MBIST of all ten macros included | fab9654, E36 sign-off |
+| coverage | 90% of lines and branches | 98.3% of lines, 94.9% of branches | fab9654, E36 sign-off |
+| mutants | 85% of all, 70% in control logic | 96.7% (29 of 30), 100% in control logic | fab9654, E36 sign-off |
 
 The run table and the record of each run are in `runs/runs.rst`. The main
-figures of E35 are in `runs/signoff.csv`, written by `signoff run
-signoff/riom_tpu.toml --record -D build=...` on E35's build folder from the
-checkout; that run ended in SIGNOFF FAIL (`record` not compared, since it
-was writing). No second sign-off run comparing the record was made on E35.
+figures of E36 are in `runs/signoff.csv`, written by `signoff run
+signoff/riom_tpu.toml --record -D build=...` on E36's build folder from the
+checkout; that run read SIGNOFF PASS (`record` not compared, since it was
+writing). A second run on the same build, comparing the record, read
+SIGNOFF PASS (30 passed).
 
 ## Run records
 
@@ -98,6 +96,7 @@ flow is as it is; the README gives only the present state.
 | `runs/e31_e33_port_repairs.rst` | the layout of the port repairs (E31 to E33) |
 | `runs/e34_clock_trims.rst` | where E33's idle power went, measured against E30, and the clock-tree trims (E34) |
 | `runs/e35_macro_diodes.rst` | the strict antenna check on E34 built again from a clean checkout, and the diodes at the macros' pins (E35) |
+| `runs/e36_balance.rst` | the causes of E35's misses, the port register groups, the core sized for the diodes, the second trim pass and the balance stage (E36) |
 
 ## Using it
 
@@ -120,11 +119,12 @@ steps. It takes about six minutes. Stages of the flow:
 | `make floorplan` | outline, macro rows, empty column gaps, pins, scan flops |
 | `make pdn` | Metal5 and TopMetal1 grid, ten TopMetal1 pins per rail |
 | `make place` | a diode reserved beside each macro input before global placement, placed database with scan chains ordered from their ports, the diodes of the macros' pins (`place/macro_diodes.rpt`), timing of the three modes, picture |
-| `make cts` | clock trees, port registers brought to the mean arrival, repair, and the clock-tree report (`cts/clock_tree.rpt`) |
+| `make cts` | clock trees, port registers brought to the mean arrival (the request and interrupt registers through group buffers near them), repair, and the clock-tree report (`cts/clock_tree.rpt`) |
 | `make grt`, `route` | global routing with repair, diodes for the macro pins that the tree stage and the repairs moved to new nets (`grt/macro_diodes.rpt`) and antennas, detailed routing |
 | `make eco` | two rounds of repair on the extracted routed database (port buffers, free-running balancing chains rebuilt of delay cells, slew and capacitance, clock buffers for far clock pins, useful skew, setup in func, bist and shift, faster hold cells on late paths, macro clocks, hold) and a hold round (cell sizing on setup paths, hold), routing only the changed nets |
-| `make trim` | clock-tree trims on the ECO's database (delay stages ahead of the gate of a clock's latest pins, smaller buffers in the ungated registers' trees, larger tree buffers on the latest paths), then cell sizing on setup paths and hold repair, routing only the changed nets |
+| `make trim` | clock-tree trims on the ECO's database (delay stages ahead of the gate of a clock's latest pins, smaller buffers in the ungated registers' trees, larger tree buffers on the latest paths), a second pass of the gate-chain and tree-buffer trims on the routed parasitics of the first, then cell sizing on setup paths and hold repair, routing only the changed nets |
 | `make diodes` | diodes for the macro pins that the ECO and the trims moved to new nets and for the macros' clock pins, the unused reserved diodes removed, only the changed nets routed again, and a repair round if setup or hold then misses (`diodes/diodes.rpt`, which lists any pin without a diode within 25 um) |
+| `make balance` | on the extracted parasitics of the routed database with its diodes: program macro clock chains sized or shortened where port A's setup is under 0.02 ns, buffers for gates on failing paths with over 0.5 ns of slew and for gates over their capacitance limit, up to three rounds each routed and extracted, then a repair round if setup or hold misses (`balance/balance.rpt`) |
 | `make finish` (`gds`) | fill, final database, DEF, netlist, SPEF at nominal, maximum and minimum RC, GDS, clock-tree report and the routed picture |
 | `make views` | LEF abstract, netlists with and without fill, SPEF, SDC of each mode and a Liberty model per corner |
 | `make signoff` | the full sign-off run, the views and `make final-checks` |
@@ -181,33 +181,30 @@ SIGNOFF PASS of `signoff run signoff/riom_tpu.toml` is signed off.
 
 ## Open items
 
-E35's misses stand in `signoff/pending`, each with its figure, its cause
+E36's misses stand in `signoff/pending`, each with its figure, its cause
 and the attempts that missed it. In short:
 
-- Setup misses by 0.126 ns in `func` and `bist` (E35, with the macro pin
-  diodes; E34 met it by 0.033 ns). Engine 0's field 2 macro reaches the
-  fetch register through an `sg13g2_a221oi_1` at 0.37 ns of slew, and its
-  next-address loop has 0.067 ns over both halves, with no delay buffer of
-  under 0.14 ns in the macro's clock chain to move; engine 0's capture
-  macro reaches a host read register across 420 um at -0.061 ns under
-  bist's 7.0 ns bound. A third ECO round stopped on GRT-0703.
-- The `clk_timer` port registers lie 0.597 ns from the mean arrival
-  against sign-off's 0.5 ns (8 of 200); not yet examined.
-- Utilization without fill is 57.52% against 56% within one point: the
-  core was sized before the 3,712 macro pin diodes.
-- The strict antenna check fails one cell net at 200.4 (Metal3 197.7,
-  `g_engine[1].u_engine.pin_out[19]` near the west edge), which
+- The strict antenna check fails one cell net at 200.6 (Metal2 196.7, the
+  input of a hold delay cell on `g_engine[1].u_engine.hr_stamp[110]`),
+  over the kit's 200 and within the 220 that may stand, which
   `check_antennas` passes by its driver's diffusion; no flow step repairs
-  from the strict deck's ratios. Two cell inputs that a macro drives have
-  their diodes at 26.5 and 27.7 um, over the flow's 25 um, with no free
-  site nearer.
+  from the strict deck's ratios.
 - Sign-off's antenna check reads the macros' abstracts only; it stays open
   as a `tool:` row, and `scripts/antenna_strict.sh` stands in.
-- The shared power C is 14.99% of full load against the 10% of design
-  review case R6 (E34: 14.6%), and idle power is 14.99% against 15%.
-  Of the 3.20 mW in idle, 2.24 mW is in the clock trees that keep running.
+- The shared power C is 14.75% of full load against the 10% of design
+  review case R6, and idle power is 14.75% against 15%. Of the 3.14 mW in
+  idle, 2.18 mW is in the clock trees that keep running.
 - The clock-tree report fails the `clk_timer` insertion and spread targets
-  (6.376 ns and 2.908 ns on E35, 6.24 ns and 2.66 ns on E34).
+  (6.333 ns and 2.667 ns on E36, against 6.0 ns and 2.5 ns).
+- The balance stage judges a macro clock move on the swapped cell before
+  routing, which read about 0.07 ns better than the routed result on E35's
+  probe; it therefore runs up to three rounds, and a miss left after the
+  third goes to the repair round only. Its record prints a capacitance
+  violator's load and limit at the report's two digits.
+- The static drop on `VSS` at full load in the project's own solve rose
+  from 0.737% (E35) to 1.114% (E36), at a filler 24 um from the west edge
+  between the north and south pins; sign-off reads 0.42%. The cause was not
+  examined.
 - The trim stage keeps `sg13g2_buf_8` in the ungated trees of the port
   registers and wherever a smaller buffer would cost setup, among them the
   tree of the timer reset synchronizer.
@@ -231,15 +228,18 @@ and the attempts that missed it. In short:
   which wrote the same database twice from E31's routed database, and
   E34, built again from a clean checkout of 5823e20 at eight threads with
   the same ECO and trim summary figures (`runs/e35_macro_diodes.rst`).
-  E35 was built once, its diode stage twice.
+  E35 was built once, its diode stage twice. E36 was built once from
+  synthesis; its trim, diode and balance stages were started again after
+  changes to their scripts, and the build matches commit fab9654 stage by
+  stage (`make` reads every stage up to date).
 - The ECO's view of output-port hold, with two corners loaded, read
   -0.150 ns on E24 before its last round, where sign-off, one corner at a
   time, read hold met; the ECO's two-corner view of port paths is not
   sign-off's.
 - The scan shift simulation of the final netlist runs without delays, so
   data can race through flops whose clocks come later in the tree: it
-  proves that every chain shifts, but the lengths that it measures (549
-  to 583 and 301 cycles on E34, 5,421 in all) fall short of the 5,592
+  proves that every chain shifts, but the lengths that it measures (566
+  to 586 and 300 cycles on E36, 5,499 in all) fall short of the 5,592
   flops on the chains. The chains' flop counts one by one were not
   compared.
 - A mutant written by hand for the gated synchronizers, the write-pointer
@@ -257,8 +257,6 @@ and the attempts that missed it. In short:
   into a host reset and then dropped with the buffer's contents, and
   `dma_req[2e]` can stay high that long. No port acknowledges a transfer
   there, and this was reasoned, not tested.
-- `doc/integration.rst` still gives E34's figures (pins, views, clock
-  latencies); it was not updated for E35.
 - `net_driver` is defined in both `flow/cts.tcl` and `flow/eco_lib.tcl`.
 - The LEF abstract's obstructions end 2.3 um short of the east die edge
   (E9), outside the core.
